@@ -1,0 +1,310 @@
+Interface
+=========
+
+Oatmeal-BCH is seen at 48 signal pads and 16 supply pads. This chapter gives
+what a host, the NAND dies and a test or configuration master see at those
+pads, in enough detail to build a testbench from it. Times are at the pads.
+
+Pads
+----
+
+==================  =====  =============  ====================================================
+port                dir    clock          function
+==================  =====  =============  ====================================================
+``clk_core``        in                    core clock, 118 MHz (8.474 ns)
+``clk_nand``        in                    NAND clock, 50 MHz
+``clk_host``        in                    host bus clock, 50 MHz
+``clk_ring``        in                    register ring clock, 10 MHz
+``rst_n``           in     async          chip reset, active low
+``test_mode``       in     static         test mode (scan)
+``scan_en``         in     clk_core       scan shift enable, used only with ``test_mode``
+``host_data[15:0]`` inout  clk_host       host data bus
+``host_wvalid``     in     clk_host       host offers a write word
+``host_wready``     out    clk_host       chip takes a write word
+``host_rvalid``     out    clk_host       chip has a read word
+``host_rready``     in     clk_host       host hands the bus to the chip and takes read words
+``nand_io[7:0]``    inout  nand_*         NAND DQ
+``nand_dqs``        inout  nand_*         NAND DQS
+``nand_we_n``       out    clk_nand       SDR WE_n, NV-DDR CLK
+``nand_re_n``       out    clk_nand       SDR RE_n, NV-DDR W/R_n
+``nand_cle``        out    clk_nand       command latch enable
+``nand_ale``        out    clk_nand       address latch enable
+``nand_wp_n``       out    clk_nand       write protect, low while in reset
+``nand_ce_n[1:0]``  out    clk_nand       chip enable of die 0 and die 1
+``nand_rb_n[1:0]``  in     async          ready/busy of die 0 and die 1
+``ring_sdi``        in     clk_ring       ring serial data in
+``ring_upd``        in     clk_ring       ring update strobe
+``ring_sdo``        out    clk_ring       ring serial data out
+==================  =====  =============  ====================================================
+
+All inputs are sampled and all outputs launched on rising clock edges, except
+``nand_io`` and ``nand_dqs`` in NV-DDR, which use both edges.
+
+Host bus
+--------
+
+The bus runs on ``clk_host``. The host owns ``host_data`` while ``host_rready``
+is low and the chip owns it while ``host_rready`` is high.
+
+Write words (host to chip) move at each rising edge where ``host_wvalid``,
+``host_wready`` and not ``host_rready`` are all true and the chip sampled
+``host_rready`` low at the edge before. The host may drop ``host_wvalid`` before
+its word is taken; a word that was not taken is simply not transferred.
+
+Read words (chip to host) move at each rising edge where ``host_rvalid`` and
+``host_rready`` are high and ``host_rready`` was also high at the edge before.
+The chip starts to drive ``host_data`` after the first edge at which it samples
+``host_rready`` high, and stops after the first edge at which it samples it low,
+so the first edge with ``host_rready`` high never moves a word.
+
+``host_rvalid`` is driven at all times. When it rises the host must stop
+offering write words and raise ``host_rready`` within 32 ``clk_host`` cycles, so
+that a stalled write never blocks a read. After the host lowers ``host_rready``
+it may drive ``host_data`` from the second rising edge on.
+
+Commands
+^^^^^^^^
+
+A command is two write words. Word 0 carries the operation, die and block;
+word 1 carries the page and the sector within the page.
+
+=======  ===========  ==================================================
+word     bits         field
+=======  ===========  ==================================================
+0        15:12        operation: 1 read, 2 program, 3 erase
+0        11           die
+0        10:0         block
+1        15:8         page (0 to 255); page bit 0 gives the page type (0 lower, 1 upper)
+1        7:5          sector within the page (0 to 7), read only
+1        4:0          zero
+=======  ===========  ==================================================
+
+A program writes a whole page: its command is followed by 8 sectors of 514
+write words each, sector 0 first. Each sector's words are taken only after
+the chip has a codeword buffer for that sector, so ``host_wready`` may stay low
+for a long time in a program; the host keeps ``host_rready`` rules meanwhile.
+
+A command with another operation code, a nonzero bit in word 1 bits 4:0, or a
+sector field in a program or erase, is rejected.
+
+The host may have at most 8 commands outstanding, a command being outstanding
+from its word 0 until its status word has moved. The chip holds
+``host_wready`` low on a ninth command's word 0.
+
+Responses
+^^^^^^^^^
+
+Every command gets exactly one response, in command order. A read's response is
+514 read words (bytes 0 to 1,027 of the codeword, corrected) followed by one
+status word. Every other response is one status word. The host tells a status
+word from data only by its position.
+
+=======  ==================================================================
+bits     field
+=======  ==================================================================
+15:13    kind, below
+12:9     rereads used for this sector so far (0 to 15)
+8:5      zero
+4:0      corrections in this copy (0 to 16), or the NAND fail flag in bit 0 for program and erase
+=======  ==================================================================
+
+=====  =============  ==============================================================
+kind   name           meaning for the data before it
+=====  =============  ==============================================================
+0      ``FINAL``      corrected and final
+1      ``KEEP``       corrected with 13 to 16 errors; a reread follows; keep this copy
+                      until a later copy of the sector ends as ``FINAL``, ``KEEP`` or ``KEPT``
+2      ``RETRY``      decode failed; discard; a reread of the same sector follows
+3      ``UNCORR``     decode failed at the retry limit and no copy was kept; data invalid
+4      ``KEPT``       decode failed at the retry limit; the last ``KEEP`` copy is valid
+5      ``ABORTED``    the command was ended by a core soft reset; data invalid
+6      ``DONE``       program or erase ended; bit 0 is the NAND's fail flag
+7      ``REJECTED``   the command was not accepted
+=====  =============  ==============================================================
+
+A sector's copies arrive back to back: ``KEEP`` and ``RETRY`` responses are
+followed at once by the next copy of the same sector.
+
+Read tracking
+-------------
+
+Each read is sensed at a read offset for its page type, in signed steps of the
+die's read-offset feature. The first sensing of a sector uses the offset stored
+in its block's history record, or 0 when the record is not valid. A decode ends
+in one of three ways:
+
+* ``failed``: the locator has no valid set of roots.
+* *good*: at most 12 corrections. Its sensing offset and reread count are stored
+  in the block's history record.
+* *heavy*: 13 to 16 corrections. Data are correct but the threshold is drifting.
+
+A failed or heavy decode is reread while the sector's reread count is below the
+retry limit (ring field ``retry_limit``, default 4). The next offset is:
+
+* after a heavy decode: the last sensing offset plus the step against its
+  dominant direction, -1 when ``errors_10 >= errors_01`` and +1 otherwise;
+* after a failed decode: the first sensing offset plus the next entry of the
+  walk ``+d, -d, +2d, -2d, ...``, where ``d`` is the step that the page type's
+  last good or heavy decode took or would have taken (+1 when there is none), and
+  the walk position counts the failed decodes of this sector;
+* in both cases, if the block's history record is valid and holds an offset for
+  this page type that differs from the first sensing offset, that stored offset
+  is used for the first reread instead, because another sector of the block
+  decoded there since this one was first sensed.
+
+Offsets saturate at -32 and +31. A heavy decode at the retry limit ends as
+``FINAL``; a failed one as ``KEPT`` when a ``KEEP`` copy was sent, else
+``UNCORR``.
+
+History records
+^^^^^^^^^^^^^^^
+
+A record is 32 bits, one for each block of each die (4,096 in all), index
+``{die, block[10:0]}``.
+
+=======  ===================================================
+bits     field
+=======  ===================================================
+5:0      read offset of lower pages, signed
+11:6     read offset of upper pages, signed
+12       lower offset valid
+13       upper offset valid
+17:14    rereads used by the decode that stored it
+31:18    zero
+=======  ===================================================
+
+After ``rst_n``, a core soft reset and every BIST run, all records are swept to
+zero (no offset valid). Reads that arrive during the sweep wait for it.
+
+NAND side
+---------
+
+Each die has 2,048 blocks of 256 pages. A page holds 8 codewords (8,448 bytes,
+columns 0 to 8,447), sector ``k`` at columns ``1056k`` to ``1056k+1055``. Row
+addresses are ``{block[10:0], page[7:0]}`` in three address cycles after two
+column cycles. Die 0 is on ``nand_ce_n[0]`` and ``nand_rb_n[0]``, die 1 on
+``nand_ce_n[1]`` and ``nand_rb_n[1]``.
+
+The sequencer uses these ONFI operations:
+
+=================  ===========================================  =====================================
+operation          sequence                                     use
+=================  ===========================================  =====================================
+RESET              ``FFh``, wait ready                          after reset, each die
+SET FEATURES       ``EFh``, feature address, 4 parameter bytes  ``01h``: timing mode (NV-DDR); ``89h``
+                                                                lower and ``8Ah`` upper read offset
+READ               ``00h``, 5 address cycles, ``30h``           array read of a page
+CHANGE READ COL.   ``05h``, 2 column cycles, ``E0h``            data output of one sector
+PROGRAM            ``80h``, 5 address cycles, data, ``10h``     whole page
+ERASE              ``60h``, 3 row cycles, ``D0h``               block
+READ STATUS        ``70h``, 1 status byte                       after program and erase (bit 0 fail)
+=================  ===========================================  =====================================
+
+After ``rst_n`` the sequencer runs in SDR timing mode 0, resets both dies,
+switches them to NV-DDR by SET FEATURES ``01h`` with parameter ``14h`` (NV-DDR,
+timing mode 4), and then runs NV-DDR at 50 MHz. ``nand_wp_n`` is low until
+then. The read offset of the first parameter byte is two's complement. A die is
+given SET FEATURES for a page type's offset only when its current setting
+differs from the offset that the next read needs.
+
+In NV-DDR the chip forwards CLK on ``nand_we_n`` and W/R_n on ``nand_re_n``.
+Commands and addresses are launched so that CLE, ALE and DQ are valid 2.0 ns
+either side of CLK's rising edge. Write data are launched on both edges of DQS,
+valid 2.0 ns either side of each DQS edge. Read data from the die are edge
+aligned to DQS within 1.0 ns and are captured on a delayed DQS.
+
+The two dies share the bus. The sequencer serves rereads first, then the
+command queue in order. It may start the array read of a later read on the
+other die while it moves data of the current one, but never passes a program
+or erase. Data output of a read starts only when the read has a buffer.
+
+Register ring
+-------------
+
+The ring is a 64-bit shift register on ``clk_ring``. At each rising edge with
+``ring_upd`` low it shifts right by one: ``ring_sdi`` enters bit 63 and bit 0
+leaves on ``ring_sdo``, which is registered. At a rising edge with ``ring_upd``
+high it does not shift: the writable fields are loaded from the chain, and the
+whole chain is loaded with the current values (writable fields read back) for
+the next shift. A master therefore shifts 64 bits in, pulses ``ring_upd`` for one
+cycle, and reads the result of that update while shifting the next 64 bits.
+
+=======  ===================  ======  =======  ==================================================
+bits     field                access  reset    meaning
+=======  ===================  ======  =======  ==================================================
+0        ``soft_rst_core``    rw      0        1 holds the core domain in reset
+1        ``soft_rst_nand``    rw      0        1 holds the NAND domain in reset
+2        ``soft_rst_host``    rw      0        1 holds the host domain in reset
+3        ``bist_start``       rw      0        a change from 0 to 1 requests a BIST run
+7:4      ``retry_limit``      rw      4        rereads allowed per sector (0 to 15)
+8        ``nvddr_enable``     rw      1        switch the dies to NV-DDR after reset
+15:9     reserved             rw      0
+16       ``bist_busy``        ro               BIST is running
+17       ``bist_done``        ro               a BIST run ended since ``rst_n``
+18       ``bist_refused``     ro               the last request was refused (not idle)
+26:19    ``bist_fail[7:0]``   ro               1 for each macro that failed the last run:
+                                               bits 0 to 3 buffers 0 to 3, 4 to 7 history banks 0 to 3
+27       ``sweep_done``       ro               the history sweep has ended
+28       ``nand_ready``       ro               the dies are reset and in their final timing mode
+31:29    reserved             ro      0
+47:32    ``reread_count``     ro      0        rereads issued since reset, saturating
+63:48    ``uncorr_count``     ro      0        sectors ended ``UNCORR`` since reset, saturating
+=======  ===================  ======  =======  ==================================================
+
+Counters and status clear with ``rst_n`` only.
+
+Resets
+------
+
+``rst_n`` resets every domain; each domain leaves reset through its own
+synchronizer, so the first edge at which a domain acts is two to three of its
+clock cycles after ``rst_n`` rises. The three soft resets act on one domain
+each, as long as their bit is 1.
+
+================  ===================================================================
+reset             effect
+================  ===================================================================
+core              Every sector in flight ends with an ``ABORTED`` response. The host
+                  interface completes the response that is moving (padding a read to
+                  514 words) and sends ``ABORTED`` for every outstanding command; a
+                  program's remaining write words are taken and dropped. The NAND side
+                  finishes its current NAND operation, drops its queues and leaves
+                  port A idle; buffers are free again only after that. The history
+                  records are swept again.
+NAND              The sequencer stops at once, with the dies' CE_n high and ``nand_wp_n``
+                  low, and starts again from RESET of both dies when released. Sectors
+                  waiting for the NAND end ``ABORTED``.
+host              The host bus logic and the host ends of its FIFOs reset; the chip
+                  drives nothing, ``host_wready`` and ``host_rvalid`` are low. The core
+                  ends every outstanding command ``ABORTED`` and drops the responses;
+                  the host sees no response to a command made before the reset.
+================  ===================================================================
+
+While a domain is in reset its ports accept nothing: ``host_wready`` and
+``host_rvalid`` stay low in a host or core reset, the NAND pins stay idle in a
+NAND reset, and the far end of each crossing into the domain holds its ready
+low until both ends are out of reset. The first access after a reset ends is
+served normally.
+
+Memory BIST
+-----------
+
+A change of ``bist_start`` from 0 to 1 requests a run. It is accepted only when
+no command is outstanding and the sequencer is idle; otherwise ``bist_refused``
+is set and nothing else changes. While it runs (``bist_busy``), the host interface
+holds ``host_wready`` low. A run tests all eight macros in parallel with March
+C-: each buffer on port A and then port B, each history bank on its one port,
+all at the core clock. It ends with the history sweep, sets ``bist_done`` and
+``bist_fail``, and leaves every buffer free. It takes under 20,000 core cycles.
+
+Test mode
+---------
+
+With ``test_mode`` high, every clock domain runs from ``clk_core``, every reset
+comes straight from ``rst_n``, clock gates are on, and four scan chains run from
+``host_data[3:0]`` (in) to ``host_data[7:4]`` (out), shifting while ``scan_en`` is
+high. ``test_mode`` alone sets the pads: ``host_data[3:0]`` are inputs,
+``host_data[7:4]`` outputs, ``host_data[15:8]``, ``host_wready``,
+``host_rvalid`` and ``ring_sdo`` are low, ``nand_ce_n[1:0]`` high,
+``nand_wp_n`` low, ``nand_we_n`` high and ``nand_re_n`` high, and ``nand_io``
+and ``nand_dqs`` are not driven.
