@@ -85,7 +85,8 @@ the chip has a codeword buffer for that sector, so ``host_wready`` may stay low
 for a long time in a program; the host keeps ``host_rready`` rules meanwhile.
 
 A command with another operation code, a nonzero bit in word 1 bits 4:0, or a
-sector field in a program or erase, is rejected.
+sector field in a program or erase, is rejected. A rejected program's 4,112
+write words are still taken, and dropped.
 
 The host may have at most 8 commands outstanding, a command being outstanding
 from its word 0 until its status word has moved. The chip holds
@@ -264,10 +265,11 @@ each, as long as their bit is 1.
 ================  ===================================================================
 reset             effect
 ================  ===================================================================
-core              Every sector in flight ends with an ``ABORTED`` response. The host
-                  interface completes the response that is moving (padding a read to
-                  514 words) and sends ``ABORTED`` for every outstanding command; a
-                  program's remaining write words are taken and dropped. The NAND side
+core              Every sector in flight ends with an ``ABORTED`` response. After the
+                  core reset ends and before any new response, the host interface pads
+                  the moving read to 514 words, then sends ``ABORTED`` for every
+                  outstanding command, each outstanding read as 514 zero words followed
+                  by ``ABORTED``. A program's remaining write words are taken and dropped. The NAND side
                   finishes its current NAND operation, drops its queues and leaves
                   port A idle; buffers are free again only after that. The history
                   records are swept again.

@@ -35,7 +35,8 @@ Buffer port B
 
 The four codeword buffers (``buf_ram``) are reached on port B through the
 port B switch in ``dec_ctrl``, which connects each buffer to at most one of the
-syndrome unit, Chien search, the encoder and the memory BIST at a time. A unit
+syndrome unit, Chien search and the encoder at a time. The memory BIST reaches
+the macros through their own BIST pins instead. A unit
 sees one buffer through these signals.
 
 ================  =====  ======================================================
@@ -177,6 +178,7 @@ signal                   clock         meaning
 ``rst_host_x_core_n``    clk_host      host ends of core crossings: host or core reset
 ``rst_core_x_nand_n``    clk_core      core ends of NAND crossings: core or NAND reset
 ``rst_nand_x_core_n``    clk_nand      NAND ends of core crossings: NAND or core reset
+``rst_ring_x_core_n``    clk_ring      ring ends of core status crossings: core reset
 =======================  ============  ==================================================
 
 Each reset asserts asynchronously and releases through a ``reset_sync`` of its
@@ -209,7 +211,8 @@ signal                   dir    meaning
 ``host_if`` also has its pad-side signals: ``host_data_in[15:0]``,
 ``host_data_out[15:0]``, ``host_data_oe`` (one enable for the bus),
 ``host_wvalid``, ``host_wready``, ``host_rvalid``, ``host_rready``, on
-``clk_host_g`` and ``rst_host_n``.
+``clk_host_g`` and ``rst_host_n``, and the crossing ends' reset
+``rst_host_x_core_n``.
 
 Sequencer, core side
 --------------------
@@ -263,7 +266,9 @@ Decode control and tracker
 
 ``dec_ctrl`` owns buffer states, sector order, the port B switch, and the
 response words. ``thr_track`` owns the history banks' functional port, the
-seed lookup, the reread decision pipeline and the sweep. Their channels to each
+seed lookup, the reread decision pipeline and the sweep. They give the ring
+one-cycle ``reread_event`` and ``uncorr_event`` pulses, at least 40 core cycles
+apart, and ``dec_ctrl`` gives ``mbist_ctrl`` its ``dec_idle`` level. Their channels to each
 other are defined by their owner in the specification chapter on decode
 control.
 
@@ -288,7 +293,10 @@ Memories and BIST
 BIST bus                        from ``mbist_ctrl``; the collar holds the macro's BIST pins
 =======================  =====  ==============================================================
 
-``hist_ram`` is the same with one port (64-bit data, a 64-bit bit mask).
+Each ``buf_ram`` also takes ``rst_nand_n`` and ``rst_core_n`` for its pin
+flops and gives its collar's ``bist_fail``. ``hist_ram`` is the same with one
+port (64-bit data, a 64-bit bit mask) and ``rst_core_n``. The exact port lists
+are in :doc:`infrastructure`.
 
 ``mbist_ctrl`` runs March C- on all eight collars at once, takes ``bist_start``
 (synchronized) and the idle levels, and gives the ring status fields and a

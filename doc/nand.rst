@@ -1,0 +1,434 @@
+NAND side
+=========
+
+The NAND side is two units on ``clk_nand``. ``nand_seq`` takes reads, rereads,
+programs and erases from the core, turns them into ONFI operations for the two
+dies, and moves codewords between the dies and the buffers through port A.
+``nand_phy`` drives the pads. It launches commands, addresses and write data,
+forwards CLK and the write strobe through delay lines, and captures read data
+on the delayed read strobe.
+
+==================  =================================================================
+file                contents
+==================  =================================================================
+``nand_seq.sv``     crossings, command queue, die state and scheduler
+``nand_bus.sv``     bus cycle engine (one command, address, wait or burst at a time)
+``nand_porta.sv``   port A streams: read pairs into buffer words, buffer words into
+                    write pairs
+``nand_pkg.sv``     engine operation codes and sector sizes
+``nand_phy.sv``     pad-side launch, strobe gates, delay lines, read FIFO
+``nand_clk_mux.sv`` kit mux that selects WE_n or CLK for ``nand_we_n``
+``dly_line.sv``     chain of kit delay cells
+==================  =================================================================
+
+Sequencer
+---------
+
+Operations
+^^^^^^^^^^
+
+The sequencer issues these bus sequences. A column is ``1056 * sector`` and a
+row is ``{block, page}`` (see "NAND side" in :doc:`interface`).
+
+===================  ====================================================  ===========================================
+action               bus sequence                                          taken when
+===================  ====================================================  ===========================================
+reset                ``FFh``                                               after reset, die 0 then die 1
+timing mode          ``EFh``, ``01h``, wait, ``14h 00h 00h 00h``           after both resets, when ``nvddr_enable``
+read offset          ``EFh``, ``89h`` or ``8Ah``, wait, offset, 3 zeros    the die's setting differs from the read's
+array read           ``00h``, 2 column, 3 row, ``30h``                     the die's page register does not hold the
+                                                                           page at the read's offset
+sector output        ``05h``, 2 column, ``E0h``, wait, 528 data cycles     a read or reread has a buffer
+sector continuation  528 data cycles                                       the die's column already points at the sector
+program              ``80h``, 2 column, 3 row, wait, 8 x 528 data cycles,  at the head of the queue
+                     ``10h``, R/B, ``70h``, wait, status
+erase                ``60h``, 3 row, ``D0h``, R/B, ``70h``, wait, status   at the head of the queue
+===================  ====================================================  ===========================================
+
+In NV-DDR a parameter of SET FEATURES goes out as one data pair with the same
+byte on both edges, and the status comes back as one data-output pair whose
+first byte is used. In SDR timing mode 0 each parameter and status byte is one
+WE_n or RE_n cycle. The sequencer watches R/B on ``nand_rb_n`` and never polls
+with READ STATUS while a die is busy.
+
+Queue order and look-ahead
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Commands enter an eight-entry queue in host order. The current operation is
+the oldest reread if there is one, else the head of the queue. Each time the
+bus is free the scheduler takes one step, in this order:
+
+#. Look-ahead: find the first read in the queue on the other die than the
+   current operation, scanning no further than the first program or erase.
+   When that die is ready and its page register does not hold the read's page
+   at the read's offset, set the offset (if it differs) or start the array read.
+#. Current read or reread: when its die is ready, set the offset if it
+   differs, else start the array read if the page register misses, else, when
+   the read has a buffer (the reread's own, or the next grant) and a done slot
+   is free, move the sector.
+#. Current program or erase: when its die is ready and no read data are still
+   arriving, run it to the end alone on the bus.
+
+Sectors therefore reach the buffers in command order, rereads first, and one
+array read serves every later read of the same page at the same offset. A
+program or erase is a barrier: no array read of a command behind it starts
+before it ends. A data output starts only once its buffer is known, and the
+grants are taken in command order, one for each read and eight for each
+program.
+
+The look-ahead sees only the commands that have reached the queue. With at
+most eight commands outstanding at the host, the next page on the other die
+usually appears when three to five sectors of the current page remain, so
+the array read is hidden while tR stays below about 30 us.
+
+Die state
+^^^^^^^^^
+
+=====================  ============================================================================
+state                  meaning
+=====================  ============================================================================
+page register tag      row and offset of the last array read; cleared by program and erase
+offset settings        the lower-page (``89h``) and upper-page (``8Ah``) offsets; 0 after reset
+busy guard             24 cycles counted once the engine has left the die, then R/B decides
+stream                 die and next sector of a data output that the bus can continue without
+                       CHANGE READ COLUMN; cleared by any other bus sequence
+=====================  ============================================================================
+
+Sharing the bus
+^^^^^^^^^^^^^^^
+
+Only one die is selected at a time. To change dies the engine ends a read
+burst, raises W/R_n, deselects for one cycle and selects the other die two
+cycles before its first cycle. Consecutive sectors of one page on one die go
+out as back-to-back bursts with one idle cycle between them. A look-ahead
+command to the other die costs about 57 cycles and the first sector after a
+change of die about 38 cycles, because each needs the turnaround, the die
+change, CHANGE READ COLUMN and tCCS.
+
+============  ===========================================================================
+state         what the scheduler does
+============  ===========================================================================
+reset         RESET to die 0 and die 1, wait for both R/B
+mode          SET FEATURES ``01h`` to both dies, wait, deselect, wait 1 us, switch to NV-DDR
+decide        take one step of the order above
+emit          hand the steps of one bus sequence to the engine
+program       take a grant for each sector (or send FFh, see below), send it, report it
+confirm       ``10h``
+busy          wait for R/B, then READ STATUS
+status        take the status byte and report the end
+============  ===========================================================================
+
+Bus timing
+^^^^^^^^^^
+
+The engine times every cycle from ``clk_nand`` (20 ns). A die on this bus must
+accept these figures.
+
+=================================  =============================  =======================================
+parameter                          NV-DDR                         SDR timing mode 0
+=================================  =============================  =======================================
+command or address cycle           1 CLK cycle, every 2nd cycle   WE_n low 60 ns, cycle 100 ns
+data output                        1 pair a CLK cycle while ALE   RE_n low 80 ns, cycle 120 ns, byte
+                                   and CLE are high, W/R_n low    sampled 70 ns after RE_n falls
+data input                         1 pair a DQS cycle             WE_n low 60 ns, cycle 100 ns
+tADL, address to data              200 ns                         200 ns
+tWHR, ``70h`` to status            at least 120 ns                at least 120 ns
+tCCS, ``E0h`` to data output       at least 200 ns                at least 200 ns
+tWB, before R/B is trusted         480 ns after the last cycle    480 ns after the last cycle
+tITC, after the timing mode        1 us with both CE_n high       none
+W/R_n low to the first data cycle  3 cycles                       none
+last data cycle to W/R_n high      4 cycles                       none
+W/R_n high to DQ driven            2 cycles                       none
+DQS write preamble, postamble      at least 1.5 and 3 cycles      none
+=================================  =============================  =======================================
+
+A die may pause a data output or input when ALE and CLE fall and resume it
+when they rise again, keeping its column. A RESET ``FFh`` is always issued in
+SDR timing, which a die in NV-DDR also latches as a command cycle.
+
+Port A
+^^^^^^
+
+A read writes the 528 pairs of a sector as 264 words, word ``w`` at address
+``w`` of the granted buffer, the first byte of the first pair in bits 7:0. A
+program sector reads the 264 words of its buffer with up to four words in
+flight and sends them as pairs. ``a_men`` has at most one bit set. Reads and
+writes on port A never overlap, because a program starts only after every
+read sector is in its buffer.
+
+When ``a_hold`` is high the scheduler starts nothing, and ``a_held`` rises
+once no read is arriving, no program sector is being sent and no port A
+request is in flight. ``a_held`` falls with ``a_hold``.
+
+Done reports
+^^^^^^^^^^^^
+
+=====  ================================  ==================================================
+kind   when                              fields
+=====  ================================  ==================================================
+0      the last word of a read or        buffer
+       reread is written
+1      the last word of a program        buffer
+       sector has been read and sent
+2      the status of a program or        fail bit from status bit 0
+       erase has been read
+=====  ================================  ==================================================
+
+The scheduler starts a transfer only while the done FIFO has room for three
+more reports, so a report is never lost.
+
+Resets
+^^^^^^
+
+A NAND reset (``rst_nand_n``) stops the bus at once. The PHY's output flops
+reset asynchronously to CE_n high, WP_n low, WE_n and RE_n high, and no DQ or
+DQS drive, and port A goes idle. When the reset ends the sequencer starts
+again with RESET of both dies.
+
+A core reset reaches the sequencer as ``rst_nand_x_core_n``. The crossing ends
+empty, the queue is dropped, and nothing new starts until the reset ends. The
+bus sequence in progress runs to its end:
+
+* a sector output ends on the bus, writes nothing more to port A and is not
+  reported;
+* a program sends its remaining sectors as FFh bytes, confirms, reads the
+  status and reports nothing, so its page is written but holds no valid
+  codewords;
+* an erase, or a program already confirmed, waits for R/B and reads the status
+  unreported.
+
+``nand_idle`` then rises, and the core may reuse the buffers.
+
+``nand_idle`` is high when initialization has ended, the queue and the
+crossing FIFOs hold nothing, the scheduler is deciding with nothing to do, the
+engine is idle and port A is quiet. ``nand_ready`` is high once
+initialization has ended. Both reach ``clk_core`` through a two-flop
+synchronizer and are low while ``rst_core_x_nand_n`` is low.
+
+Sequencer ports
+^^^^^^^^^^^^^^^
+
+The core-side channels and port A are those of "Sequencer, core side" in
+:doc:`units`. The clocks and resets are named as in "Clocks and resets" there.
+
+=========================  =====  ============  ===============================================
+signal                     dir    clock         meaning
+=========================  =====  ============  ===============================================
+``clk_core_g``             in                   core ends of the crossings
+``clk_nand_g``             in                   everything else
+``rst_nand_n``             in     clk_nand      NAND domain
+``rst_core_x_nand_n``      in     clk_core      core ends of the crossings
+``rst_nand_x_core_n``      in     clk_nand      NAND ends of the crossings
+``nvddr_enable``           in     clk_nand      ring bit 8, already synchronized
+``a_hold``                 in     clk_nand      already synchronized
+=========================  =====  ============  ===============================================
+
+Sequencer to PHY
+----------------
+
+Every signal from the sequencer is a register on the rising edge of
+``clk_nand``. The PHY launches the control pins and the output enables on the
+falling edge that follows, half a cycle later, so that they are centred on
+CLK's next rising edge. Write data go out in the next cycle on both edges.
+
+=====================  =====  =================================================================
+signal                 dir    meaning
+=====================  =====  =================================================================
+``bus_nvddr``          in     NV-DDR: ``nand_we_n`` carries CLK and ``nand_re_n`` carries W/R_n;
+                              changed only while both CE_n are high
+``bus_ce_n[1:0]``      in     CE_n of die 0 and die 1
+``bus_cle``            in     CLE
+``bus_ale``            in     ALE
+``bus_wp_n``           in     WP_n
+``bus_we_n``           in     WE_n in SDR; unused in NV-DDR
+``bus_re_n``           in     RE_n in SDR, W/R_n in NV-DDR (0 read)
+``bus_dq_oe``          in     drive ``nand_io``
+``bus_dq_ddr``         in     1: ``bus_dq_rise`` goes out on the next rising edge and
+                              ``bus_dq_fall`` on the falling edge after it; 0: ``bus_dq_rise``
+                              goes out on the falling edge with the control pins
+``bus_dq_rise[7:0]``   in     first byte of a pair, or the command, address or SDR byte
+``bus_dq_fall[7:0]``   in     second byte of a pair
+``bus_dqs_oe``         in     drive ``nand_dqs`` (low while it does not toggle)
+``bus_dqs_en``         in     toggle DQS once in the next cycle, with the pair of ``bus_dq_ddr``
+``bus_rd_open``        in     open the read strobe gate; only while the die holds DQS low
+``rx_valid``           out    ``rx_pair`` holds a captured pair, one a cycle at most
+``rx_pair[15:0]``      out    first byte in bits 7:0, second in 15:8
+``sdr_data[7:0]``      out    ``nand_io`` sampled at every rising edge, for SDR reads
+``rb_n[1:0]``          out    ``nand_rb_n`` after a two-flop synchronizer
+=====================  =====  =================================================================
+
+The sequencer must take ``rx_pair`` in the cycle that ``rx_valid`` is high,
+because the read FIFO has no full flag. A burst of N data-output cycles gives
+exactly N pairs. The first cycle after a ``bus_dq_ddr`` burst must be idle on
+DQ, because its non-DDR byte is not launched. ``nand_phy`` also takes
+``clk_nand`` (``clk_nand_g``), ``rst_n`` (``rst_nand_n``) and ``test_mode``, and
+has the pad-side signals of "NAND PHY" in :doc:`units`.
+
+PHY
+---
+
+Write path
+^^^^^^^^^^
+
+Each DQ bit is the XOR of a rising-edge flop and a falling-edge flop. Every
+clock edge changes one of them, so the pad changes exactly at the edge and
+never glitches, and each byte is timed as an ordinary path from its launching
+flop. The write strobe is ``clk_nand`` delayed by the write line and gated by a
+latch clock gate whose enable is a rising-edge flop, so DQS rises the line's
+delay after the DQ launch and falls the same delay after the next one. The
+enable changes while the delayed clock is low at both corners, which the gate
+needs.
+
+CLK is ``clk_nand`` delayed by the clock line, selected onto ``nand_we_n`` by a
+kit mux while ``bus_nvddr`` is high. In SDR the mux passes the WE_n flop.
+Commands, addresses, CE_n, CLE, ALE and W/R_n are launched on the falling edge
+of ``clk_nand``, half a cycle before the CLK edge that latches them.
+
+Read path
+^^^^^^^^^
+
+``nand_dqs`` passes a second latch clock gate, opened by ``bus_rd_open`` only
+while the die drives DQS low in its preamble or postamble, then the read line.
+The delayed strobe captures the first byte of each pair on its rising edge, and
+on its falling edge writes the pair into an eight-entry FIFO and advances a
+Gray-coded write pointer. The pointer reaches ``clk_nand`` through a two-flop
+synchronizer, and the read side pops one pair a cycle. The strobe-domain flops
+reset straight from ``rst_n`` because their clock is gated off in reset, so no
+edge can meet the release.
+
+Test mode
+^^^^^^^^^
+
+With ``test_mode`` high the PHY holds CE_n high, WE_n and RE_n high, CLE and
+ALE low, WP_n low and both output enables low, whatever its flops hold. The
+read strobe domain is clocked from ``clk_nand`` (``clk_core`` in test mode)
+through a kit mux so that its flops shift with the chains.
+
+Timing constraints
+^^^^^^^^^^^^^^^^^^
+
+The constraints need these clocks and checks:
+
+* ``nand_ck``: generated at ``nand_we_n`` from ``clk_nand`` through
+  ``u_phy/u_clock_line``; CLE, ALE, CE_n and command DQ are output paths from
+  the falling edge of ``clk_nand``, held 2.0 ns either side of its rising edge.
+* ``nand_dqs_wr``: generated at ``nand_dqs`` from ``clk_nand`` through
+  ``u_phy/u_write_line`` and ``u_phy/u_dqs_gate``; DQ is held 2.0 ns either side
+  of both its edges. The DQ launched by a ``clk_nand`` edge is captured by the
+  strobe edge of the same cycle, so the setup check is one cycle earlier than
+  the default (a multicycle of 0).
+* ``nand_dqs_rd``: on the ``nand_dqs`` input, through ``u_phy/u_read_gate`` and
+  ``u_phy/u_read_line``; DQ arrives within 1.0 ns of each edge.
+
+Delay lines
+-----------
+
+Both strobe windows depend on the delay cells, which are about 2.3 times
+slower at the slow corner (1.08 V, 125 C) than at the fast one (1.32 V,
+-40 C). The line must put the strobe inside the window at both corners at
+once. The figures below come from the kit's Liberty tables, with each cell
+driving the next and 3 fF of wire. Pad delays are for 8 pF. All of them are
+estimates until placed and extracted timing replaces them.
+
+===========================================  ============  ============
+element                                      slow (ns)     fast (ns)
+===========================================  ============  ============
+``sg13g2_dlygate4sd3_1``, in a chain         0.602         0.258
+``sg13g2_dlygate4sd2_1``, in a chain         0.310         0.134
+``sg13g2_dlygate4sd1_1``, in a chain         0.227         0.094
+DQ launch, flop and XOR                      0.775         0.352
+DQS gate, CLK to GCLK                        0.347         0.171
+CLK mux and the two test-mode OR gates       0.61 to 0.74  0.28 to 0.33
+output pad into 8 pF, rise / fall            4.07 / 3.88   1.72 / 1.41
+input pad, rise / fall (1 ns board edge)     0.11 / 1.05   0.05 / 0.74
+capture tree of the read strobe (estimate)   0.60          0.25
+===========================================  ============  ============
+
+Each check derates late paths by 1.05 and early paths by 0.95 on the parts
+that are not shared (everything after the ``clk_nand`` leaf), and subtracts
+0.25 ns of uncertainty from a setup-type check and 0.05 ns from a hold-type
+check. The write checks, for a DQS edge and the DQ launched with it, are:
+
+* setup: 0.95 x (line + gate + pad) - 1.05 x (DQ launch + pad) - 2.0 - 0.25
+* hold: 10.0 + 0.95 x (DQ launch + pad) - 1.05 x (line + gate + pad) - 2.0 - 0.05
+
+Setup binds at the fast corner and hold at the slow one. The read checks put
+the delayed strobe, less flop setup or hold, against DQ that may move 1.0 ns
+either side of the strobe edge. tDQSS compares the DQS edge with the CLK edge
+at the pins, limited to 5.0 ns (a quarter of tCK) either way.
+
+============  =====================  =======  =======  ========================================
+line          cells                  slow     fast     use
+============  =====================  =======  =======  ========================================
+write         12 x sd3               7.23 ns  3.10 ns  DQS from the DQ launch
+clock         8 x sd3                4.82 ns  2.07 ns  CLK on ``nand_we_n``
+read          9 x sd3, 1 x sd2       5.73 ns  2.46 ns  DQS from the pad to the capture flops
+============  =====================  =======  =======  ========================================
+
+=======================================  ==============  ==============
+check (slack)                            slow (ns)       fast (ns)
+=======================================  ==============  ==============
+write DQ setup to DQS                    3.55            0.04
+write DQ hold after DQS                  0.04            4.35
+tDQSS, DQS late against CLK              1.62            3.39
+tDQSS, DQS early against CLK             5.74            5.19
+command setup to CLK                     12.05           9.62
+command hold after CLK                   2.10            5.19
+read setup at the capture flop           3.90            0.65
+read hold at the capture flop            0.64            5.04
+=======================================  ==============  ==============
+
+The write window is only about 0.08 ns wide in total, and 12 cells sit in its
+middle. One cell more or less moves the strobe by 0.6 ns at the slow corner
+and misses it (11 cells give -0.21 ns of setup at the fast corner, 13 give
+-0.61 ns of hold at the slow one). Because this is under the 0.1 ns that the
+plan allows, the write line needs the ring-programmable tap select unless
+placed timing shows more room. The read window has about 0.65 ns on each side.
+
+CLK is delayed too. With CLK undelayed and the write line as above, DQS arrives
+up to 7.8 ns after CLK at the slow corner and tDQSS fails by 3.04 ns. A clock
+line of half the write line (6 cells) holds tDQSS by only 0.48 ns, because the
+two 4 ns pad paths are derated apart. Eight cells balance tDQSS against the
+hold of the command pins, which are launched on the falling edge and so lose
+hold as CLK moves later. Both then keep at least 1.6 ns.
+
+Per-codeword budget
+-------------------
+
+The workload figure allows 1,300 core cycles (11.02 us, 551 NAND cycles) a
+codeword. The bus needs 528 NAND cycles (1,246 core cycles) for the data, which
+leaves 23 NAND cycles a codeword for everything else.
+
+=============================================  ============  ==================
+item                                           NAND cycles   per codeword
+=============================================  ============  ==================
+data output of a sector                        528           528
+gap between sectors of one page                1             1
+look-ahead array read on the other die,        57            7.1
+once a page
+change of die with CHANGE READ COLUMN and      38            4.8
+tCCS, once a page
+SET FEATURES on a page type change             about 40      0 in the workload
+total, eight-sector pages alternating dies                   about 541
+=============================================  ============  ==================
+
+The unit testbench measures 539 NAND cycles (1,272 core cycles) a sector over
+64 sectors in pages of eight that alternate between the dies, with tR of 25 us
+and eight commands outstanding. A workload that changes dies at every sector
+pays about 40 cycles each time and misses the figure (about 1,340 core cycles).
+
+Unit testbench
+--------------
+
+``tests/nand_unit_tb.sv`` runs ``nand_seq`` and ``nand_phy`` against a
+behavioural two-die NV-DDR model with 4 ns of board delay out and 1 ns in,
+and a port A model with the wrapper's three-cycle read. It checks test-mode
+pins, initialization, reads of two pages on both dies with a new offset, a
+reread at another offset into its own buffer, a program read back, an erase
+read back, a failed program, the 64-sector stream and its rate, a NAND reset
+and a core reset in mid-transfer followed by a normal read, and the port A
+hold. The model also checks that write DQ is stable for 1 ns around each DQS
+edge, that tCCS is kept, and that no command reaches a busy die. The run
+prints each step and ends with ``PASS nand_unit_tb``, or stops with a failure
+and a nonzero exit. ``+sdr`` repeats it with ``nvddr_enable`` low, and
+``+corrupt`` flips one bit in the die's output, which the run must report.

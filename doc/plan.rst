@@ -1,0 +1,225 @@
+Oatmeal-BCH design plan
+=======================
+
+Oatmeal-BCH sits between a host processor and two MLC NAND dies in one
+package. The host reads and writes 1,024-byte sectors over a 16-bit
+valid/ready bus, and the chip stores each sector with 4 metadata bytes as one
+binary BCH codeword over GF(2^14) that corrects 16 bits, with 28 parity bytes.
+When a read needs many corrections or fails, the chip moves that page type's
+read threshold and reads the page again, and it remembers the offset that
+worked for each block. The chip is one flat core inside a 64-pad ring on IHP
+SG13G2, with eight SRAM macros, and runs its decoder at 118 MHz.
+
+The ports, commands and registers are in :doc:`interface`, the unit ports in
+:doc:`units`, and the decode control, infrastructure and NAND side each have a
+chapter of their own (:doc:`decode_control`, :doc:`infrastructure`,
+:doc:`nand`).
+
+Data flow
+---------
+
+A read passes five steps, and each step owns one codeword buffer at a time.
+
+1. The sequencer senses the page in the die (array read), then moves the
+   sector's 1,056 bytes over NV-DDR into a buffer through port A.
+2. The syndrome unit reads the buffer through port B at ``P`` bits a cycle and
+   computes the 16 odd syndromes. The even ones are their squares.
+3. Berlekamp-Massey turns the syndromes into the error locator in about 300
+   cycles. It holds no buffer port.
+4. Chien search evaluates the locator at ``P`` positions a cycle in stream
+   order while port B streams the same buffer to the host, and inverts the
+   flagged bits on the way out. It counts the errors by direction, and counts
+   roots in the parity bytes without draining them.
+5. The tracker takes the counts and decides: a final status, or a reread at a
+   new offset (see "Read tracking" in :doc:`interface`). A good decode stores
+   its offset in the block's history record.
+
+Four buffers let a NAND transfer, a syndrome pass, a Chien drain and a reread
+run at once. A program runs the other way: host words pass the encoder (``P``
+bits a cycle, a 224-bit remainder) into a buffer through port B, and the
+sequencer sends the codeword from port A. Program words are taken from the
+host only once a buffer is granted for the sector.
+
+Sizing
+^^^^^^
+
+The sizing parameter ``P`` sets the bits a cycle of syndrome, Chien and encoder.
+One codeword takes ``8448 / P`` core cycles in each unit: 1,056 cycles (8.95 us,
+944 Mb/s) at ``P = 8``. The NAND bus moves a codeword in 528 NAND cycles
+(10.56 us, 1,246 core cycles), and the host bus moves the 514 words of a sector
+in 10.28 us, so every ``P`` from 7 to 12 keeps pace. ``P`` is chosen after the
+first synthesis to bring the cell count nearest 31,000.
+
+The workload figure is the mean core cycles between the last words of
+successive sectors at the host port, measured from the fourth sector on over at
+least 64 sectors from both dies. Its limit of 1,300 cycles leaves about 4% over
+the NAND bus for page commands and turnarounds.
+
+Memories
+--------
+
+=================  ================================  =====  =========================================
+instance           macro                             count  use
+=================  ================================  =====  =========================================
+``u_buf[0..3]``    ``RM_IHPSG13_2P_512x32_c2_bm_bist``  4   one codeword each (264 words), port A on
+                                                            the buffer clock, port B on clk_core
+``u_hist[0..3]``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``  4   history records, two 32-bit records a word
+=================  ================================  =====  =========================================
+
+A record's index is ``{die, block[10:0]}``. Bank is index bits 11:10, word
+index bits 9:1 and half index bit 0; a record is written with the bit mask of
+its half. Every macro output is registered in a flop beside its pins, with no
+logic in front of it, because the read access takes about 6.6 ns of the
+8.47 ns period at the slow corner. Each macro's ``A_DLY`` and ``B_DLY`` are tied
+high, as the datasheet asks.
+
+Clocks
+------
+
+=================  ===============  =========  =================================================
+clock              source           period     reaches
+=================  ===============  =========  =================================================
+``clk_core``       pad, left edge   8.474 ns   decoder, encoder, tracker, decode control, port B,
+                                               history banks, BIST and every ``*_BIST_CLK`` pin
+``clk_nand``       pad, left edge   20 ns      sequencer, NAND PHY, buffer port A
+``nand_ck``        ``nand_we_n``    20 ns      NV-DDR CLK, forwarded from clk_nand
+``nand_dqs_wr``    ``nand_dqs``     20 ns      write strobe, delayed from the DQ launch
+``nand_dqs_rd``    ``nand_dqs``     20 ns      read strobe from the die, delayed for capture
+``clk_host``       pad, bottom row  20 ns      host interface
+``clk_ring``       pad, right edge  100 ns     register ring
+=================  ===============  =========  =================================================
+
+The pad clocks are mutually asynchronous. Each crossing uses a two-flop
+synchronizer, a Gray-coded asynchronous FIFO or a handshake, and buffer
+ownership passes by handshake (see :doc:`infrastructure`).
+
+The macros time ``DOUT`` from ``A_CLK`` and ``B_CLK`` only, and select their
+BIST inputs with a plain mux inside. Each buffer's ``A_CLK`` therefore comes
+from a glitch-free clock mux that selects clk_core in BIST and in test mode,
+and ``A_BIST_CLK``, the port A pin flops and the BIST collar take the same net.
+In BIST, port A is then timed as a clk_core path.
+
+Resets and modes
+----------------
+
+``rst_n`` asserts asynchronously and releases through a reset synchronizer in
+each domain. Three ring bits reset the core, NAND and host domains alone, and
+each also resets the partner ends of the crossings into that domain.
+:doc:`interface` gives what each reset does at the ports.
+
+============  =============================  ==========================================================
+mode          constraints                    what runs
+============  =============================  ==========================================================
+func          ``constraints/func.sdc``       every clock at its own period
+bist          ``constraints/bist.sdc``       as func, with the BIST inputs of the macros selected and
+                                             port A on clk_core
+scan_shift    ``constraints/scan_shift.sdc``  ``test_mode`` and ``scan_en`` high, every domain on the
+                                             clk_core pad at 50 ns
+============  =============================  ==========================================================
+
+Pad ring
+--------
+
+The package substrate is reused, so the pad order is fixed. The bottom row
+holds the NAND group and then the host group, each in signal order, with the
+two I/O supply pairs among them. Left to right:
+
+``nand_io[0..7]``, ``nand_dqs``, IOVDD, IOVSS, ``nand_we_n``, ``nand_re_n``,
+``nand_cle``, ``nand_ale``, ``nand_wp_n``, ``nand_ce_n[0..1]``,
+``nand_rb_n[0..1]``, ``clk_host``, ``host_wvalid``, ``host_wready``,
+``host_rvalid``, ``host_rready``, ``host_data[0..7]``, IOVDD, IOVSS,
+``host_data[8..15]``.
+
+That is 43 pads. The left edge holds ``clk_core``, ``clk_nand``, ``rst_n``,
+``test_mode`` and ``scan_en`` with one VDD/VSS and one IOVDD/IOVSS pair. The
+right edge holds ``clk_ring``, ``ring_sdi``, ``ring_upd`` and ``ring_sdo`` with
+one pair of each. The top edge holds two VDD and two VSS pads at a third and
+two thirds of the width. Every pad is a kit I/O cell: ``sg13g2_IOPadIn`` for
+inputs, ``sg13g2_IOPadOut16mA`` for outputs and ``sg13g2_IOPadInOut16mA`` for
+``host_data``, ``nand_io`` and ``nand_dqs``.
+
+Floorplan
+---------
+
+The bottom row sets the die width. With 180 um corners, 180 um deep pads, 80 um
+pad pitch and 140 um from the pad ring to the die edge for the bond pads and the
+seal ring, the die is 2 x 140 + 2 x 180 + 43 x 80 = 4,080 um wide. The core
+leaves 40 um inside the pads on each side for the core power ring, so it is
+3,360 um wide.
+
+The eight macros take 1.203 mm2 (four buffers of 685.5 x 219.8 um and four
+banks of 784.5 x 191.3 um). Utilization counts placed standard cells (clock
+tree and repair buffers in, fill and decap out) with the macros over the core
+area, and its target is 53%. The core height is
+
+    H = (A_macros + A_cells) / (0.53 x 3,360 um)
+
+so each 0.1 mm2 of standard cells adds 56 um. The first full pass measures
+``A_cells`` and fixes ``H``, which then joins the limits at RTL freeze.
+
+The core is laid out in four horizontal bands, from the bottom:
+
+==============  ========  =============================================================
+band            height    contents
+==============  ========  =============================================================
+I/O strip       ~100 um   NAND PHY under the NAND pads, host I/O flops under the host pads
+buffer row      220 um    the four buffers, flipped (MX) so that their pins face up, with
+                          channels of at least 60 um at both ends and in the middle
+logic band      rest      syndrome, Chien and BM above the buffers, encoder and host FIFOs
+                          to the right, sequencer and port A logic to the left, tracker,
+                          ring and BIST controller in the middle, below the history row
+history row     191 um    the four banks (R0) against the top edge, pins facing down
+==============  ========  =============================================================
+
+Only Metal5 crosses a macro, because the macros block Metal1 to Metal4, so the
+Chien XOR trees are placed at reduced density. The history banks span about
+3,140 um; the farthest is up to 1.7 mm from the tracker, so the retry path
+carries one transport stage each way (see :doc:`decode_control`).
+
+Timing budgets
+--------------
+
+==========================================  ================================================
+path                                        budget
+==========================================  ================================================
+SRAM read and write paths                   0.4 ns setup slack at the slow corner, with BIST
+final error counts to the reread queued     7 core cycles at most
+host inputs                                 9 ns max, 2 ns min, from clk_host at the pin
+host outputs                                12 ns clock to out into 10 pF (8 ns output delay)
+NAND writes                                 DQ valid 2.0 ns either side of each DQS edge, 8 pF
+NAND reads                                  DQ edge-aligned to DQS within 1.0 ns
+NAND command pins                           valid 2.0 ns either side of CLK's rising edge
+ring                                        40 ns input and output delay, 10 pF
+==========================================  ================================================
+
+Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast corners, with 0.25 ns setup and 50 ps hold uncertainty and 5% OCV.
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 is fed from the eight core supply pads.
+TopMetal1 straps run vertically and TopMetal2 straps horizontally over the core
+and the macros. Metal5 straps cross each macro's Metal4 supply pins in a macro
+grid and leave Metal5 tracks free between them. Standard-cell rails are on
+Metal1. The static drop limit is 3% of the supply on each core rail; the chip
+is flat, so the whole limit belongs to this level.
+
+Clock trees
+-----------
+
+clk_core enters on the left and runs a trunk along the logic band. The SRAM
+clock pins are balanced with their pin flops. clk_nand serves the NAND corner
+and the port A pins along the buffer row. clk_host stays in the bottom right,
+and clk_ring by the ring pads. ``scan_en`` gets a buffer tree of its own.
+
+Test
+----
+
+In test mode the clock muxes put every domain on the clk_core pad, resets come
+straight from ``rst_n``, and the clock gates are on. Four scan chains of equal
+length (within 5%) run from ``host_data[3:0]`` to ``host_data[7:4]``. The chains
+are stitched by location after global placement and never end on the first
+stage of a synchronizer. ``test_mode`` alone sets the pads so that shift
+patterns never reach the dies. Memory BIST is described in
+:doc:`infrastructure`.
