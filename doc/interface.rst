@@ -88,9 +88,11 @@ A command with another operation code, a nonzero bit in word 1 bits 4:0, or a
 sector field in a program or erase, is rejected. A rejected program's 4,112
 write words are still taken, and dropped.
 
-The host may have at most 8 commands outstanding, a command being outstanding
+The host may have at most 16 commands outstanding, a command being outstanding
 from its word 0 until its status word has moved. The chip holds
-``host_wready`` low on a ninth command's word 0.
+``host_wready`` low on a seventeenth command's word 0. Sixteen reads cover two
+pages, so the array read of the next page can start while the current page
+is still moving, for array times up to about 70 us.
 
 Responses
 ^^^^^^^^^
@@ -199,6 +201,7 @@ CHANGE READ COL.   ``05h``, 2 column cycles, ``E0h``            data output of o
 PROGRAM            ``80h``, 5 address cycles, data, ``10h``     whole page
 ERASE              ``60h``, 3 row cycles, ``D0h``               block
 READ STATUS        ``70h``, 1 status byte                       after program and erase (bit 0 fail)
+SYNCHRONOUS RESET  ``FCh``, wait ready                          ends a program cut off by a core reset
 =================  ===========================================  =====================================
 
 After ``rst_n`` the sequencer runs in SDR timing mode 0, resets both dies,
@@ -213,6 +216,13 @@ Commands and addresses are launched so that CLE, ALE and DQ are valid 2.0 ns
 either side of CLK's rising edge. Write data are launched on both edges of DQS,
 valid 2.0 ns either side of each DQS edge. Read data from the die are edge
 aligned to DQS within 1.0 ns and are captured on a delayed DQS.
+
+The bus timing figures that a die must accept (tADL, tWHR, tCCS, tWB and the
+NV-DDR preambles) are in :doc:`nand`.
+
+A core soft reset during a program's data input ends the program with a
+SYNCHRONOUS RESET (``FCh``) of that die instead of a confirmation, so the page
+stays erased and the die stays in NV-DDR.
 
 The two dies share the bus. The sequencer serves rereads first, then the
 command queue in order. It may start the array read of a later read on the
@@ -239,7 +249,8 @@ bits     field                access  reset    meaning
 3        ``bist_start``       rw      0        a change from 0 to 1 requests a BIST run
 7:4      ``retry_limit``      rw      4        rereads allowed per sector (0 to 15)
 8        ``nvddr_enable``     rw      1        switch the dies to NV-DDR after reset
-15:9     reserved             rw      0
+12:9     ``wr_dly_tap``       rw      8        write strobe delay line tap, see below
+15:13    reserved             rw      0
 16       ``bist_busy``        ro               BIST is running
 17       ``bist_done``        ro               a BIST run ended since ``rst_n``
 18       ``bist_refused``     ro               the last request was refused (not idle)
@@ -253,6 +264,13 @@ bits     field                access  reset    meaning
 =======  ===================  ======  =======  ==================================================
 
 Counters and status clear with ``rst_n`` only.
+
+``wr_dly_tap`` selects how many delay cells the write DQS passes after the DQ
+launch, because the window that one fixed length leaves across corners is too
+narrow. Change it only while no program runs. To train it, you program a test
+page at each tap from 0 to 15, read it back with ``retry_limit`` 0, note the taps
+whose reads end ``FINAL`` with no corrections, and set the middle one. The
+tap for each timing corner and the derivation are in :doc:`nand`.
 
 Resets
 ------
