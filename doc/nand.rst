@@ -8,18 +8,18 @@ dies, and moves codewords between the dies and the buffers through port A.
 forwards CLK and the write strobe through delay lines, and captures read data
 on the delayed read strobe.
 
-==================  =================================================================
-file                contents
-==================  =================================================================
-``nand_seq.sv``     crossings, command queue, die state and scheduler
-``nand_bus.sv``     bus cycle engine (one command, address, wait or burst at a time)
-``nand_porta.sv``   port A streams: read pairs into buffer words, buffer words into
-                    write pairs
-``nand_pkg.sv``     engine operation codes and sector sizes
-``nand_phy.sv``     pad-side launch, strobe gates, delay lines, read FIFO
-``nand_clk_mux.sv`` kit mux that selects WE_n or CLK for ``nand_we_n``
-``dly_line.sv``     chain of kit delay cells
-==================  =================================================================
+====================  =================================================================
+file                  contents
+====================  =================================================================
+``nand_seq.sv``       crossings, command queue, die state and scheduler
+``nand_bus.sv``       bus cycle engine (one command, address, wait or burst at a time)
+``nand_porta.sv``     port A streams: read pairs into buffer words, buffer words into
+                      write pairs
+``nand_pkg.sv``       engine operation codes and sector sizes
+``nand_phy.sv``       pad-side launch, strobe gates, delay lines, read FIFO
+``nand_clk_mux.sv``   kit mux that selects WE_n or CLK for ``nand_we_n``
+``dly_line.sv``       chain of kit delay cells
+====================  =================================================================
 
 Sequencer
 ---------
@@ -101,9 +101,12 @@ Only one die is selected at a time. To change dies the engine ends a read
 burst, raises W/R_n, deselects for one cycle and selects the other die two
 cycles before its first cycle. Consecutive sectors of one page on one die go
 out as back-to-back bursts with one idle cycle between them. A look-ahead
-command to the other die costs about 57 cycles and the first sector after a
-change of die about 38 cycles, because each needs the turnaround, the die
+array read on the other die costs about 48 cycles and the first sector after a
+change of die about 29 cycles, because each needs the turnaround, the die
 change, CHANGE READ COLUMN and tCCS.
+
+State machine
+^^^^^^^^^^^^^
 
 ============  ===========================================================================
 state         what the scheduler does
@@ -133,12 +136,12 @@ data output                        1 pair a CLK cycle while ALE   RE_n low 80 ns
 data input                         1 pair a DQS cycle             WE_n low 60 ns, cycle 100 ns
 tADL, address to data              200 ns                         200 ns
 tWHR, ``70h`` to status            at least 120 ns                at least 120 ns
-tCCS, ``E0h`` to data output       at least 200 ns                at least 200 ns
+tCCS, ``E0h`` to data output       at least 240 ns                at least 300 ns
 tWB, before R/B is trusted         480 ns after the last cycle    480 ns after the last cycle
 tITC, after the timing mode        1 us with both CE_n high       none
-W/R_n low to the first data cycle  3 cycles                       none
-last data cycle to W/R_n high      4 cycles                       none
-W/R_n high to DQ driven            2 cycles                       none
+W/R_n low to the first data cycle  4 cycles                       none
+last data cycle to W/R_n high      at least 5 cycles              none
+W/R_n high to DQ driven            3 cycles                       none
 DQS write preamble, postamble      at least 1.5 and 3 cycles      none
 =================================  =============================  =======================================
 
@@ -317,8 +320,15 @@ The constraints need these clocks and checks:
   of both its edges. The DQ launched by a ``clk_nand`` edge is captured by the
   strobe edge of the same cycle, so the setup check is one cycle earlier than
   the default (a multicycle of 0).
+* tDQSS: every write DQS edge at ``nand_dqs`` lies within 5.0 ns of the
+  matching rising edge of ``nand_ck`` at ``nand_we_n``, both ways, at both
+  corners.
 * ``nand_dqs_rd``: on the ``nand_dqs`` input, through ``u_phy/u_read_gate`` and
   ``u_phy/u_read_line``; DQ arrives within 1.0 ns of each edge.
+
+The cells of each line (``u_phy/u_write_line``, ``u_phy/u_clock_line``,
+``u_phy/u_read_line``) are placed as one group beside the NAND pads, so that
+their wires stay short and alike.
 
 Delay lines
 -----------
@@ -381,9 +391,10 @@ read hold at the capture flop            0.64            5.04
 The write window is only about 0.08 ns wide in total, and 12 cells sit in its
 middle. One cell more or less moves the strobe by 0.6 ns at the slow corner
 and misses it (11 cells give -0.21 ns of setup at the fast corner, 13 give
--0.61 ns of hold at the slow one). Because this is under the 0.1 ns that the
-plan allows, the write line needs the ring-programmable tap select unless
-placed timing shows more room. The read window has about 0.65 ns on each side.
+-0.61 ns of hold at the slow one). Because this is under 0.1 ns a side, the
+write line needs a ring-programmable tap select, set for each corner by case
+analysis at sign-off, unless placed timing shows more room. The read window
+has about 0.65 ns on each side.
 
 CLK is delayed too. With CLK undelayed and the write line as above, DQS arrives
 up to 7.8 ns after CLK at the slow corner and tDQSS fails by 3.04 ns. A clock
@@ -404,18 +415,18 @@ item                                           NAND cycles   per codeword
 =============================================  ============  ==================
 data output of a sector                        528           528
 gap between sectors of one page                1             1
-look-ahead array read on the other die,        57            7.1
+look-ahead array read on the other die,        48            6.0
 once a page
-change of die with CHANGE READ COLUMN and      38            4.8
+change of die with CHANGE READ COLUMN and      29            3.6
 tCCS, once a page
 SET FEATURES on a page type change             about 40      0 in the workload
-total, eight-sector pages alternating dies                   about 541
+total, eight-sector pages alternating dies                   about 539
 =============================================  ============  ==================
 
-The unit testbench measures 539 NAND cycles (1,272 core cycles) a sector over
+The unit testbench measures 537 NAND cycles (1,268 core cycles) a sector over
 64 sectors in pages of eight that alternate between the dies, with tR of 25 us
 and eight commands outstanding. A workload that changes dies at every sector
-pays about 40 cycles each time and misses the figure (about 1,340 core cycles).
+pays about 30 cycles each time and misses the figure (about 1,317 core cycles).
 
 Unit testbench
 --------------
@@ -432,3 +443,21 @@ edge, that tCCS is kept, and that no command reaches a busy die. The run
 prints each step and ends with ``PASS nand_unit_tb``, or stops with a failure
 and a nonzero exit. ``+sdr`` repeats it with ``nvddr_enable`` low, and
 ``+corrupt`` flips one bit in the die's output, which the run must report.
+
+You build and run it with Verilator, which needs the kit's cell models for the
+delay cells, gates and muxes::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style \
+        -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-ZERODLY \
+        --Mdir build/nand/unit --top-module nand_unit_tb -o nand_unit_tb \
+        tests/nand_unit_tb.sv rtl/nand_pkg.sv rtl/nand_seq.sv rtl/nand_bus.sv \
+        rtl/nand_porta.sv rtl/nand_phy.sv rtl/dly_line.sv rtl/nand_clk_mux.sv \
+        rtl/async_fifo.sv rtl/sync_2ff.sv rtl/clk_gate.sv rtl/clk_test_mux.sv \
+        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+    build/nand/unit/nand_unit_tb
+
+In simulation each delay line adds a fixed delay between its two corners
+(5.17 ns write, 3.45 ns clock, 4.10 ns read), because the kit's cell models
+have none. A chip testbench whose die model drives DQ edge aligned with DQS
+therefore captures correctly.
