@@ -157,6 +157,7 @@ signal                   dir    clock     meaning
 ``bist_request``         out    clk_core  one-cycle pulse: ``bist_start`` went from 0 to 1
 ``retry_limit[3:0]``     out    clk_core  ring bits 7:4, reset value 4
 ``nvddr_enable``         out    clk_nand  ring bit 8, reset value 1
+``wr_dly_tap[3:0]``      out    clk_nand  ring bits 12:9, reset value 8, to ``nand_phy``
 ``bist_busy``            in     clk_core  level, from ``mbist_ctrl``
 ``bist_end``             in     clk_core  one-cycle pulse, from ``mbist_ctrl``
 ``bist_fail[7:0]``       in     clk_core  held from ``bist_end`` to the next accepted start
@@ -180,7 +181,10 @@ from a flop.
 ``retry_limit`` passes four synchronizers, and the core-side register takes a new
 value only when two successive samples agree, so it never holds a mix of old
 and new bits. After a core reset it returns to the ring's value within four
-cycles.
+cycles. ``wr_dly_tap`` crosses into ``clk_nand`` the same way, with its own
+register reset by ``rst_nand_n``, and returns to the ring's value within four
+NAND cycles after a NAND reset. The PHY takes it into its tap flops only
+while the write strobe is idle (see :doc:`nand`).
 
 Host interface
 --------------
@@ -210,13 +214,14 @@ Every output to the pads comes straight from a flop. ``host_wvalid`` and
 few gates. The 9 ns input delay leaves about 10 ns for this.
 
 Four ``async_fifo`` instances cross between the domains: ``u_cmd_fifo`` (25 bits,
-8 deep, host to core), ``u_wr_fifo`` (16 bits, 8 deep, host to core),
+16 deep, host to core), ``u_wr_fifo`` (16 bits, 8 deep, host to core),
 ``u_rsp_fifo`` (17 bits, ``rsp_status`` and ``rsp_data``, 8 deep, core to host) and
 ``u_grant_fifo`` (1 bit, 8 deep, core to host, one entry for each ``wr_grant``).
-Eight commands at most are outstanding, so the command FIFO never fills.
+Sixteen commands at most are outstanding, so the command FIFO never fills.
 
-The host side keeps its own count of outstanding commands and a record of
-which of them are reads. When the host ends of the crossings are reset (a core
+The host side keeps its own count of outstanding commands (0 to 16) and a
+record of which of them are reads, in 16 entries with five-bit pointers so
+that a full record is told from an empty one. When the host ends of the crossings are reset (a core
 soft reset), ``host_wready`` and ``host_rvalid`` fall and stay low until the core
 side is back. ``host_if`` then pads the read copy that was moving to 514 words,
 sends ``ABORTED`` for it and for every later outstanding command (each read
@@ -372,6 +377,8 @@ FIFOs, grant FIFO                                   synchronized write pointer
 ``u_ring`` ``bist_start``               pulse       ``pulse_sync`` ring to core
 ``u_ring`` ``retry_limit``              sync        four ``sync_2ff`` bits with a two-sample filter
 ``u_ring`` ``nvddr_enable``             sync        ``sync_2ff`` into clk_nand
+``u_ring`` ``wr_dly_tap``               sync        four ``sync_2ff`` bits into clk_nand with a
+                                                    two-sample filter
 ``u_ring`` ``bist_busy``,               sync        ``sync_2ff`` into clk_ring
 ``sweep_done``, ``nand_ready``
 ``u_ring`` ``bist_end``,                pulse       ``pulse_sync`` core to ring
@@ -416,10 +423,11 @@ bench                  what it checks
 ``infra_host_tb``      26 random commands (reads, programs, erases and rejected
                        commands, with a rejected program's words dropped), the bus
                        turnaround and ``host_data_oe`` at every edge, read throughput
-                       (1,493 words in 1,500 host cycles), the limit of 8
-                       outstanding commands, the BIST hold, a core soft reset in
-                       mid-read (padding and ``ABORTED``) and in mid-program (words
-                       dropped), a host soft reset in mid-read, and a command sent
+                       (1,493 words in 1,500 host cycles), the limit of 16
+                       outstanding commands, a core soft reset with 16 reads
+                       outstanding (16 ``ABORTED``), the BIST hold, a core soft
+                       reset in mid-read (padding and ``ABORTED``) and in
+                       mid-program (words dropped), a host soft reset in mid-read, and a command sent
                        at once after each reset.
 ``infra_bist_tb``      Four ``buf_ram`` and four ``hist_ram`` with ``mbist_ctrl``.
                        Writes and reads through both buffer ports before and after a

@@ -19,6 +19,7 @@ file                  contents
 ``nand_phy.sv``       pad-side launch, strobe gates, delay lines, read FIFO
 ``nand_clk_mux.sv``   kit mux that selects WE_n or CLK for ``nand_we_n``
 ``dly_line.sv``       chain of kit delay cells
+``dly_tap.sv``        delay line with a four-bit tap select (the write line)
 ====================  =================================================================
 
 Sequencer
@@ -43,6 +44,8 @@ sector continuation  528 data cycles                                       the d
 program              ``80h``, 2 column, 3 row, wait, 8 x 528 data cycles,  at the head of the queue
                      ``10h``, R/B, ``70h``, wait, status
 erase                ``60h``, 3 row, ``D0h``, R/B, ``70h``, wait, status   at the head of the queue
+program cut off      ``FCh`` (``FFh`` in SDR), R/B                         a core reset came in the program's data
+                                                                           input, see `Resets`_
 ===================  ====================================================  ===========================================
 
 In NV-DDR a parameter of SET FEATURES goes out as one data pair with the same
@@ -54,7 +57,7 @@ with READ STATUS while a die is busy.
 Queue order and look-ahead
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Commands enter an eight-entry queue in host order. The current operation is
+Commands enter a sixteen-entry queue in host order. The current operation is
 the oldest reread if there is one, else the head of the queue. Each time the
 bus is free the scheduler takes one step, in this order:
 
@@ -76,10 +79,11 @@ before it ends. A data output starts only once its buffer is known, and the
 grants are taken in command order, one for each read and eight for each
 program.
 
-The look-ahead sees only the commands that have reached the queue. With at
-most eight commands outstanding at the host, the next page on the other die
-usually appears when three to five sectors of the current page remain, so
-the array read is hidden while tR stays below about 30 us.
+The look-ahead sees only the commands that have reached the queue. The host
+may have 16 commands outstanding, and at most four of them hold buffers past
+the NAND side, so in a stream of eight-sector pages the next page on the
+other die is already queued when the current page starts. Its array read is
+then hidden while tR stays below about seven sector times (74 us).
 
 Die state
 ^^^^^^^^^
@@ -88,7 +92,8 @@ Die state
 state                  meaning
 =====================  ============================================================================
 page register tag      row and offset of the last array read; cleared by program and erase
-offset settings        the lower-page (``89h``) and upper-page (``8Ah``) offsets; 0 after reset
+offset settings        the lower-page (``89h``) and upper-page (``8Ah``) offsets; 0 after reset,
+                       unknown after a cut-off program, so that the next read sets them again
 busy guard             24 cycles counted once the engine has left the die, then R/B decides
 stream                 die and next sector of a data output that the bus can continue without
                        CHANGE READ COLUMN; cleared by any other bus sequence
@@ -115,10 +120,12 @@ reset         RESET to die 0 and die 1, wait for both R/B
 mode          SET FEATURES ``01h`` to both dies, wait, deselect, wait 1 us, switch to NV-DDR
 decide        take one step of the order above
 emit          hand the steps of one bus sequence to the engine
-program       take a grant for each sector (or send FFh, see below), send it, report it
-confirm       ``10h``
+program       take a grant for each sector, send it, report it; after a core reset go to
+              abort instead
+confirm       ``10h``, or ``FCh`` after a core reset
 busy          wait for R/B, then READ STATUS
 status        take the status byte and report the end
+abort         ``FCh`` sent: wait for R/B, report nothing
 ============  ===========================================================================
 
 Bus timing
@@ -194,9 +201,13 @@ bus sequence in progress runs to its end:
 
 * a sector output ends on the bus, writes nothing more to port A and is not
   reported;
-* a program sends its remaining sectors as FFh bytes, confirms, reads the
-  status and reports nothing, so its page is written but holds no valid
-  codewords;
+* a program still in its data input finishes the sector on the bus, sends
+  no more sectors and no ``10h``, and ends with SYNCHRONOUS RESET (``FCh``) of
+  its die, then waits for R/B and reports nothing. The page stays erased and
+  the die stays in NV-DDR. Because the die may have dropped its read offsets,
+  the sequencer sets them again before the die's next read. With
+  ``nvddr_enable`` low the dies run SDR, which has no ``FCh``, and a plain
+  RESET (``FFh``) is sent instead;
 * an erase, or a program already confirmed, waits for R/B and reads the status
   unreported.
 
@@ -225,6 +236,9 @@ signal                     dir    clock         meaning
 ``nvddr_enable``           in     clk_nand      ring bit 8, already synchronized
 ``a_hold``                 in     clk_nand      already synchronized
 =========================  =====  ============  ===============================================
+
+``nand_phy`` takes ``wr_dly_tap[3:0]`` (ring bits 12:9) from ``cfg_ring``, already
+synchronized into ``clk_nand``.
 
 Sequencer to PHY
 ----------------
@@ -278,9 +292,16 @@ clock edge changes one of them, so the pad changes exactly at the edge and
 never glitches, and each byte is timed as an ordinary path from its launching
 flop. The write strobe is ``clk_nand`` delayed by the write line and gated by a
 latch clock gate whose enable is a rising-edge flop, so DQS rises the line's
-delay after the DQ launch and falls the same delay after the next one. The
-enable changes while the delayed clock is low at both corners, which the gate
-needs.
+delay after the DQ launch and falls the same delay after the next one.
+
+The write line's length is set by four select flops (``write_tap``) that drive
+the S pins of its tap muxes. They take ``wr_dly_tap`` only at a rising edge
+where DQS is not driven and the gate's enable is low, because a mux change can
+put a short pulse on the line. The gate is closed then, and it opens at least
+two cycles later, after the line has settled. A change of ``wr_dly_tap`` during
+a program therefore takes effect between two sectors, and you should still
+change it only while no program runs, as the interface chapter asks. A reset
+of the NAND domain returns the flops to tap 8.
 
 CLK is ``clk_nand`` delayed by the clock line, selected onto ``nand_we_n`` by a
 kit mux while ``bus_nvddr`` is high. In SDR the mux passes the WE_n flop.
@@ -320,6 +341,11 @@ The constraints need these clocks and checks:
   of both its edges. The DQ launched by a ``clk_nand`` edge is captured by the
   strobe edge of the same cycle, so the setup check is one cycle earlier than
   the default (a multicycle of 0).
+* write line tap: case analysis on the S pins of
+  ``u_phy/u_write_line/u_select0`` to ``u_select3`` (bit 0 to 3), set to the
+  corner's sign-off tap of `Write line taps`_: tap 3 (``0011``) at the slow
+  corner and tap 14 (``1110``) at the fast corner. Without it the timer would
+  mix the paths of all sixteen taps.
 * tDQSS: every write DQS edge at ``nand_dqs`` lies within 5.0 ns of the
   matching rising edge of ``nand_ck`` at ``nand_we_n``, both ways, at both
   corners.
@@ -335,24 +361,26 @@ Delay lines
 
 Both strobe windows depend on the delay cells, which are about 2.3 times
 slower at the slow corner (1.08 V, 125 C) than at the fast one (1.32 V,
--40 C). The line must put the strobe inside the window at both corners at
-once. The figures below come from the kit's Liberty tables, with each cell
-driving the next and 3 fF of wire. Pad delays are for 8 pF. All of them are
-estimates until placed and extracted timing replaces them.
+-40 C). No single write line puts DQS inside the DQ window at both corners
+with room to spare, so the write line has a tap select and each corner is
+signed off at its own tap. The clock and read lines are fixed.
 
-===========================================  ============  ============
-element                                      slow (ns)     fast (ns)
-===========================================  ============  ============
-``sg13g2_dlygate4sd3_1``, in a chain         0.602         0.258
-``sg13g2_dlygate4sd2_1``, in a chain         0.310         0.134
-``sg13g2_dlygate4sd1_1``, in a chain         0.227         0.094
-DQ launch, flop and XOR                      0.775         0.352
-DQS gate, CLK to GCLK                        0.347         0.171
-CLK mux and the two test-mode OR gates       0.61 to 0.74  0.28 to 0.33
-output pad into 8 pF, rise / fall            4.07 / 3.88   1.72 / 1.41
-input pad, rise / fall (1 ns board edge)     0.11 / 1.05   0.05 / 0.74
-capture tree of the read strobe (estimate)   0.60          0.25
-===========================================  ============  ============
+The figures below come from the kit's Liberty tables, with each cell driving
+the next and 3 fF of wire, a 0.15 ns slew at the ``clk_nand`` leaf, 8 pF on
+every NAND pad and a 1 ns board edge into the input pads. They are estimates
+until placed and extracted timing replaces them. ``checks/strobe_window.py``
+computes them from the kit's Liberty files and the line parameters of
+``rtl/nand_phy.sv``, prints the tables of this section, and exits nonzero when
+a sign-off margin falls under 0.1 ns or the typical centre tap is not the
+reset value of ``wr_dly_tap``.
+
+====================  =========  ============  =========
+cell, in a chain      slow (ns)  typical (ns)  fast (ns)
+====================  =========  ============  =========
+sg13g2_dlygate4sd3_1  0.605      0.382         0.260
+sg13g2_dlygate4sd2_1  0.313      0.200         0.135
+sg13g2_dlygate4sd1_1  0.229      0.144         0.095
+====================  =========  ============  =========
 
 Each check derates late paths by 1.05 and early paths by 0.95 on the parts
 that are not shared (everything after the ``clk_nand`` leaf), and subtracts
@@ -362,46 +390,94 @@ check. The write checks, for a DQS edge and the DQ launched with it, are:
 * setup: 0.95 x (line + gate + pad) - 1.05 x (DQ launch + pad) - 2.0 - 0.25
 * hold: 10.0 + 0.95 x (DQ launch + pad) - 1.05 x (line + gate + pad) - 2.0 - 0.05
 
-Setup binds at the fast corner and hold at the slow one. The read checks put
-the delayed strobe, less flop setup or hold, against DQ that may move 1.0 ns
-either side of the strobe edge. tDQSS compares the DQS edge with the CLK edge
-at the pins, limited to 5.0 ns (a quarter of tCK) either way.
+Setup binds at the fast corner and hold at the slow one. At the slow corner
+the window between the two is about 3.8 ns wide, and at the fast corner
+about 4.4 ns, but the two windows do not overlap by more than a few tens of
+picoseconds. A line that fits the slow corner (about 8 cells) leaves the fast
+corner 0.6 ns short of setup, and one that fits the fast corner (about 19
+cells) misses hold at the slow corner by over 5 ns. The read checks put the
+delayed strobe, less flop setup or hold from the Liberty tables and 0.6 ns
+(slow) or 0.25 ns (fast) of capture tree, against DQ that may move 1.0 ns
+either side of the strobe edge. tDQSS compares each DQS edge with the same
+CLK edge at the pins, limited to 5.0 ns (a quarter of tCK) either way.
 
-============  =====================  =======  =======  ========================================
-line          cells                  slow     fast     use
-============  =====================  =======  =======  ========================================
-write         12 x sd3               7.23 ns  3.10 ns  DQS from the DQ launch
-clock         8 x sd3                4.82 ns  2.07 ns  CLK on ``nand_we_n``
-read          9 x sd3, 1 x sd2       5.73 ns  2.46 ns  DQS from the pad to the capture flops
-============  =====================  =======  =======  ========================================
+Write line taps
+^^^^^^^^^^^^^^^
 
-=======================================  ==============  ==============
-check (slack)                            slow (ns)       fast (ns)
-=======================================  ==============  ==============
-write DQ setup to DQS                    3.55            0.04
-write DQ hold after DQS                  0.04            4.35
-tDQSS, DQS late against CLK              1.62            3.39
-tDQSS, DQS early against CLK             5.74            5.19
-command setup to CLK                     12.05           9.62
-command hold after CLK                   2.10            5.19
-read setup at the capture flop           3.90            0.65
-read hold at the capture flop            0.64            5.04
-=======================================  ==============  ==============
+``u_phy/u_write_line`` is a ``dly_tap``: 5 ``sg13g2_dlygate4sd3_1`` cells, then
+four stages of 1, 2, 4 and 8 cells, each either passed or bypassed by a
+``sg13g2_mux2_1`` (``u_select0`` to ``u_select3``) whose S pin is bit 0 to 3 of
+the tap. Tap ``n`` therefore has ``5 + n`` cells and always four muxes. The
+line's delay below runs from the ``clk_nand`` leaf to the strobe gate's CLK
+pin. Each window gives write setup / write hold slack in ns.
 
-The write window is only about 0.08 ns wide in total, and 12 cells sit in its
-middle. One cell more or less moves the strobe by 0.6 ns at the slow corner
-and misses it (11 cells give -0.21 ns of setup at the fast corner, 13 give
--0.61 ns of hold at the slow one). Because this is under 0.1 ns a side, the
-write line needs a ring-programmable tap select, set for each corner by case
-analysis at sign-off, unless placed timing shows more room. The read window
-has about 0.65 ns on each side.
+===  =====  =========  =============  ============  =============  =========  =============
+tap  cells  slow line  slow window    typical line  typical        fast line  fast window
+                                                    window
+===  =====  =========  =============  ============  =============  =========  =============
+0    5      3.83       0.30 / 3.77    2.43          -0.79 / 5.19   1.64       -1.38 / 5.98
+1    6      4.44       0.87 / 3.11    2.81          -0.41 / 4.80   1.90       -1.13 / 5.71
+2    7      5.04       1.43 / 2.46    3.19          -0.05 / 4.41   2.16       -0.88 / 5.44
+3    8      5.66       1.99 / 1.80    3.57          0.32 / 4.02    2.42       -0.63 / 5.17
+4    9      6.24       2.54 / 1.17    3.94          0.68 / 3.64    2.67       -0.40 / 4.91
+5    10     6.86       3.10 / 0.51    4.32          1.05 / 3.24    2.93       -0.15 / 4.64
+6    11     7.46       3.66 / -0.13   4.70          1.42 / 2.86    3.18       0.10 / 4.38
+7    12     8.07       4.23 / -0.79   5.08          1.79 / 2.46    3.44       0.35 / 4.11
+8    13     8.64       4.76 / -1.41   5.44          2.14 / 2.09    3.69       0.58 / 3.86
+9    14     9.26       5.33 / -2.07   5.83          2.51 / 1.70    3.95       0.83 / 3.58
+10   15     9.86       5.88 / -2.72   6.20          2.87 / 1.30    4.20       1.08 / 3.32
+11   16     10.47      6.45 / -3.38   6.59          3.23 / 0.89    4.46       1.33 / 3.05
+12   17     11.06      6.99 / -4.01   6.96          3.57 / 0.50    4.71       1.57 / 2.79
+13   18     11.67      7.56 / -4.67   7.34          3.93 / 0.08    4.97       1.82 / 2.52
+14   19     12.27      8.12 / -5.31   7.72          4.28 / -0.32   5.23       2.06 / 2.26
+15   20     12.88      8.68 / -5.97   8.10          4.64 / -0.73   5.49       2.31 / 1.98
+===  =====  =========  =============  ============  =============  =========  =============
 
-CLK is delayed too. With CLK undelayed and the write line as above, DQS arrives
-up to 7.8 ns after CLK at the slow corner and tDQSS fails by 3.04 ns. A clock
-line of half the write line (6 cells) holds tDQSS by only 0.48 ns, because the
-two 4 ns pad paths are derated apart. Eight cells balance tDQSS against the
-hold of the command pins, which are launched on the falling edge and so lose
-hold as CLK moves later. Both then keep at least 1.6 ns.
+The sign-off tap of a corner is the tap whose smaller write margin is
+largest. The base of 5 cells puts the typical corner's centre at tap 8, the
+reset value of ``wr_dly_tap``. A step of one cell is 0.6 ns at the slow corner
+and 0.26 ns at the fast one, so at least six taps pass at every corner and
+the training procedure of the interface chapter can find the middle of
+them. The reset tap fails write hold at the slow corner, so a slow part
+needs training before its first program.
+
+=========  ===============  ========  ==================
+corner     sign-off tap     select    cells in the line
+=========  ===============  ========  ==================
+slow       3                ``0011``  8
+typical    8 (reset value)  ``1000``  13
+fast       14               ``1110``  19
+=========  ===============  ========  ==================
+
+At the sign-off taps every check keeps well over 0.1 ns (estimates from
+Liberty):
+
+=======================================  ===================  ===================
+check (slack)                            slow, tap 3 (ns)     fast, tap 14 (ns)
+=======================================  ===================  ===================
+write DQ setup to DQS                    1.99                 2.06
+write DQ hold after DQS                  1.80                 2.26
+tDQSS, DQS late against CLK              3.09                 1.10
+tDQSS, DQS early against CLK             4.38                 7.22
+command setup to CLK                     11.45                9.34
+command hold after CLK                   2.47                 5.36
+read setup at the capture flop           3.83                 0.64
+read hold at the capture flop            0.72                 5.18
+=======================================  ===================  ===================
+
+The read line (9 x sd3 and 1 x sd2, 5.84 ns slow, 3.70 ns typical and 2.52 ns
+fast) keeps about 0.65 ns on its binding side at each corner, so it needs no
+tap. CLK is delayed by 8 x sd3 (4.86 ns slow, 3.07 ns typical, 2.09 ns fast).
+With CLK undelayed, DQS at the fast tap would arrive too late against CLK
+for tDQSS, and a clock line much longer than 8 cells costs the command pins
+their hold at the slow corner, because they are launched on the falling
+edge.
+
+The strobe gate's enable flop changes on the rising edge of ``clk_nand``. The
+line is between 1.6 ns (fast, tap 0) and 12.9 ns (slow, tap 15) long at every
+tap and corner, so the enable never changes within the gate's setup and
+hold of the delayed clock's rising edge, and the first and last strobe of a
+burst follow the same edge at every tap.
 
 Per-codeword budget
 -------------------
@@ -423,10 +499,13 @@ SET FEATURES on a page type change             about 40      0 in the workload
 total, eight-sector pages alternating dies                   about 539
 =============================================  ============  ==================
 
-The unit testbench measures 537 NAND cycles (1,268 core cycles) a sector over
-64 sectors in pages of eight that alternate between the dies, with tR of 25 us
-and eight commands outstanding. A workload that changes dies at every sector
-pays about 30 cycles each time and misses the figure (about 1,317 core cycles).
+The unit testbench measures 534 NAND cycles (1,260 core cycles) a sector over
+64 sectors in pages of eight that alternate between the dies, with tR of 50 us
+and 16 reads outstanding at the sequencer (counted until their buffer is
+filled). With six outstanding the array read is no longer hidden and the
+figure rises to 1,516 core cycles. A workload that changes dies at every
+sector pays about 30 cycles each time and misses the figure (about 1,317
+core cycles).
 
 Unit testbench
 --------------
@@ -435,14 +514,33 @@ Unit testbench
 behavioural two-die NV-DDR model with 4 ns of board delay out and 1 ns in,
 and a port A model with the wrapper's three-cycle read. It checks test-mode
 pins, initialization, reads of two pages on both dies with a new offset, a
-reread at another offset into its own buffer, a program read back, an erase
-read back, a failed program, the 64-sector stream and its rate, a NAND reset
-and a core reset in mid-transfer followed by a normal read, and the port A
-hold. The model also checks that write DQ is stable for 1 ns around each DQS
-edge, that tCCS is kept, and that no command reaches a busy die. The run
-prints each step and ends with ``PASS nand_unit_tb``, or stops with a failure
-and a nonzero exit. ``+sdr`` repeats it with ``nvddr_enable`` low, and
-``+corrupt`` flips one bit in the die's output, which the run must report.
+reread at another offset into its own buffer, a program read back, programs
+at the slow and fast sign-off taps (3 and 14) read back, an erase read back,
+a failed program, the 64-sector stream and its rate, a NAND reset and a core
+reset in mid-transfer followed by a normal read, a core reset in a program's
+data input, and the port A hold. After the cut-off program it checks that the
+die got exactly one ``FCh`` and no ``10h``, that the page reads back erased and
+the die is still in its timing mode, and that reads at a nonzero offset are
+right again (the model clears the offsets on ``FCh``).
+
+The model checks that write DQ is stable for 1 ns around each DQS edge, that
+tCCS is kept, that no command reaches a busy die and that ``FCh`` comes only in
+NV-DDR. It also records how long after the last DQ change each write DQS edge
+comes, and after every program the testbench compares the shortest of these
+with the line's simulation delay at the current tap. The run prints each step
+and ends with ``PASS nand_unit_tb``, or stops with a failure and a nonzero
+exit.
+
+==========================  ==================================================================
+option                      effect
+==========================  ==================================================================
+``+sdr``                    run with ``nvddr_enable`` low (the cut-off program ends with ``FFh``)
+``+wr_dly_tap=N``           start at tap N instead of 8
+``+outstanding=N``          stream with N reads outstanding instead of 16
+``+corrupt``                flip one bit in the die's output, which the run must report
+``+tapfault``               hold the PHY's tap flops at 8, which the strobe check must report
+``+offsetfault``            keep the offsets known after ``FCh``, which the read-back must report
+==========================  ==================================================================
 
 You build and run it with Verilator, which needs the kit's cell models for the
 delay cells, gates and muxes::
@@ -451,13 +549,16 @@ delay cells, gates and muxes::
         -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-ZERODLY \
         --Mdir build/nand/unit --top-module nand_unit_tb -o nand_unit_tb \
         tests/nand_unit_tb.sv rtl/nand_pkg.sv rtl/nand_seq.sv rtl/nand_bus.sv \
-        rtl/nand_porta.sv rtl/nand_phy.sv rtl/dly_line.sv rtl/nand_clk_mux.sv \
-        rtl/async_fifo.sv rtl/sync_2ff.sv rtl/clk_gate.sv rtl/clk_test_mux.sv \
+        rtl/nand_porta.sv rtl/nand_phy.sv rtl/dly_line.sv rtl/dly_tap.sv \
+        rtl/nand_clk_mux.sv rtl/async_fifo.sv rtl/sync_2ff.sv rtl/clk_gate.sv \
+        rtl/clk_test_mux.sv \
         $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
         $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
     build/nand/unit/nand_unit_tb
 
-In simulation each delay line adds a fixed delay between its two corners
-(5.17 ns write, 3.45 ns clock, 4.10 ns read), because the kit's cell models
-have none. A chip testbench whose die model drives DQ edge aligned with DQS
-therefore captures correctly.
+In simulation each delay line adds a fixed delay, because the kit's cell
+models have none: 3.45 ns for the clock line and 4.10 ns for the read line,
+between their two corners, and 2.43 ns plus 0.382 ns a tap for the write line,
+its typical figures. At tap 8 DQS follows the DQ change by 5.49 ns. A chip
+testbench whose die model drives DQ edge aligned with DQS therefore captures
+correctly.

@@ -470,13 +470,13 @@ module infra_host_tb;
         $display("outstanding limit");
         core_pause = 1'b1;
         mark = words_taken;
-        for (int i = 0; i < 10; i++) begin
+        for (int i = 0; i < 18; i++) begin
             send_command(4'd3, 1'b0, 11'(100 + i), 8'd0, 3'd0, 5'd0);
         end
-        repeat (400) @(posedge clk_host_g);
-        $display("  %0d words taken with 10 commands offered", words_taken - mark);
-        if (words_taken - mark != 16 || host_wready) begin
-            $display("ERROR the ninth command was taken");
+        repeat (600) @(posedge clk_host_g);
+        $display("  %0d words taken with 18 commands offered", words_taken - mark);
+        if (words_taken - mark != 32 || host_wready) begin
+            $display("ERROR expected exactly 16 commands taken");
             errors++;
         end
         if (host_idle) begin
@@ -488,6 +488,38 @@ module infra_host_tb;
         repeat (10) @(posedge clk_core_g);
         if (!host_idle) begin
             $display("ERROR host_idle low with nothing outstanding");
+            errors++;
+        end
+
+        $display("core soft reset with 16 reads outstanding");
+        core_pause = 1'b1;
+        mark = words_taken;
+        for (int i = 0; i < 16; i++) begin
+            send_command(4'd1, 1'b1, 11'(120 + i), 8'd5, 3'(i), 5'd0);
+        end
+        cycles = 0;
+        while (words_taken - mark < 32 && cycles < 2000) begin
+            @(posedge clk_host_g);
+            cycles++;
+        end
+        @(posedge clk_ring);
+        soft_rst_core = 1'b1;
+        for (int i = 0; i < expected.size(); i++) begin
+            expected[i].abortable = 1'b1;
+        end
+        aborted = 0;
+        repeat (4) @(posedge clk_host_g);
+        quiet_check = 1;
+        repeat (3) @(posedge clk_ring);
+        @(posedge clk_host_g);
+        quiet_check = 0;
+        @(posedge clk_ring);
+        soft_rst_core = 1'b0;
+        core_pause = 1'b0;
+        wait_drained(200000);
+        $display("  %0d commands ended ABORTED", aborted);
+        if (aborted != 16) begin
+            $display("ERROR expected 16 ABORTED, got %0d", aborted);
             errors++;
         end
 

@@ -9,7 +9,7 @@ module nand_unit_tb;
     localparam int  PAGE_BYTES  = 8448;
 
     // Die timing of the model, in ns
-    localparam int T_R    = 25000;
+    localparam int T_R    = 50000;
     localparam int T_PROG = 60000;
     localparam int T_BERS = 120000;
     localparam int T_FEAT = 1000;
@@ -28,6 +28,7 @@ module nand_unit_tb;
     logic rst_nand_x_core_n = 1'b0;
     logic test_mode = 1'b0;
     logic nvddr_enable = 1'b1;
+    logic [3:0] wr_dly_tap = 4'd8;
 
     always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
 
@@ -150,6 +151,7 @@ module nand_unit_tb;
         .clk_nand     (clk_nand),
         .rst_n        (rst_nand_n),
         .test_mode    (test_mode),
+        .wr_dly_tap   (wr_dly_tap),
         .bus_nvddr    (bus_nvddr),
         .bus_ce_n     (bus_ce_n),
         .bus_cle      (bus_cle),
@@ -317,6 +319,7 @@ module nand_unit_tb;
     int          array_reads [2];
     int          feature_writes [2];
     int          resets [2];
+    int          sync_resets [2];
     int          column_changes [2];
     bit          dout_cycle = 1'b0;
     int          out_die = 0;
@@ -362,7 +365,7 @@ module nand_unit_tb;
         if (verbose) begin
             $display("[%0t] die %0d command %02h", $time, die, value);
         end
-        if (die_busy[die] && value != 8'h70 && value != 8'hff) begin
+        if (die_busy[die] && value != 8'h70 && value != 8'hff && value != 8'hfc) begin
             fail($sformatf("die %0d command %02h while busy", die, value));
         end
         status_mode[die] = 1'b0;
@@ -370,6 +373,18 @@ module nand_unit_tb;
             8'hff: begin
                 resets[die]++;
                 mode_nvddr[die]    = 0;
+                feature_lower[die] = 8'h00;
+                feature_upper[die] = 8'h00;
+                page_valid[die]    = 1'b0;
+                state[die]         = M_IDLE;
+                go_busy(die, T_RST);
+            end
+            8'hfc: begin
+                // Drop the data input; the offsets may be lost too
+                if (mode_nvddr[die] == 0) begin
+                    fail("FCh in SDR");
+                end
+                sync_resets[die]++;
                 feature_lower[die] = 8'h00;
                 feature_upper[die] = 8'h00;
                 page_valid[die]    = 1'b0;
@@ -572,6 +587,7 @@ module nand_unit_tb;
     // Take NV-DDR write data on both strobe edges
     real dq_change_time = 0.0;
     real dqs_edge_time = 0.0;
+    real dqs_lead_min = 1.0e9;
 
     always @(chip_dq) begin
         dq_change_time = $realtime;
@@ -586,6 +602,9 @@ module nand_unit_tb;
         if (chip_dqs_oe && d >= 0 && mode_nvddr[d] != 0 && die_wr_n) begin
             if ($realtime - dq_change_time < 1.0) begin
                 fail($sformatf("write DQ only %0.2f ns before DQS", $realtime - dq_change_time));
+            end
+            if ($realtime - dq_change_time < dqs_lead_min) begin
+                dqs_lead_min = $realtime - dq_change_time;
             end
             model_data_in(d, die_dq, chip_dqs);
         end
@@ -742,6 +761,52 @@ module nand_unit_tb;
         check_sector(buffer, die, block, page, sector, offset, label);
     endtask
 
+    // Program a page from the buffers
+    task automatic program_page(int die, int block, int page, string label);
+        automatic done_t       entry;
+        automatic logic [18:0] row = {11'(block), 8'(page)};
+        dqs_lead_min = 1.0e9;
+        push_command(command(2, die, block, page, 0, 0));
+        for (int s = 0; s < 8; s++) begin
+            automatic int b = s % 4;
+            for (int w = 0; w < 264; w++) begin
+                for (int k = 0; k < 4; k++) begin
+                    buffers[b][w][8*k +: 8] = program_pattern(row, s * 1056 + w * 4 + k);
+                end
+            end
+            push_grant(b);
+            wait_done(entry, 200);
+            if (entry.kind != 1 || entry.buffer != b) begin
+                fail($sformatf("%s: sector %0d done kind %0d buffer %0d", label, s, entry.kind, entry.buffer));
+            end
+        end
+        wait_done(entry, 300);
+        if (entry.kind != 2 || entry.fail_bit != 0) begin
+            fail($sformatf("%s: end done wrong", label));
+        end
+        for (int c = 0; c < PAGE_BYTES; c++) begin
+            if (!programmed[die].exists(row) || programmed[die][row][c] !== program_pattern(row, c)) begin
+                fail($sformatf("%s: programmed byte %0d wrong", label, c));
+                break;
+            end
+        end
+    endtask
+
+    // Compare the write strobe delay with the tap
+    // In simulation the line adds 2.43 ns and 0.382 ns a tap, so DQS follows
+    // the DQ change by exactly that much at the die.
+    task automatic check_strobe(string label);
+        automatic real expected = 2.43 + 0.382 * real'(wr_dly_tap);
+        if (!nvddr_enable) begin
+            return;
+        end
+        if (dqs_lead_min < expected - 0.05 || dqs_lead_min > expected + 0.05) begin
+            fail($sformatf("%s: DQS %0.2f ns after DQ, tap %0d needs %0.2f ns", label, dqs_lead_min, wr_dly_tap, expected));
+        end else begin
+            $display("[%0t] %s: DQS %0.2f ns after DQ at tap %0d", $time, label, dqs_lead_min, wr_dly_tap);
+        end
+    endtask
+
     // Reset the NAND side and the crossings
     task automatic reset_all();
         rst_nand_n        = 1'b0;
@@ -776,6 +841,11 @@ module nand_unit_tb;
         automatic int    fails;
         automatic real   span;
         automatic real   per_sector;
+        automatic int    tap;
+        automatic int    outstanding;
+        automatic int    resets_before;
+        automatic int    sync_before;
+        automatic logic [3:0] start_tap;
 
         if ($test$plusargs("verbose")) begin
             verbose = 1'b1;
@@ -785,6 +855,17 @@ module nand_unit_tb;
         end
         if ($test$plusargs("corrupt")) begin
             corrupt = 1'b1;
+        end
+        if ($value$plusargs("wr_dly_tap=%d", tap)) begin
+            wr_dly_tap = 4'(tap);
+        end
+        start_tap = wr_dly_tap;
+        if ($test$plusargs("tapfault")) begin
+            force u_phy.write_tap = 4'd8;
+        end
+        if ($test$plusargs("offsetfault")) begin
+            force u_seq.lower_known = 2'b11;
+            force u_seq.upper_known = 2'b11;
         end
         for (int d = 0; d < 2; d++) begin
             mode_nvddr[d]    = 0;
@@ -798,6 +879,7 @@ module nand_unit_tb;
             array_reads[d]   = 0;
             feature_writes[d] = 0;
             resets[d]        = 0;
+            sync_resets[d]   = 0;
             column_changes[d] = 0;
             ccs_time[d]      = 0.0;
         end
@@ -864,31 +946,21 @@ module nand_unit_tb;
 
         // Program a page from the buffers
         $display("[%0t] step 4: program", $time);
-        push_command(command(2, 1, 5, 6, 0, 0));
-        for (int s = 0; s < 8; s++) begin
-            automatic int b = s % 4;
-            for (int w = 0; w < 264; w++) begin
-                for (int k = 0; k < 4; k++) begin
-                    buffers[b][w][8*k +: 8] = program_pattern({11'd5, 8'd6}, s * 1056 + w * 4 + k);
-                end
-            end
-            push_grant(b);
-            wait_done(entry, 200);
-            if (entry.kind != 1 || entry.buffer != b) begin
-                fail($sformatf("program sector %0d done kind %0d buffer %0d", s, entry.kind, entry.buffer));
-            end
-        end
-        wait_done(entry, 300);
-        if (entry.kind != 2 || entry.fail_bit != 0) begin
-            fail("program end done wrong");
-        end
-        for (int c = 0; c < PAGE_BYTES; c++) begin
-            if (programmed[1][{11'd5, 8'd6}][c] !== program_pattern({11'd5, 8'd6}, c)) begin
-                fail($sformatf("programmed byte %0d wrong", c));
-                break;
-            end
-        end
+        program_page(1, 5, 6, "program die 1 page 6");
+        check_strobe("program die 1 page 6");
         read_sector(2, 1, 5, 6, 3, 0, "read back die 1 page 6 sector 3");
+
+        // Program at the sign-off taps of the slow and fast corners
+        $display("[%0t] step 4b: write strobe taps", $time);
+        for (int i = 0; i < 2; i++) begin
+            automatic logic [3:0] next_tap = i == 0 ? 4'd3 : 4'd14;
+            wr_dly_tap = next_tap;
+            repeat (4) @(posedge clk_nand);
+            program_page(0, 12, 20 + i, $sformatf("program die 0 page %0d at tap %0d", 20 + i, next_tap));
+            check_strobe($sformatf("program at tap %0d", next_tap));
+            read_sector(1, 0, 12, 20 + i, 7, 0, $sformatf("read back die 0 page %0d sector 7", 20 + i));
+        end
+        wr_dly_tap = start_tap;
 
         // Erase a block and read it back blank
         $display("[%0t] step 5: erase", $time);
@@ -912,12 +984,15 @@ module nand_unit_tb;
             fail("program fail bit not reported");
         end
 
-        // Stream 64 sectors from both dies with 8 commands outstanding
-        $display("[%0t] step 7: 64 sectors from both dies", $time);
+        // Stream 64 sectors from both dies with 16 commands outstanding
+        if (!$value$plusargs("outstanding=%d", outstanding)) begin
+            outstanding = 16;
+        end
+        $display("[%0t] step 7: 64 sectors from both dies, %0d outstanding, tR %0d us", $time, outstanding, T_R / 1000);
         if (nvddr_enable) fork
             begin
                 for (int i = 0; i < 64; i++) begin
-                    while (issued - finished >= 8) begin
+                    while (issued - finished >= outstanding) begin
                         @(posedge clk_core);
                     end
                     push_command(command(1, (i / 8) % 2, 20 + i / 8, 2 * (i / 8), i % 8, 0));
@@ -1004,8 +1079,52 @@ module nand_unit_tb;
         end
         read_sector(2, 0, 31, 2, 5, 0, "read after core reset");
 
+        // Cut off a program's data input with a core reset
+        $display("[%0t] step 10: core reset in a program's data input", $time);
+        push_command(command(3, 1, 40, 0, 0, 0));
+        wait_done(entry, 400);
+        read_sector(0, 1, 41, 2, 0, 2, "read die 1 block 41 at offset +2");
+        resets_before = resets[1];
+        sync_before   = sync_resets[1];
+        push_command(command(2, 1, 40, 2, 0, 0));
+        for (int s = 0; s < 2; s++) begin
+            push_grant(s);
+            wait_done(entry, 200);
+        end
+        push_grant(2);
+        wait (u_seq.u_porta.tx_busy === 1'b1);
+        #2000;
+        rst_nand_x_core_n = 1'b0;
+        rst_core_x_nand_n = 1'b0;
+        #500;
+        @(negedge clk_nand);
+        rst_nand_x_core_n = 1'b1;
+        @(negedge clk_core);
+        rst_core_x_nand_n = 1'b1;
+        #1000;
+        while (!nand_idle) begin
+            @(posedge clk_core);
+        end
+        if (dones.size() != 0) begin
+            fail("a done was reported for the cut-off program");
+        end
+        if (programmed[1].exists({11'd40, 8'd2})) begin
+            fail("the cut-off program was confirmed");
+        end
+        if (nvddr_enable && (sync_resets[1] != sync_before + 1 || resets[1] != resets_before)) begin
+            fail("die 1 did not get exactly one FCh");
+        end
+        if (!nvddr_enable && resets[1] != resets_before + 1) begin
+            fail("die 1 did not get exactly one RESET");
+        end
+        if (mode_nvddr[1] != int'(nvddr_enable)) begin
+            fail("die 1 left its timing mode");
+        end
+        read_sector(3, 1, 40, 2, 4, 2, "read cut-off page at offset +2");
+        read_sector(0, 1, 41, 2, 1, 2, "read die 1 block 41 again at offset +2");
+
         // Hand port A to BIST while idle
-        $display("[%0t] step 10: port A hold", $time);
+        $display("[%0t] step 11: port A hold", $time);
         while (!nand_idle) begin
             @(posedge clk_core);
         end
