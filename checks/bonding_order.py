@@ -1,0 +1,324 @@
+#!/usr/bin/env python3
+# Pad ring and bonding order
+
+import argparse
+import math
+import os
+import re
+import struct
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout_reader as layout  # noqa: E402
+
+SUPPLY_KINDS = {"vdd": "VDD", "vss": "VSS", "iovdd": "IOVDD", "iovss": "IOVSS"}
+
+# Supply pads of each side
+# The bottom row's supplies are in the plan's list itself; the others are stated in words there.
+SIDE_SUPPLIES = {
+    "left": {"VDD": 1, "VSS": 1, "IOVDD": 1, "IOVSS": 1},
+    "right": {"VDD": 1, "VSS": 1, "IOVDD": 1, "IOVSS": 1},
+    "top": {"VDD": 2, "VSS": 2},
+}
+
+
+def expand(item):
+    """Expand nand_io[0..7] into its bits."""
+    found = re.fullmatch(r"(\w+)\[(\d+)\.\.(\d+)\]", item)
+    if not found:
+        return [item]
+    name, first, last = found.group(1), int(found.group(2)), int(found.group(3))
+    step = 1 if last >= first else -1
+    return [f"{name}[{bit}]" for bit in range(first, last + step, step)]
+
+
+def read_plan(path):
+    """Take the pad ring from the plan: the bottom row's list and each side's signals."""
+    text = layout.read_text(path, "plan")
+    section = re.search(r"\nPad ring\n-+\n(.*?)(\n\S[^\n]*\n-+\n|\Z)", text, re.S)
+    if not section:
+        raise layout.CheckError(f"{path} has no section 'Pad ring'")
+    body = section.group(1)
+    listing = re.search(r"Left to right:\s*\n\s*\n(.*?)\n\s*\n", body, re.S)
+    if not listing:
+        raise layout.CheckError(f"the pad ring section of {path} has no list after 'Left to right:'")
+    bottom = []
+    for item in re.split(r",", listing.group(1).replace("\n", " ")):
+        item = item.strip().rstrip(".").replace("``", "")
+        if item:
+            bottom.extend(expand(item))
+    sides = {}
+    flat = " ".join(body.split())
+    for side in ("left", "right", "top"):
+        sentence = re.search(rf"The {side} edge holds (.*?)\.(\s|$)", flat)
+        if not sentence:
+            raise layout.CheckError(f"the pad ring section of {path} says nothing of the {side} edge")
+        names = []
+        for item in re.findall(r"``([^`]+)``", sentence.group(1)):
+            names.extend(expand(item))
+        sides[side] = names
+    return bottom, sides
+
+
+def supply_kind(master):
+    name = master.lower()
+    for ending in ("iovdd", "iovss", "vdd", "vss"):
+        if name.endswith(ending):
+            return SUPPLY_KINDS[ending]
+    return None
+
+
+def pad_ring(design, library):
+    """Find every I/O pad with its label (port or supply), side and bond pad."""
+    pads = []
+    bonds = []
+    port_of_net = {}
+    for port, info in design.ports.items():
+        port_of_net[info["net"]] = port
+    net_of_pin = layout.net_index(design)
+    die_x0, die_y0, die_x1, die_y1 = (value / design.units for value in design.die)
+    for component in design.components.values():
+        macro = library.macros.get(component.master)
+        if macro is None or component.box is None:
+            continue
+        kind = macro.kind.split()
+        x0, y0, x1, y1 = component.box
+        center = ((x0 + x1) / 2, (y0 + y1) / 2)
+        if kind[:1] == ["COVER"]:
+            bonds.append({"name": component.name, "center": center})
+            continue
+        if kind[:1] != ["PAD"] or "SPACER" in kind:
+            continue
+        if "POWER" in kind:
+            label = supply_kind(component.master)
+            if label is None:
+                raise layout.CheckError(f"supply pad {component.name} has a master {component.master} of no known kind")
+        else:
+            net = net_of_pin.get((component.name, "pad"))
+            label = port_of_net.get(net)
+            if label is None:
+                raise layout.CheckError(f"pad {component.name} reaches no port (its pad pin is on net {net})")
+        distances = {"bottom": center[1] - die_y0, "top": die_y1 - center[1],
+                     "left": center[0] - die_x0, "right": die_x1 - center[0]}
+        side = min(distances, key=distances.get)
+        pads.append({"name": component.name, "master": component.master, "label": label,
+                     "center": center, "side": side, "bond": None})
+    for bond in bonds:
+        nearest = min(pads, key=lambda pad: (pad["center"][0] - bond["center"][0]) ** 2
+                      + (pad["center"][1] - bond["center"][1]) ** 2, default=None)
+        if nearest is not None:
+            if nearest["bond"] is not None:
+                raise layout.CheckError(f"pad {nearest['name']} has two bond pads, {nearest['bond']['name']} "
+                                        f"and {bond['name']}")
+            nearest["bond"] = bond
+    return pads
+
+
+def along(pad, side):
+    """Position along a side: left to right, bottom to top."""
+    return pad["center"][0] if side in ("bottom", "top") else pad["center"][1]
+
+
+def check_ring(design, library, plan_path, report):
+    """Hold the pad ring to the plan; print each finding and return the count of faults."""
+    bottom_plan, side_plan = read_plan(plan_path)
+    report(f"plan: bottom row of {len(bottom_plan)} pads, left {', '.join(side_plan['left'])}, "
+           f"right {', '.join(side_plan['right'])}, top supplies only")
+    pads = pad_ring(design, library)
+    faults = 0
+    die_width = (design.die[2] - design.die[0]) / design.units
+
+    # Count the pads
+    signals = [pad for pad in pads if pad["label"] not in SUPPLY_KINDS.values()]
+    supplies = [pad for pad in pads if pad["label"] in SUPPLY_KINDS.values()]
+    report(f"pads: {len(pads)} ({len(signals)} signal, {len(supplies)} supply) in a die {die_width:.1f} um wide")
+    signal_ports = sorted(port for port, info in design.ports.items()
+                          if info["use"] == "SIGNAL")
+    labels = [pad["label"] for pad in signals]
+    for port in signal_ports:
+        if labels.count(port) != 1:
+            report(f"  FAULT: port {port} has {labels.count(port)} pads")
+            faults += 1
+    unbonded = [pad["name"] for pad in pads if pad["bond"] is None]
+    if unbonded:
+        report(f"  FAULT: {len(unbonded)} pads have no bond pad, such as {', '.join(unbonded[:4])}")
+        faults += 1
+
+    # Check the bottom row in bonding order
+    # The bond pads' order is the bonding order; the pads must agree with it.
+    row = sorted((pad for pad in pads if pad["side"] == "bottom"), key=lambda pad: along(pad, "bottom"))
+    bonded = sorted((pad for pad in row if pad["bond"]), key=lambda pad: pad["bond"]["center"][0])
+    if [pad["name"] for pad in bonded] != [pad["name"] for pad in row if pad["bond"]]:
+        report("  FAULT: the bottom row's bond pads are not in the order of their pads")
+        faults += 1
+    report(f"bottom row: {len(row)} pads, plan {len(bottom_plan)}")
+    report(f"  {'#':>3}  {'x um':>8}  {'found':<16} {'plan':<16}")
+    for index in range(max(len(row), len(bottom_plan))):
+        found = row[index]["label"] if index < len(row) else "-"
+        x = f"{along(row[index], 'bottom'):8.1f}" if index < len(row) else " " * 8
+        expected = bottom_plan[index] if index < len(bottom_plan) else "-"
+        mark = "" if found == expected else "   <- FAULT"
+        report(f"  {index:>3}  {x}  {found:<16} {expected:<16}{mark}")
+        if found != expected:
+            faults += 1
+
+    # Check the other sides by group
+    for side in ("left", "right", "top"):
+        group = sorted((pad for pad in pads if pad["side"] == side), key=lambda pad: along(pad, side))
+        found_signals = sorted(pad["label"] for pad in group if pad["label"] not in SUPPLY_KINDS.values())
+        found_supplies = {}
+        for pad in group:
+            if pad["label"] in SUPPLY_KINDS.values():
+                found_supplies[pad["label"]] = found_supplies.get(pad["label"], 0) + 1
+        report(f"{side} edge: {', '.join(pad['label'] for pad in group)}")
+        if found_signals != sorted(side_plan[side]):
+            report(f"  FAULT: signals {', '.join(found_signals) or 'none'}, plan {', '.join(side_plan[side]) or 'none'}")
+            faults += 1
+        if found_supplies != SIDE_SUPPLIES[side]:
+            report(f"  FAULT: supplies {found_supplies}, plan {SIDE_SUPPLIES[side]}")
+            faults += 1
+
+    # Check the top supplies at a third and two thirds of the width
+    top = sorted((pad for pad in pads if pad["side"] == "top"), key=lambda pad: along(pad, "top"))
+    if len(top) == 4:
+        for pair, share in ((top[:2], 1 / 3), (top[2:], 2 / 3)):
+            middle = sum(along(pad, "top") for pad in pair) / 2
+            target = die_width * share
+            kinds = sorted(pad["label"] for pad in pair)
+            pitch = max(layout_width(library, pad["master"]) for pad in pair)
+            verdict = "ok"
+            if abs(middle - target) > pitch or kinds != ["VDD", "VSS"]:
+                verdict = "FAULT"
+                faults += 1
+            report(f"  top pair {'/'.join(kinds)} centred at {middle:.1f} um, target {target:.1f} um "
+                   f"(within {pitch:.0f} um): {verdict}")
+    return faults
+
+
+def layout_width(library, master):
+    return library.macro(master).width
+
+
+def read_gds_references(path, top):
+    """Return the instances in the top cell of a GDS: master, origin in um, mirrored, angle."""
+    if not path or not os.path.isfile(path):
+        raise layout.CheckError(f"GDS {path} is missing")
+    with open(path, "rb") as handle:
+        data = handle.read()
+    references = {}
+    structure = None
+    element = None
+    unit = None
+    index = 0
+    while index + 4 <= len(data):
+        length, record, _ = struct.unpack(">HBB", data[index:index + 4])
+        if length < 4:
+            raise layout.CheckError(f"GDS {path} is damaged at byte {index}")
+        body = data[index + 4:index + length]
+        index += length
+        if record == 0x03:
+            # UNITS: user unit in database units, database unit in meters
+            unit = gds_real(body[8:16]) * 1e6
+        elif record == 0x06:
+            structure = body.rstrip(b"\0").decode(errors="replace")
+            references.setdefault(structure, [])
+        elif record == 0x0A:
+            element = {"master": None, "mirrored": False, "angle": 0.0, "origin": None}
+        elif record == 0x12 and element is not None:
+            element["master"] = body.rstrip(b"\0").decode(errors="replace")
+        elif record == 0x1A and element is not None:
+            element["mirrored"] = bool(struct.unpack(">H", body[:2])[0] & 0x8000)
+        elif record == 0x1C and element is not None:
+            element["angle"] = gds_real(body[:8])
+        elif record == 0x10 and element is not None and element["master"] is not None:
+            element["origin"] = struct.unpack(">ii", body[:8])
+        elif record == 0x11:
+            if element is not None and element["master"] is not None and element["origin"] is not None:
+                references[structure].append(element)
+            element = None
+        elif record == 0x04:
+            break
+    if unit is None:
+        raise layout.CheckError(f"GDS {path} has no UNITS record")
+    if top not in references:
+        raise layout.CheckError(f"GDS {path} has no cell {top}")
+    for element in references[top]:
+        element["origin"] = (element["origin"][0] * unit, element["origin"][1] * unit)
+    return references[top]
+
+
+def gds_real(raw):
+    """Decode an eight-byte GDS real."""
+    value = struct.unpack(">Q", raw)[0]
+    sign = -1.0 if value >> 63 else 1.0
+    exponent = ((value >> 56) & 0x7F) - 64
+    mantissa = (value & 0x00FFFFFFFFFFFFFF) / float(1 << 56)
+    return sign * mantissa * 16.0 ** exponent
+
+
+def check_gds(design, library, gds_path, report):
+    """Find each pad of the DEF at the same place in the GDS; return the count of faults."""
+    references = read_gds_references(gds_path, design.name)
+    report(f"GDS {gds_path}: {len(references)} instances in {design.name}")
+    centres = {}
+    for element in references:
+        macro = library.macros.get(element["master"])
+        if macro is None:
+            continue
+        corners = []
+        for x, y in ((0.0, 0.0), (macro.width, macro.height)):
+            if element["mirrored"]:
+                y = -y
+            angle = math.radians(element["angle"])
+            corners.append((element["origin"][0] + x * math.cos(angle) - y * math.sin(angle),
+                            element["origin"][1] + x * math.sin(angle) + y * math.cos(angle)))
+        centre = ((corners[0][0] + corners[1][0]) / 2, (corners[0][1] + corners[1][1]) / 2)
+        centres.setdefault(element["master"], []).append(centre)
+    faults = 0
+    checked = 0
+    for pad in pad_ring(design, library):
+        found = [centre for centre in centres.get(pad["master"], [])
+                 if abs(centre[0] - pad["center"][0]) < 0.01 and abs(centre[1] - pad["center"][1]) < 0.01]
+        checked += 1
+        if len(found) != 1:
+            report(f"  FAULT: pad {pad['label']} ({pad['name']}, {pad['master']}) is not at "
+                   f"({pad['center'][0]:.2f}, {pad['center'][1]:.2f}) in the GDS")
+            faults += 1
+    report(f"  {checked - faults} of {checked} pads of the DEF at their places in the GDS")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the pad ring and bottom-row bonding order of a DEF.")
+    parser.add_argument("--def", dest="def_path", default="build/flow/final.def")
+    parser.add_argument("--config", default="flow/config.tcl", help="flow settings that list the LEF views")
+    parser.add_argument("--plan", default="doc/plan.rst")
+    parser.add_argument("--gds", help="final GDS, whose pads must lie where the DEF has them")
+    arguments = parser.parse_args()
+
+    try:
+        print(f"bonding order: settings {arguments.config}")
+        settings = layout.read_settings(arguments.config)
+        library = layout.read_lefs(settings.get("lefs", []))
+        print(f"bonding order: reading {arguments.def_path}")
+        design = layout.read_def(arguments.def_path)
+        layout.place_boxes(design, library)
+        faults = check_ring(design, library, arguments.plan, print)
+        if arguments.gds:
+            faults += check_gds(design, library, arguments.gds, print)
+        else:
+            print("bonding order: no GDS given, so only the DEF is checked")
+    except layout.CheckError as error:
+        print(f"bonding order: {error}")
+        print("BONDING ORDER FAIL")
+        return 1
+    if faults:
+        print(f"bonding order: {faults} faults")
+        print("BONDING ORDER FAIL")
+        return 1
+    print("BONDING ORDER PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

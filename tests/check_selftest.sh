@@ -1,0 +1,102 @@
+#!/usr/bin/env bash
+# Each layout and test checker must fail on its bad input
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/checks/selftest
+cases=tests/cases
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Run a checker that must fail, and look for the lines that say why
+expect_fail() {
+    local name=$1
+    local command=$2
+    shift 2
+    local log=$out/$name.log
+    bash -c "$command" > "$log" 2>&1
+    local status=$?
+    local missing=""
+    if ! tail -n 1 "$log" | grep -q "FAIL"; then
+        missing="a closing FAIL line"
+    fi
+    for pattern in "$@"; do
+        if ! grep -q -E -- "$pattern" "$log"; then
+            missing="${missing:+$missing, }'$pattern'"
+        fi
+    done
+    if [ "$status" -ne 0 ] && [ -z "$missing" ]; then
+        echo "selftest: $name fails as it must"
+        passed=$((passed + 1))
+    else
+        echo "selftest: $name did not fail as it must (exit $status, missing $missing), see $log"
+        failed=$((failed + 1))
+    fi
+}
+
+# Floorplan: a turned buffer, two swapped pads, a row and a cell in keep-outs, short chains and low utilization
+expect_fail floorplan "python3 checks/floorplan_check.py --def $cases/check_floorplan_bad.def" \
+    'g_buf\[1\].* R0, pins facing down.*FAULT' \
+    'row ROW_across_buffers in the keep-out of' \
+    'nand_ale +nand_cle +<- FAULT' \
+    '1 inside a keep-out: FAULT' \
+    'spread 200.00% .*FAULT' \
+    'utilization 33.*FAULT'
+
+# Floorplan: a signal layer above the limit in the flow settings
+expect_fail floorplan_layers "python3 checks/floorplan_check.py --def $cases/check_floorplan_bad.def --config $cases/check_floorplan_bad_config.tcl --skip-scan" \
+    'setting max_layer names TopMetal1, above Metal5' \
+    'load.tcl:[0-9]+ names TopMetal1' \
+    'scan chains: SKIPPED'
+
+# Floorplan: chains not yet stitched
+sed -e 's/( [^ ]* SCD )//g' "$cases/check_floorplan_bad.def" > "$out/unstitched.def"
+expect_fail floorplan_unstitched "python3 checks/floorplan_check.py --def $out/unstitched.def" \
+    'FAULT: the design has no stitched scan chains'
+
+# Floorplan: no layout at all
+expect_fail floorplan_missing "python3 checks/floorplan_check.py --def $out/no_such.def" \
+    'is missing'
+
+# Bonding order: two swapped pads
+expect_fail bonding_order "python3 checks/bonding_order.py --def $cases/check_floorplan_bad.def" \
+    'nand_ale +nand_cle +<- FAULT' \
+    'nand_cle +nand_ale +<- FAULT'
+
+# SRAM slack: one buffer's read path under its target
+expect_fail sram_slack "python3 checks/sram_slack.py --report func=$cases/check_sram_slack_bad.tsv --report bist=$cases/check_sram_slack_bad.tsv" \
+    'g_buf\[2\].*B_DOUT .*0.310 ns.*<- FAULT'
+
+# SRAM slack: a mode without its report
+expect_fail sram_slack_missing "python3 checks/sram_slack.py --report func=$cases/check_sram_slack_bad.tsv --report bist=$out/no_such.tsv" \
+    'bist: report .* is missing'
+
+# Unknown outputs: two pads unknown after reset
+expect_fail xprop "python3 checks/xprop.py --log $cases/check_xprop_bad.log" \
+    'nand_ce_n\[1\] +plain +312 of 5000.*<- FAULT' \
+    'host_data\[5\] +shared +5000 of 5000.*<- FAULT'
+
+# Unknown outputs: the simulation of the chip with its reset never asserted
+expect_fail xprop_no_reset "tools/xprop.sh $out/xprop_no_reset.sim.log +no_reset; python3 checks/xprop.py --log $out/xprop_no_reset.sim.log" \
+    '\+no_reset' \
+    'nand_wp_n .*<- FAULT'
+
+# Unknown outputs: no log
+expect_fail xprop_missing "python3 checks/xprop.py --log $out/no_such.log" \
+    'is missing'
+
+# Scan shift: a wrong bit, a chip enable that moves and a driven NAND bus
+expect_fail scan_shift "python3 checks/scan_shift.py --log $cases/check_scan_shift_bad.log --lengths 6,6,6,7" \
+    'chain 2: .*' \
+    'first wrong bit at cycle 40' \
+    'ce_n +held 11: 79 of 80 cycles.*FAULT' \
+    'nand_io .*first driven at cycle 50: FAULT'
+
+# Scan shift: no log
+expect_fail scan_shift_missing "python3 checks/scan_shift.py --log $out/no_such.log --lengths 6,6,6,7" \
+    'is missing'
+
+echo "selftest: $passed passed, $failed failed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
