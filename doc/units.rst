@@ -54,7 +54,8 @@ signal            dir    meaning
 A read returns exactly three cycles after its request (switch register, macro,
 pin flop), but a unit must use ``rd_valid`` rather than count cycles, and must
 have room for every word it has requested. A unit may request one word in every
-cycle.
+cycle. The switch drops every read still in flight when a unit is started
+or aborted, so no ``rd_valid`` arrives for a request made before that.
 
 Decoder and encoder
 -------------------
