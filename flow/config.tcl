@@ -1,0 +1,111 @@
+# Layout settings by stage
+
+# Views
+# The flow's platform holds the kit's cell, pad and bond pad views that sign-off reads; the SRAMs come
+# from the kit itself.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build build/flow
+set threads 4
+set top oatmeal_chip
+set buffer_macro RM_IHPSG13_2P_512x32_c2_bm_bist
+set history_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+
+set lefs [list \
+    $platform/lef/sg13g2_tech.lef \
+    $platform/lef/sg13g2_stdcell.lef \
+    $platform/lef/sg13g2_io.lef \
+    $platform/lef/bondpad_70x70.lef \
+    $kit/sg13g2_sram/lef/$buffer_macro.lef \
+    $kit/sg13g2_sram/lef/$history_macro.lef]
+
+set slow_libs [list \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $kit/sg13g2_sram/lib/${buffer_macro}_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${history_macro}_slow_1p08V_125C.lib]
+
+set dont_use {sg13g2_IOPad* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf*}
+
+# Floorplan: pad ring
+# The bottom row sets the die width. Pads are 80 um wide and 180 um deep, corners 180 um square, and the
+# bond pads and seal ring take 140 um outside the pads.
+set pad_width 80.0
+set pad_depth 180.0
+set corner_size 180.0
+set bond_offset 140.0
+set bond_size 70.0
+set ring_margin 40.0
+
+# Filler between a supply pad and its neighbours, in um
+# Some of the kit's supply pads break its contact and via spacing where they abut another pad.
+set supply_gap 1.0
+
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400
+                sg13g2_Filler200}
+
+# Bonding order, left to right along the bottom and bottom to top along the sides
+set pads_bottom {
+    nand_io[0] nand_io[1] nand_io[2] nand_io[3] nand_io[4] nand_io[5] nand_io[6] nand_io[7] nand_dqs
+    u_iovdd_nand u_iovss_nand
+    nand_we_n nand_re_n nand_cle nand_ale nand_wp_n nand_ce_n[0] nand_ce_n[1] nand_rb_n[0] nand_rb_n[1]
+    clk_host host_wvalid host_wready host_rvalid host_rready
+    host_data[0] host_data[1] host_data[2] host_data[3] host_data[4] host_data[5] host_data[6] host_data[7]
+    u_iovdd_host u_iovss_host
+    host_data[8] host_data[9] host_data[10] host_data[11] host_data[12] host_data[13] host_data[14] host_data[15]
+}
+set pads_left {clk_nand u_iovdd_left u_iovss_left clk_core u_vdd_left u_vss_left rst_n test_mode scan_en}
+set pads_right {u_iovdd_right u_iovss_right clk_ring ring_sdi u_vdd_right u_vss_right ring_upd ring_sdo}
+set pads_top_first {u_vdd_top_0 u_vss_top_0}
+set pads_top_second {u_vdd_top_1 u_vss_top_1}
+
+# Floorplan: core
+# Utilization counts placed cells and macros over the core. The synthesized area grows by scan, the clock
+# tree and repair before it is measured, so the height is sized for the grown area until the first full
+# pass fixes it.
+set utilization 0.53
+set cell_growth 1.30
+set core_height ""
+
+# Floorplan: macros and the I/O strip
+# Buffers sit above the I/O strip, flipped so that their pins face up, with equal channels between and
+# beside them. History banks sit against the top edge with their pins facing down.
+set io_strip 100.0
+set phy_cells {u_core.u_phy.*}
+set phy_last_pad {nand_rb_n[1]}
+set macro_keepout 8.0
+set channel_density 40
+
+# Tracks on the signal layers
+set track_x 0.48
+set track_y 0.42
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Power grid
+set ring_width 10.0
+set ring_spacing 3.0
+set ring_offset 6.0
+set rail_width 0.44
+set top_strap_width 6.0
+set top_strap_pitch 75.6
+set top_strap_offset 20.0
+set pad_stub_width 10.0
+set pad_stub_spacing 2.0
+set sram_strap_width 2.0
+set sram_strap_pitch 16.0
+
+# Scan
+set scan_cells {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_chains 4
+set scan_row_pitch 60.0
+# First stages of the synchronizers, which no chain may end on
+set scan_no_end {*.stage?*}
+
+# Placement
+# The Chien search's XOR trees need more wire than the rows beside the SRAM strips give, so its cells
+# are padded by a few sites on each side.
+set place_density 0.60
+set sparse_cells {u_core.u_chien.*}
+set sparse_padding 2
+set min_layer Metal2
+set max_layer Metal5
