@@ -106,9 +106,10 @@ word from data only by its position.
 bits     field
 =======  ==================================================================
 15:13    kind, below
-12:9     rereads used for this sector so far (0 to 15)
+12:9     rereads of this sector before this copy (0 to 15)
 8:5      zero
-4:0      corrections in this copy (0 to 16), or the NAND fail flag in bit 0 for program and erase
+4:0      corrections in this copy (0 to 16, and 0 for a failed decode), or the NAND fail flag
+         in bit 0 for program and erase
 =======  ==================================================================
 
 =====  =============  ==============================================================
@@ -124,6 +125,10 @@ kind   name           meaning for the data before it
 6      ``DONE``       program or erase ended; bit 0 is the NAND's fail flag
 7      ``REJECTED``   the command was not accepted
 =====  =============  ==============================================================
+
+A program or erase starts only after every earlier command has sent its
+status, and no later command passes it, so a reread of an earlier read never
+lands after its block is erased or its page programmed.
 
 A sector's copies arrive back to back: ``KEEP`` and ``RETRY`` responses are
 followed at once by the next copy of the same sector.
@@ -149,7 +154,9 @@ retry limit (ring field ``retry_limit``, default 4). The next offset is:
 * after a failed decode: the first sensing offset plus the next entry of the
   walk ``+d, -d, +2d, -2d, ...``, where ``d`` is the step that the page type's
   last good or heavy decode took or would have taken (+1 when there is none), and
-  the walk position counts the failed decodes of this sector;
+  the walk position counts the failed decodes of this sector. That direction is
+  kept once for each page type, shared by both dies, updated by every decode
+  that did not fail, and cleared by ``rst_n`` and a core reset;
 * in both cases, if the block's history record is valid and holds an offset for
   this page type that differs from the first sensing offset, that stored offset
   is used for the first reread instead, because another sector of the block
@@ -292,12 +299,16 @@ core              Every sector in flight ends with an ``ABORTED`` response. Afte
                   port A idle; buffers are free again only after that. The history
                   records are swept again.
 NAND              The sequencer stops at once, with the dies' CE_n high and ``nand_wp_n``
-                  low, and starts again from RESET of both dies when released. Sectors
-                  waiting for the NAND end ``ABORTED``.
+                  low, and starts again from RESET of both dies when released. Reads
+                  whose data are already in a buffer complete normally; the others end
+                  as 514 zero words and ``ABORTED``, and the rest of an aborted program's
+                  write words are taken and dropped.
 host              The host bus logic and the host ends of its FIFOs reset; the chip
                   drives nothing, ``host_wready`` and ``host_rvalid`` are low. The core
                   ends every outstanding command ``ABORTED`` and drops the responses;
-                  the host sees no response to a command made before the reset.
+                  the host sees no response to a command made before the reset. A
+                  program already handed to the NAND side is finished with zero words
+                  in place of the missing host words.
 ================  ===================================================================
 
 While a domain is in reset its ports accept nothing: ``host_wready`` and

@@ -51,8 +51,8 @@ signal            dir    meaning
 ``wr_data[31:0]`` out    write word
 ================  =====  ======================================================
 
-A read returns exactly three cycles after its request (switch register, macro,
-pin flop), but a unit must use ``rd_valid`` rather than count cycles, and must
+A read returns exactly three cycles after its request (wrapper input flops,
+macro, output flops), but a unit must use ``rd_valid`` rather than count cycles, and must
 have room for every word it has requested. A unit may request one word in every
 cycle. The switch drops every read still in flight when a unit is started
 or aborted, so no ``rd_valid`` arrives for a request made before that.
@@ -248,7 +248,8 @@ shared set of pins that ``buf_ram`` registers:
 ``a_wen``, ``a_ren``     out    write, read
 ``a_addr[8:0]``          out
 ``a_din[31:0]``          out
-``a_dout[31:0]``         in     read word of the enabled buffer, 3 cycles after the request
+``a_dout[31:0]``         in     read word of the enabled buffer, 3 cycles after the request,
+                                selected in ``oatmeal_core`` by the delayed ``a_men`` and ``a_ren``
 ``a_hold``               in     BIST owns port A: stop all port A traffic
 ``a_held``               out    port A is stopped with every ``a_men`` low
 =======================  =====  ==============================================================
@@ -269,9 +270,9 @@ Decode control and tracker
 response words. ``thr_track`` owns the history banks' functional port, the
 seed lookup, the reread decision pipeline and the sweep. They give the ring
 one-cycle ``reread_event`` and ``uncorr_event`` pulses, at least 40 core cycles
-apart, and ``dec_ctrl`` gives ``mbist_ctrl`` its ``dec_idle`` level. Their channels to each
-other are defined by their owner in the specification chapter on decode
-control.
+apart, and ``dec_ctrl`` gives ``mbist_ctrl`` its ``dec_idle`` level. Their channel to each other is defined in :doc:`decode_control`.
+``dec_ctrl`` also takes ``rst_core_x_host_n`` and ``rst_core_x_nand_n`` to see
+a partner's reset.
 
 Memories and BIST
 -----------------
