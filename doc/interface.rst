@@ -244,8 +244,9 @@ The ring is a 64-bit shift register on ``clk_ring``. At each rising edge with
 leaves on ``ring_sdo``, which is registered. At a rising edge with ``ring_upd``
 high it does not shift: the writable fields are loaded from the chain, and the
 whole chain is loaded with the current values (writable fields read back) for
-the next shift. A master therefore shifts 64 bits in, pulses ``ring_upd`` for one
-cycle, and reads the result of that update while shifting the next 64 bits.
+the next shift. Bit 0 of the loaded chain appears on ``ring_sdo`` after the
+update edge, so a master shifts 64 bits in, pulses ``ring_upd`` for one cycle,
+and reads the result of that update while shifting the next 64 bits.
 
 =======  ===================  ======  =======  ==================================================
 bits     field                access  reset    meaning
@@ -320,9 +321,12 @@ served normally.
 Memory BIST
 -----------
 
-A change of ``bist_start`` from 0 to 1 requests a run. It is accepted only when
-no command is outstanding and the sequencer is idle; otherwise ``bist_refused``
-is set and nothing else changes. While it runs (``bist_busy``), the host interface
+A change of ``bist_start`` from 0 to 1 requests a run. The request is judged
+when it reaches the core, within four ``clk_ring`` cycles of the update. It is
+accepted only when no command is outstanding and the sequencer is idle at that
+moment; otherwise ``bist_refused`` is set and nothing else changes. A command
+that the host sends between the update and that moment therefore makes the
+start refused. While it runs (``bist_busy``), the host interface
 holds ``host_wready`` low. A run tests all eight macros in parallel with March
 C-: each buffer on port A and then port B, each history bank on its one port,
 all at the core clock. It ends with the history sweep, sets ``bist_done`` and
