@@ -12,12 +12,24 @@ rereads for the sequencer and writes the history records back. Both reset with
 Sector flow
 -----------
 
-A command from ``host_if`` takes one of eight entries, in host order. The
+A command from ``host_if`` takes one of sixteen entries, in host order, so
+every command that the host may have outstanding has its own entry. The
 entries hold the operation, the address and, for a read, the first sensing
-offset. Five pointers walk the entries in order: the forward pointer (next
-command for the sequencer), the grant pointer (next command that needs a
-buffer), the syndrome pointer (next read for the syndrome unit), the head
-(oldest command, whose response is next) and the tail.
+offset. Five pointers of five bits walk the entries in order: the forward
+pointer (next command for the sequencer), the grant pointer (next command that
+needs a buffer), the syndrome pointer (next read for the syndrome unit), the
+head (oldest command, whose response is next) and the tail. A buffer's tag
+names its entry in four bits.
+
+Reads go to the sequencer as soon as their seed returns, whether or not a
+buffer is free, and a buffer is granted only for the data output, in command
+order. At most four reads hold buffers, so the other twelve of sixteen
+outstanding reads wait in the sequencer's queue, where its look-ahead sees the
+next page on the other die and starts its array read while the current page
+moves. A table smaller than the host's limit would hold the later commands
+back in ``host_if``, and the look-ahead would see the next page only when a
+buffer frees, late in the current page, so the bus would stand idle for most
+of an array read at every page change.
 
 A read passes these steps:
 
@@ -333,6 +345,9 @@ When requests meet
    * - reread decision and a younger sector in the syndrome unit or BM
      - the reread discards the younger results in the same cycle, and the
        syndrome unit and BM start nothing in that cycle
+   * - read while every buffer is held
+     - it is forwarded once its seed returns, and only its grant waits for a
+       free buffer
    * - program behind reads
      - it waits until every earlier command has sent its status
    * - reread and a program
@@ -382,7 +397,7 @@ Models
 
 ``model/murphi/run.sh`` builds both models into ``build/control/murphi``,
 runs them and prints ``models: PASS`` or ``models: FAIL``. It takes about two
-and a half minutes.
+minutes.
 
 .. list-table::
    :header-rows: 1
@@ -394,11 +409,11 @@ and a half minutes.
    * - ``buffers.m``
      - 3 buffers, 5 commands, 4 outstanding, 2 sectors a program, retry
        limit 2, 2 core resets, 1 NAND soft reset
-     - 876,202 states, about 25 s
+     - 876,202 states, about 30 s
    * - ``history.m``
      - 2 words of 2 records, 2 page types, offsets of one bit, one core
        reset
-     - 12.2 million states, about 80 s
+     - 12.2 million states, about 95 s
 
 ``buffers.m`` models the messages between ``dec_ctrl``, the sequencer and the
 three decoder units, with both command queues, the grant and done queues, the
@@ -407,8 +422,12 @@ A message that the
 receiving state does not expect is an error. It checks that every buffer has
 one owner and that the owners agree with the buffer state, that each copy
 delivered is the right sector at its latest sensing and was decoded from the
-same data, that responses come in command order, and that from every state all
-commands can be answered with every buffer free.
+same data, that responses come in command order, that the sequencer's queue
+has room for every read not yet forwarded, and that from every state all
+commands can be answered with every buffer free. As in the design, reads are
+forwarded without a buffer, and the command table and the sequencer's queue
+hold as many commands as may be outstanding (4 in the model against 3
+buffers, 16 in the design against 4).
 
 ``history.m`` advances the tracker's bank pipeline one clock at a time, with
 the decision, sweep and seed requests, the direction table and the reread
@@ -529,8 +548,10 @@ model read. This build covers plain reads, rereads that walk and step to the
 best offset, two sectors of one page (the second takes the record's offset at
 its first reread), the retry limit, a program behind reads, a program behind
 four reads whose first rereads, an erase and a rejected command, a core, NAND
-and host soft reset in mid-traffic with a command straight after, and a NAND
-soft reset two cycles after a decode that rereads. With
+and host soft reset in mid-traffic with a command straight after, a NAND
+soft reset two cycles after a decode that rereads, and sixteen reads with the
+responses held, which must all reach the sequencer with only four buffers
+granted while a seventeenth command is refused. With
 ``+fault`` it then holds the reread FIFO full once, and the path assertion must
 stop the run.
 
@@ -538,8 +559,11 @@ With ``REAL_UNITS`` defined the bench uses ``bch_syn``, ``bch_bm``,
 ``bch_chien`` and ``bch_enc`` at ``P = 8``. It programs three pages through the
 encoder and reads them back, with bits flipped by direction according to the
 distance from each block's best offset, and compares every corrected word with
-what the host wrote. Eight reads without rereads take about 1,150 cycles a
-sector with one response stall in eight.
+what the host wrote. Eight reads without rereads take about 1,360 cycles a
+sector from the commands to the last status, first fill included, with one
+response stall in eight. The later sectors of a page are seeded before the
+earlier ones decode, so in blocks whose best offset is not 0 most of them
+reread once, at the offset that the first sector stored.
 
 Both builds check order, status kinds and reread counts, the discard and the
 retry path length, and print ``CONTROL PASS``.

@@ -100,3 +100,16 @@ reason = "pulse crossings by a toggle into a synchronizer"
 scheme = "synchroniser"
 from = ["u_core.*u_clk_a.enable_0", "u_core.*u_clk_a.enable_1"]
 reason = "each side's enable of the buffer clock mux, seen by the other side through a synchronizer"
+
+# Supply pads feed the core ring: each source sits on the pad's own stub to the ring
+[power]
+sources.VDD = [["TopMetal2", 300.75, 970.0], ["TopMetal2", 3785.25, 1050.0], ["TopMetal2", 1295.5, 1624.25], ["TopMetal2", 2658.5, 1624.25]]
+sources.VSS = [["TopMetal2", 310.0, 1099.7], ["TopMetal2", 3776.0, 1197.7], ["TopMetal1", 1369.0, 1615.0], ["TopMetal1", 2732.0, 1615.0]]
+
+# Strobe delay lines
+[[mutants.keep]]
+module = "dly_line"
+reason = "a chain of kit delay cells whose delay is its function; the RTL adds the nominal delay in simulation, which a mutant run without delays would drop"
+
+[sim]
+delay_ps = { "sg13g2_dlygate4sd3_1" = 430, "sg13g2_dlygate4sd2_1" = 230, "sg13g2_dlygate4sd1_1" = 120 }

@@ -613,7 +613,7 @@ module control_tb;
         resets_seen++;
     end
 
-    assign seq_cmd_ready = rst_n && nand_link_n && seq_queue.size() < 8;
+    assign seq_cmd_ready = rst_n && nand_link_n && seq_queue.size() < 16;
     assign reread_ready  = rst_n && nand_link_n && !block_reread;
     assign grant_ready   = rst_n && nand_link_n;
 
@@ -858,9 +858,11 @@ module control_tb;
         cmd_valid = 1'b0;
     endtask
 
-    // Stall the responses now and then
+    // Stall the responses now and then, or hold them
+    bit hold_responses = 1'b0;
+
     always @(negedge clk) begin
-        rsp_ready = host_link_n && ($urandom_range(0, 7) != 0);
+        rsp_ready = host_link_n && !hold_responses && ($urandom_range(0, 7) != 0);
     end
 
     // Check every response word against the oldest command
@@ -974,6 +976,19 @@ module control_tb;
                 retry_longest <= cycle - retry_start + 1;
             end
             retry_start <= -1;
+        end
+    end
+
+    // Count the reads forwarded and the buffers granted
+    int forwarded = 0;
+    int grants = 0;
+
+    always @(posedge clk) begin
+        if (seq_cmd_valid && seq_cmd_ready) begin
+            forwarded++;
+        end
+        if (grant_valid && grant_ready) begin
+            grants++;
         end
     end
 
@@ -1211,6 +1226,43 @@ module control_tb;
         send(2'd1, 1'b0, 5, 60, 0);
         wait_responses(base + 1, 200000);
         expect_result(base, 0, 0);
+
+        $display("test: sixteen reads outstanding with the responses held");
+        base = responses;
+        begin
+            int forwarded_base;
+            int grants_base;
+            int start;
+            hold_responses = 1'b1;
+            forwarded_base = forwarded;
+            grants_base    = grants;
+            fork
+                for (int i = 0; i < 16; i++) begin
+                    send(2'd1, 1'b0, 5, 100 + i / 8, i % 8);
+                end
+            join_none
+            start = cycle;
+            while (forwarded - forwarded_base < 16 && cycle - start < 5000) begin
+                @(posedge clk);
+            end
+            repeat (100) @(posedge clk);
+            $display("%0d reads forwarded with %0d buffers granted", forwarded - forwarded_base, grants - grants_base);
+            if (forwarded - forwarded_base != 16) begin
+                fail($sformatf("%0d of 16 reads forwarded to the sequencer", forwarded - forwarded_base));
+            end
+            if (grants - grants_base != 4) begin
+                fail($sformatf("%0d buffers granted with the responses held", grants - grants_base));
+            end
+            if (cmd_ready) begin
+                fail("a seventeenth command would be taken");
+            end
+            hold_responses = 1'b0;
+            wait fork;
+        end
+        wait_responses(base + 16, 200000);
+        for (int i = 0; i < 16; i++) begin
+            expect_result(base + i, 0, 0);
+        end
 
         // Hold the reread FIFO full once: the path check must fire
         if (fault) begin

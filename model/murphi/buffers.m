@@ -805,6 +805,9 @@ invariant "a buffer serves one sector"
     endforall
   endforall;
 
+invariant "the sequencer queue has room for every read not yet forwarded"
+  forward < posted & !reclaiming & !nand_down -> cmdq_count < QUEUE;
+
 -- Progress
 
 liveness "every command answered and every buffer free"
