@@ -49,7 +49,16 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	@echo "flow: picture $*"
 	@STAGE=$* QT_QPA_PLATFORM=offscreen $(VIEWER) -threads 4 -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture_$*.log 2>&1
 
-.PHONY: flow-synth flow-floorplan flow-place flow-report
+# Prove the placed netlist equal to the RTL, and see the proof fail on a broken copy
+EQUIV_INPUTS := $(FLOW_DIR)/6_detail_place.odb $(RTL_FILES) tools/equiv.sh tools/equiv_job.yaml tools/equiv_netlist.tcl
+
+equiv: $(EQUIV_INPUTS)
+	@FLOW_DIR=$(FLOW_DIR) RTL_FILES="$(RTL_FILES)" bash tools/equiv.sh
+
+equiv-broken: $(EQUIV_INPUTS)
+	@FLOW_DIR=$(FLOW_DIR) RTL_FILES="$(RTL_FILES)" bash tools/equiv.sh --broken
+
+.PHONY: flow-synth flow-floorplan flow-place flow-report equiv equiv-broken
 flow-synth: $(FLOW_DIR)/synth.v
 flow-floorplan: $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/3_pdn.png
 flow-place: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/6_detail_place.png
