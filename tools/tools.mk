@@ -15,32 +15,40 @@ define run_stage
 endef
 
 # Synthesize the sources that the Makefile lists in RTL_FILES
-$(FLOW_DIR)/synth.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl))
+$(FLOW_DIR)/synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(FLOW_DIR)
 	@echo "flow: synthesis"
 	@$(SYNTHESIS) tools/synth.tcl $@ $(RTL_FILES) > $(FLOW_DIR)/synth.log 2>&1 || (tail -30 $(FLOW_DIR)/synth.log; exit 1)
 	@grep "FLOW-040" $(FLOW_DIR)/synth.log
 
-$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/synth.v $(STAMPS)/floorplan.sha
 	$(call run_stage,floorplan,1_floorplan)
 
-$(FLOW_DIR)/2_scan_swap.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/2_scan_swap.odb: $(FLOW_DIR)/1_floorplan.odb $(STAMPS)/scan_swap.sha
 	$(call run_stage,scan_swap,2_scan_swap)
 
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan_swap.odb $(STAMPS)/pdn.sha
 	$(call run_stage,pdn,3_pdn)
 
-$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(eval $(call content_stamp,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_pdn.odb $(STAMPS)/global_place.sha
 	$(call run_stage,global_place,4_global_place)
 
-$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb $(STAMPS)/scan_stitch.sha
 	$(call run_stage,scan_stitch,5_scan_stitch)
 
-$(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(eval $(call content_stamp,detail_place,flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb $(STAMPS)/detail_place.sha
 	$(call run_stage,detail_place,6_detail_place)
 
 # Placed timing in each mode, at the slow corner
-$(FLOW_DIR)/report_%.txt: $(FLOW_DIR)/6_detail_place.odb flow/report.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(eval $(call content_stamp,report,flow/report.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(FLOW_DIR)/report_%.txt: $(FLOW_DIR)/6_detail_place.odb $(STAMPS)/report.sha
 	@echo "flow: report $*"
 	@MODE=$* $(LAYOUT) -exit flow/report.tcl > $(FLOW_DIR)/7_report_$*.log 2>&1 || (tail -30 $(FLOW_DIR)/7_report_$*.log; exit 1)
 
@@ -48,6 +56,10 @@ $(FLOW_DIR)/report_%.txt: $(FLOW_DIR)/6_detail_place.odb flow/report.tcl $(FLOW_
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	@echo "flow: picture $*"
 	@STAGE=$* QT_QPA_PLATFORM=offscreen $(VIEWER) -threads 4 -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture_$*.log 2>&1
+
+# Gate of continuous integration: legal macros and cells, joined supplies
+gate: $(FLOW_DIR)/6_detail_place.odb flow/gate.tcl
+	$(call run_stage,gate,6_gate)
 
 # Prove the placed netlist equal to the RTL, and see the proof fail on a broken copy
 EQUIV_INPUTS := $(FLOW_DIR)/6_detail_place.odb $(RTL_FILES) tools/equiv.sh tools/equiv_job.yaml tools/equiv_netlist.tcl
@@ -58,7 +70,7 @@ equiv: $(EQUIV_INPUTS)
 equiv-broken: $(EQUIV_INPUTS)
 	@FLOW_DIR=$(FLOW_DIR) RTL_FILES="$(RTL_FILES)" bash tools/equiv.sh --broken
 
-.PHONY: flow-synth flow-floorplan flow-place flow-report equiv equiv-broken
+.PHONY: flow-synth flow-floorplan flow-place flow-report gate equiv equiv-broken
 flow-synth: $(FLOW_DIR)/synth.v
 flow-floorplan: $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/3_pdn.png
 flow-place: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/6_detail_place.png
