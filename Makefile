@@ -5,7 +5,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIGNOFF_CONFIG := signoff/oatmeal.toml
 THREADS := 4
 
-.PHONY: all ci test units model-test bench model place early checks selftest signoff clean FORCE
+.PHONY: all ci ci-signoff ci-units test units model-test bench model place early checks selftest signoff clean FORCE
 
 all: place
 
@@ -56,15 +56,28 @@ checks: $(FLOW_DIR)/6_detail_place.odb
 selftest:
 	bash tests/check_selftest.sh
 
+# Sign-off from the sources to the sealed, filled GDS
+# The command and the project's own checks all run, and the target fails if any of them fails.
+signoff:
+	$(MAKE) flow-gds flow-views
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
+
 # Continuous integration
+# Each step stops the run on failure; the last line counts the steps.
+CI_STEPS := ci-signoff model-test ci-units place gate equiv early checks selftest
+
 ci:
+	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci
-	$(MAKE) model-test
-	$(MAKE) place
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) checks
-	$(MAKE) selftest
+
+ci-units:
+	bash tests/run_units.sh 8
 
 test: ci
 

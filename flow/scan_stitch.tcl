@@ -119,4 +119,7 @@ foreach flops $chains {
     incr chain
 }
 
+# Join the new gates to the supplies
+global_connect
+
 save_stage 5_scan_stitch
