@@ -96,7 +96,8 @@
       "+test=reset_host",
       "+test=reset_pad",
       "+test=bist",
-      "+test=ring"
+      "+test=ring",
+      "+test=taps"
     ]
   },
   "spec": "doc/plan.rst",
