@@ -74,7 +74,7 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 ci-units:
 	bash tests/run_units.sh 8

@@ -16,5 +16,9 @@ if {[info exists ::env(AREA)]} {
     set area [list -area $::env(AREA)]
     set name $stage.[join $::env(AREA) _]
 }
-save_image {*}$area -width 2400 $build/$name.png
+set width 2400
+if {[info exists ::env(WIDTH)]} {
+    set width $::env(WIDTH)
+}
+save_image {*}$area -width $width $build/$name.png
 puts "drew $build/$name.png"

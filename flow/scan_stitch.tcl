@@ -102,7 +102,7 @@ foreach flops $chains {
     set pad_input [pad_pin host_data\[[expr {$chain + 4}]\] c2p]
     set functional [$pad_input getNet]
     $pad_input disconnect
-    set gate [odb::dbInst_create $block $a21o scan_out_$chain]
+    set gate [odb::dbInst_create $block $a21o u_scan_out_$chain]
     set out [odb::dbNet_create $block scan_out_$chain]
     [$gate findITerm A1] connect $test_mode
     [$gate findITerm A2] connect $data
