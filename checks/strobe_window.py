@@ -226,6 +226,14 @@ class Corner:
     def flop_margin(self, kind):
         return max(look_up(t, 0.2, 0.2) for t in self.flop.constraint("D", "CLK", kind))
 
+    def gate_margin(self, kind):
+        return max(look_up(t, 0.2, 0.1) for t in self.gate.constraint("GATE", "CLK", kind))
+
+    def enable(self):
+        """Latest and earliest arrival of the strobe enable at the gate, from the clk_nand leaf."""
+        edge = self.flop.arc("Q", "CLK", ("rising_edge",)).step(start(LEAF_SLEW), self.gate.capacitance("GATE") + WIRE)
+        return max(edge[0]), min(edge[0])
+
     def read_strobe(self, long_cells, medium_cells):
         rise, fall = self.pad_input(self.gate.capacitance("CLK") + WIRE)
         edge = ((rise, fall), (0.3, 0.3))
@@ -253,11 +261,24 @@ def write_checks(corner, base, step, tap):
     return min(setup), min(hold)
 
 
+def enable_checks(corner, parameters):
+    """The gate takes dqs_en_q on the same cycle's delayed edge: setup at the shortest tap, hold at the longest."""
+    base = parameters["WRITE_BASE_CELLS"]
+    step = parameters["WRITE_STEP_CELLS"]
+    late, early = corner.enable()
+    shortest = min(corner.write_line(base, step, 0)[0])
+    longest = max(corner.write_line(base, step, 15)[0])
+    setup = EARLY * shortest - LATE * late - corner.gate_margin("setup_rising") - SETUP_UNCERTAINTY
+    hold = PERIOD + EARLY * early - LATE * longest - corner.gate_margin("hold_rising") - HOLD_UNCERTAINTY
+    return setup, hold
+
+
 def evaluate(corner, parameters, tap):
     base = parameters["WRITE_BASE_CELLS"]
     step = parameters["WRITE_STEP_CELLS"]
     result = {}
     result["write setup"], result["write hold"] = write_checks(corner, base, step, tap)
+    result["enable setup, tap 0"], result["enable hold, tap 15"] = enable_checks(corner, parameters)
 
     # tDQSS against the forwarded CLK, both edges
     dqs = corner.dqs(base, step, tap)[0]

@@ -8,18 +8,45 @@ create_clock -name clk_ring -period 100.0 [get_ports clk_ring]
 
 # NAND strobes
 # CLK and the write DQS are forwarded from clk_nand and leave on their own pads, so their data is timed
-# against the clock at that pad. The read DQS comes from the die with the data, edge-aligned. Note that
-# the timer finds no clock path into the bidirectional DQS port, so the write strobe has no latency here
-# and the layout's report times the write data against a copy of it on the DQS bond pad.
+# against the clock at that pad. The read DQS comes from the die with the data, edge-aligned.
 create_generated_clock -name nand_ck -source [get_ports clk_nand] -master_clock clk_nand -divide_by 1 \
     [get_ports nand_we_n]
 create_clock -name nand_dqs_rd -period 20.0 [get_ports nand_dqs]
-create_generated_clock -name nand_dqs_wr -source [get_ports clk_nand] -master_clock clk_nand -divide_by 1 \
-    -add [get_ports nand_dqs]
 
-# Keep the write strobe out of the read capture
-# Both strobes share the DQS pad, and only the read strobe from the die clocks the capture flops.
-set_sense -type clock -stop_propagation -clocks [get_clocks nand_dqs_wr] [get_pins u_pad_nand_dqs.u_cell/p2c]
+# Create the write strobe on the DQS bond pad
+# The timer traces no clock into a bidirectional port, and a clock on the pad cell's own pin would stop
+# the read strobe there. The bond pad's pin is a leaf of the port's net, so the write strobe is created
+# on it, and on the port itself only before the pad ring has bond pads.
+set strobe_pins [get_ports nand_dqs]
+foreach pin [get_pins -of_objects [get_nets nand_dqs]] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "bondpad_70x70"} {
+        set strobe_pins $pin
+    }
+}
+create_generated_clock -name nand_dqs_wr -source [get_ports clk_nand] -master_clock clk_nand -divide_by 1 \
+    -add $strobe_pins
+
+# Select the write line's tap of the corner
+# The tap flops follow the ring, and without a tap the timer would mix all sixteen lines. The slow corner
+# is timed at tap 3 and the fast one at tap 14, the taps that training picks there, and every other corner
+# at the reset tap 8.
+set write_tap 8
+if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "slow"} {
+    set write_tap 3
+}
+if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "fast"} {
+    set write_tap 14
+}
+foreach bit {0 1 2 3} {
+    set_case_analysis [expr {($write_tap >> $bit) & 1}] [get_pins u_core.u_phy.u_write_line.u_select$bit/S]
+}
+
+# Capture the strobe enable on the same cycle's delayed edge
+# dqs_en_q changes on a rising clk_nand edge and the gate takes it on that edge after the write line,
+# 1.6 to 12.9 ns later at every tap and corner, so setup is checked against the same edge and hold
+# against the one before. checks/strobe_window.py holds every tap to this, and the chip bench's program
+# and taps runs fail on a strobe that starts a cycle late.
+set_multicycle_path -setup 0 -to [get_pins u_core.u_phy.u_dqs_gate.u_icg/GATE]
 
 # Margins
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -39,6 +66,14 @@ set_false_path -hold -from [get_clocks {clk_nand nand_dqs_rd clk_host clk_ring}]
 set_max_delay 8.474 -ignore_clock_latency -from [get_clocks {clk_core nand_dqs_rd clk_host clk_ring}] \
     -to [get_clocks clk_nand]
 set_false_path -hold -from [get_clocks {clk_core nand_dqs_rd clk_host clk_ring}] -to [get_clocks clk_nand]
+
+# Soft resets of the NAND and host domains
+# A soft reset bit asserts its domain's reset asynchronously, and the domain's reset synchronizer releases
+# it. Synthesis folds the synchronizer's test bypass into its output gate, so the timer also sees the bit
+# reach every reset pin of the domain beside the synchronizer, which outside test mode passes no edge.
+# The bit stays set for at least a ring cycle, so it is bounded by the domain's own period.
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_core.u_ring.control[1]*}] -to [get_clocks clk_nand]
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_core.u_ring.control[2]*}] -to [get_clocks clk_host]
 
 # Crossings into clk_host
 # Bounded as those into clk_core.

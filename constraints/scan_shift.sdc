@@ -21,6 +21,11 @@ create_generated_clock -name clk_host -source [get_ports clk_core] -divide_by 1 
 create_generated_clock -name clk_ring -source [get_ports clk_core] -divide_by 1 \
     [get_pins u_core.u_clkrst.u_mux_ring.u_mux/X]
 
+# Drop the write strobe gate's enable
+# test_mode holds the DQS pad's data input low, so the gated write strobe reaches nothing while the
+# chains shift, and its gate's enable, a scan flop here, needs no check against the delayed clock.
+set_false_path -to [get_pins u_core.u_phy.u_dqs_gate.u_icg/GATE]
+
 # Margins
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -334,23 +334,43 @@ Timing constraints
 The constraints need these clocks and checks:
 
 * ``nand_ck``: generated at ``nand_we_n`` from ``clk_nand`` through
-  ``u_phy/u_clock_line``; CLE, ALE, CE_n and command DQ are output paths from
-  the falling edge of ``clk_nand``, held 2.0 ns either side of its rising edge.
-* ``nand_dqs_wr``: generated at ``nand_dqs`` from ``clk_nand`` through
-  ``u_phy/u_write_line`` and ``u_phy/u_dqs_gate``; DQ is held 2.0 ns either side
-  of both its edges. The DQ launched by a ``clk_nand`` edge is captured by the
-  strobe edge of the same cycle, so the setup check is one cycle earlier than
-  the default (a multicycle of 0).
+  ``u_phy/u_clock_line``. CLE, ALE, CE_n, WP_n, W/R_n and the command and
+  address bytes on ``nand_io`` are output paths from the falling edge of
+  ``clk_nand``, held 2.0 ns either side of its rising edge. Write data leave on
+  the rising edge too, but the die takes them on DQS, so paths from the rising
+  edge of ``clk_nand`` are not checked against CLK.
+* ``nand_dqs_wr``: generated from ``clk_nand`` through ``u_phy/u_write_line``,
+  ``u_phy/u_dqs_gate`` and the DQS pad, on the pin of the DQS bond pad. The
+  timer traces no clock into the bidirectional ``nand_dqs`` port, and a clock
+  on the pad cell's own pin would stop the read strobe there, so the bond pad,
+  a leaf of the port's net, carries it. DQ is held 2.0 ns either side of both
+  its edges. The DQ launched by a ``clk_nand`` edge is captured by the strobe
+  edge of the same cycle, so the setup check of each edge is one cycle earlier
+  than the default (a multicycle of 0, rising to rising and falling to
+  falling). Hold stays with the opposite edge, which launches the next byte.
+  ``dq_oe_q`` rises at least two cycles before the first DQS edge and falls
+  only after the postamble, so the DQ enable is not checked against DQS.
+* strobe gate: ``dqs_en_q`` is captured by the gate on the same cycle's
+  delayed edge (a multicycle of 0 for setup, with hold against the edge
+  before), see `Write line taps`_.
 * write line tap: case analysis on the S pins of
   ``u_phy/u_write_line/u_select0`` to ``u_select3`` (bit 0 to 3), set to the
   corner's sign-off tap of `Write line taps`_: tap 3 (``0011``) at the slow
-  corner and tap 14 (``1110``) at the fast corner. Without it the timer would
-  mix the paths of all sixteen taps.
+  corner, tap 14 (``1110``) at the fast corner and the reset tap 8 otherwise.
+  Without it the timer would mix the paths of all sixteen taps.
 * tDQSS: every write DQS edge at ``nand_dqs`` lies within 5.0 ns of the
   matching rising edge of ``nand_ck`` at ``nand_we_n``, both ways, at both
-  corners.
+  corners. The timer does not compare two clocks at their pins, so
+  ``checks/strobe_window.py`` and the testbench's die model hold this.
 * ``nand_dqs_rd``: on the ``nand_dqs`` input, through ``u_phy/u_read_gate`` and
-  ``u_phy/u_read_line``; DQ arrives within 1.0 ns of each edge.
+  ``u_phy/u_read_line``. DQ arrives within 1.0 ns of each edge, and each byte
+  is captured by the delayed edge that came with it (a multicycle of 0 for
+  setup, for paths through the DQ pads' inputs), with hold against the next
+  edge's byte.
+* soft resets: ring bits 1 and 2 are bounded by one period of the NAND and
+  host domains (20 ns). Synthesis folds the test bypass of each reset
+  synchronizer into its output gate, so the timer sees a path from the bit to
+  every reset pin of the domain, which outside test mode passes no edge.
 
 The cells of each line (``u_phy/u_write_line``, ``u_phy/u_clock_line``,
 ``u_phy/u_read_line``) are placed as one group beside the NAND pads, so that
@@ -477,7 +497,28 @@ The strobe gate's enable flop changes on the rising edge of ``clk_nand``. The
 line is between 1.6 ns (fast, tap 0) and 12.9 ns (slow, tap 15) long at every
 tap and corner, so the enable never changes within the gate's setup and
 hold of the delayed clock's rising edge, and the first and last strobe of a
-burst follow the same edge at every tap.
+burst follow the same edge at every tap. ``checks/strobe_window.py`` holds the
+enable's setup to that edge at tap 0 and its hold after the edge before at
+tap 15, and the testbench's program and taps runs fail on a strobe that starts
+a cycle late, because the die model then takes the wrong bytes.
+
+Extracted timing of the routed layout, one corner at a time, gives these
+write margins (setup / hold, ns) and narrows the slow window that the Liberty
+estimate predicts. The clock pad's falling edge arrives about 1.2 ns after its
+rising edge at the slow corner (with the 1 ns board edge), and the DQS pad's
+test-mode gate adds 0.7 ns that the estimate leaves out.
+
+=========  ===========================  ===========  ===============  ===============
+corner     passing taps                 sign-off     write margins    enable setup,
+                                        tap          at that tap      tap 0
+=========  ===========================  ===========  ===============  ===============
+slow       2, 3                         3            0.97 / 0.36      2.40
+typical    4 to 10                      8            1.44 / 1.04      1.44
+fast       8 to 15                      14           1.58 / 1.56      0.91
+=========  ===========================  ===========  ===============  ===============
+
+The slow corner leaves only two passing taps on this layout, against the six
+of the estimate, so training there has little room.
 
 Per-codeword budget
 -------------------
