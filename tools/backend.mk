@@ -1,0 +1,96 @@
+# Tool commands of the layout back end
+
+KLAYOUT ?= klayout
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+BACKEND_COMMON := $(FLOW_COMMON) flow/scenes.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+BUFFER_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
+HISTORY_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+    $(KIT_DIR)/sg13g2_sram/lef/$(BUFFER_MACRO).lef $(KIT_DIR)/sg13g2_sram/lef/$(HISTORY_MACRO).lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+    $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+    $(KIT_DIR)/sg13g2_sram/gds/$(BUFFER_MACRO).gds $(KIT_DIR)/sg13g2_sram/gds/$(HISTORY_MACRO).gds
+
+# Clock trees, routing, routed repair, fillers and the final database
+$(eval $(call content_stamp,cts,flow/cts.tcl $(BACKEND_COMMON) $(FLOW_SDC)))
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_detail_place.odb $(STAMPS)/cts.sha
+	$(call run_stage,cts,7_cts)
+
+$(eval $(call content_stamp,route,flow/route.tcl $(BACKEND_COMMON) $(FLOW_SDC)))
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb $(STAMPS)/route.sha
+	$(call run_stage,route,8_route)
+
+$(eval $(call content_stamp,eco,flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC)))
+$(FLOW_DIR)/8_1_eco.odb: $(FLOW_DIR)/8_route.odb $(STAMPS)/eco.sha
+	$(call run_stage,eco,8_1_eco)
+
+$(eval $(call content_stamp,fill,flow/fill.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/9_fill.odb: $(FLOW_DIR)/8_1_eco.odb $(STAMPS)/fill.sha
+	$(call run_stage,fill,9_fill)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/9_fill.odb flow/final.tcl \
+    $(BACKEND_COMMON) $(FLOW_SDC)
+	$(call run_stage,final,10_final)
+
+# Database of the final layout for sign-off, written by OpenROAD itself
+$(eval $(call content_stamp,export,flow/export.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/final_openroad.odb: $(FLOW_DIR)/final.def $(STAMPS)/export.sha
+	@echo "flow: export"
+	@$(VIEWER) -threads 4 -exit -no_init flow/export.tcl > $(FLOW_DIR)/10_export.log 2>&1 || (tail -30 $(FLOW_DIR)/10_export.log; exit 1)
+
+# Seal ring of the die, from the kit's script
+$(FLOW_DIR)/sealring.gds: $(FLOW_DIR)/final.def
+	@echo "flow: seal ring"
+	@size=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $<); \
+	set -- $$size; \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$2 -rd height=$$1 -rd output=$@ > $(FLOW_DIR)/10_sealring.log 2>&1 || (tail -30 $(FLOW_DIR)/10_sealring.log; exit 1)
+
+# Stream the cells, pads and macros with the seal ring, then fill to the density rules
+$(eval $(call content_stamp,stream,flow/gds.py))
+$(FLOW_DIR)/10_stream.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/sealring.gds $(STAMPS)/stream.sha
+	@echo "flow: stream"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def=$< -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	    -rd map=$(PLATFORM_DIR)/sg13g2.map -rd seal=$(FLOW_DIR)/sealring.gds -rd out=$@ \
+	    > $(FLOW_DIR)/10_stream.log 2>&1 || (tail -30 $(FLOW_DIR)/10_stream.log; exit 1)
+
+$(eval $(call content_stamp,density_fill,flow/density_fill.py))
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/10_stream.gds $(STAMPS)/density_fill.sha
+	@echo "flow: density fill"
+	@$(KLAYOUT) -zz -r flow/density_fill.py -rd in=$< -rd out=$@ > $(FLOW_DIR)/10_fill.log 2>&1 \
+	    || (tail -30 $(FLOW_DIR)/10_fill.log; exit 1)
+	@grep "density" $(FLOW_DIR)/10_fill.log
+
+# Hand-off views, one session a corner
+VIEW_CORNERS := slow typical fast
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/oatmeal_chip_$(corner).lib)
+
+$(FLOW_DIR)/views/oatmeal_chip_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	@mkdir -p $(FLOW_DIR)/views
+	@echo "flow: views $*"
+	@CORNER=$* $(LAYOUT) -exit flow/views.tcl > $(FLOW_DIR)/11_views_$*.log 2>&1 || (tail -30 $(FLOW_DIR)/11_views_$*.log; exit 1)
+
+# Sign-off of the final layout, then the project's own checks of it
+.PHONY: flow-route flow-gds flow-views signoff-run signoff-checks
+flow-route: $(FLOW_DIR)/8_1_eco.odb $(FLOW_DIR)/8_1_eco.png
+flow-gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_openroad.odb $(FLOW_DIR)/final.png
+flow-views: $(VIEWS)
+
+signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_openroad.odb
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/oatmeal.log 2>&1; \
+	    status=$$?; tail -5 $(BUILD)/signoff/oatmeal.log; exit $$status
+
+signoff-checks: $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/oatmeal_chip_slow.lib
+	python3 checks/floorplan_check.py --def $(FLOW_DIR)/final.def
+	python3 checks/scan_shift.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v --out $(BUILD)/checks/scan_shift_final
+	python3 checks/xprop.py
+	python3 checks/sram_slack.py --def $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/views/oatmeal_chip.spef
+	python3 checks/bonding_order.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds
+	python3 checks/strobe_window.py
