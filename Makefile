@@ -21,6 +21,7 @@ $(STAMPS)/$(1).sha: FORCE
 endef
 
 include tools/tools.mk
+include tools/backend.mk
 
 # Unit tests
 units: model-test

@@ -155,7 +155,7 @@ def trace(design, library):
         port = SCAN_IN.format(chain)
         pad = netlist.pad_of_port(port)
         entry = netlist.pins_of.get(pad, {}).get("p2c")
-        starts = netlist.reach([entry], netlist.is_logic, 4, scan_data) if entry else []
+        starts = netlist.reach([entry], netlist.is_logic, 16, scan_data) if entry else []
         if len(starts) != 1:
             result.problems.append(f"chain {chain}: {port} reaches {len(starts)} scan inputs")
             result.chains.append(None)
@@ -170,7 +170,7 @@ def trace(design, library):
                 result.problems.append(f"chain {chain}: {current} feeds {len(following)} scan inputs")
                 break
             if not following:
-                pads = netlist.reach(netlist.outputs(current), netlist.is_logic, 4,
+                pads = netlist.reach(netlist.outputs(current), netlist.is_logic, 16,
                                      lambda instance, pin: pin == "c2p")
                 ports = sorted({netlist.port_of_pad(instance) for instance, _, _ in pads} - {None})
                 ends = [name for name in ports if name in outputs]

@@ -25,6 +25,18 @@ set slow_libs [list \
     $kit/sg13g2_sram/lib/${buffer_macro}_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${history_macro}_slow_1p08V_125C.lib]
 
+set fast_libs [list \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $kit/sg13g2_sram/lib/${buffer_macro}_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/${history_macro}_fast_1p32V_m55C.lib]
+set typical_libs [list \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $kit/sg13g2_sram/lib/${buffer_macro}_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/${history_macro}_typ_1p20V_25C.lib]
+set modes {func bist scan_shift}
+
 set dont_use {sg13g2_IOPad* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf*}
 
 # Floorplan: pad ring
@@ -109,3 +121,36 @@ set sparse_cells {u_core.u_chien.*}
 set sparse_padding 2
 set min_layer Metal2
 set max_layer Metal5
+
+# Clock trees
+# Liberty's fanout limit of 8 binds the tree too, so leaves take at most eight sinks and long branches
+# get a buffer at least every 600 um. Shorter distances only lengthened the trunk across the 3.4 mm core.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 600
+set cts_max_skew 0.3
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Timing repair after the tree
+# Hold is padded by 0.1 ns here, because the routed trees come out faster than their estimates.
+set setup_margin 0.10
+set hold_margin 0.10
+
+# Routing
+# Global routing leaves most of Metal2 and half of Metal3 to the detailed router for pin access.
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_top_layer Metal5
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+# The flow extracts at nominal RC, and sign-off times hold at the fast corner on min RC, 12% lower, so
+# routed hold is padded by 0.1 ns, the margin that IHP's SRAM inputs needed.
+set routed_hold_margin 0.10
+
+# Filler cells
+# Plain fillers only, because the decap cells break Metal1 spacing (M1.b) beside some neighbours.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Hand-off views
+# The kit's extraction rules are nominal only, so one SPEF serves every corner.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set views $build/views

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/final.def"
+odb = "build/flow/final_openroad.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -18,6 +18,11 @@ sdc = ["constraints/bist.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
+
+# Main and density rules on every run; the extra rules, which a release of this size leaves out too,
+# take over an hour on this die
+[decks]
+extra_rules = false
 
 # Pad cells' timing at each corner
 [[corner]]
