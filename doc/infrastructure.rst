@@ -366,35 +366,122 @@ word.
 Crossings
 ---------
 
-======================================  ==========  ===============================================
-crossing                                scheme      notes
-======================================  ==========  ===============================================
-``u_host`` command, write, response     Gray FIFO   ``async_fifo``, the word array is read under the
-FIFOs, grant FIFO                                   synchronized write pointer
-``u_host`` ``hold_host`` to clk_host    sync        ``sync_2ff``
-``u_host`` ``host_idle`` to clk_core    sync        ``sync_2ff``
-``u_host`` core reset seen on clk_host  sync        ``sync_2ff`` of a flag that ``rst_host_x_core_n`` clears
-``u_ring`` ``bist_start``               pulse       ``pulse_sync`` ring to core
-``u_ring`` ``retry_limit``              sync        four ``sync_2ff`` bits with a two-sample filter
-``u_ring`` ``nvddr_enable``             sync        ``sync_2ff`` into clk_nand
-``u_ring`` ``wr_dly_tap``               sync        four ``sync_2ff`` bits into clk_nand with a
-                                                    two-sample filter
-``u_ring`` ``bist_busy``,               sync        ``sync_2ff`` into clk_ring
-``sweep_done``, ``nand_ready``
-``u_ring`` ``bist_end``,                pulse       ``pulse_sync`` core to ring
-``bist_refused``, ``reread_event``,
-``uncorr_event``
-``u_ring`` ``bist_fail``                qualified   held in clk_core from ``bist_end``, taken by
-                                                    the synchronized ``bist_end`` pulse
-``u_bist`` ``a_hold``, ``a_held``       handshake   ``sync_2ff`` each way
-``u_buf*/u_clk_a`` select and enables   sync        ``sync_2ff`` into each clock of the mux
-``u_bist`` BIST bus to port A           static      changes only while ``u_clk_a`` selects
-half of each collar, and its fail                   ``clk_core_g``
-flag back
-``nand_seq`` port A to ``buf_ram``      static      ``clk_a`` is ``clk_nand_g`` whenever ``a_men``
-                                                    can be high
-soft reset bits into ``clk_rst_gen``    reset       ``reset_sync`` of each domain
-======================================  ==========  ===============================================
+Every crossing of the chip is listed here with the scheme under which the
+crossing check takes it. A ``synchroniser``, ``qualified`` or ``reset`` crossing
+is checked on the netlist's structure. A ``static`` or ``other`` crossing is
+taken on its written reason alone, so the testbenches must show that reason
+to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - crossing
+     - scheme
+     - why it is safe
+   * - ``rst_n`` and the soft reset bits into each ``reset_sync`` of
+       ``clk_rst_gen``
+     - reset
+     - asserted asynchronously and released by the ``reset_sync`` of the domain
+   * - the same resets at every other reset pin
+     - other
+     - synthesis folds the test bypass into the gate after each ``reset_sync``,
+       which keeps a path from the raw reset to every reset pin. With
+       ``test_mode`` low that path passes no edge
+   * - core reset of the collar's port A half, on ``clk_nand_g`` outside BIST
+     - other
+     - the controller is reset with it and holds the BIST bus at its reset
+       value, so the release cannot change a flop
+   * - NAND reset of the port A pin flops, on ``clk_core_g`` during BIST
+     - other
+     - after ``rst_n`` the mux starts ``clk_a`` only after this release. A NAND
+       soft reset during BIST is released with the flops and their inputs at 0,
+       because port A is held
+   * - NAND reset of the read strobe flops
+     - other
+     - the read strobe gate is closed from reset until the sequencer opens it
+       for a read
+   * - ``test_mode``
+     - static
+     - strapped on the board
+   * - ``nand_rb_n`` into ``clk_nand_g``
+     - synchroniser
+     - ``sync_2ff``
+   * - FIFO pointers of ``u_host`` (command, write, response, grant), of
+       ``u_seq`` (command, done, grant, reread) and of the PHY read FIFO
+     - synchroniser
+     - Gray pointers and each end's out-of-reset flag, one bit into each
+       ``sync_2ff``
+   * - words of the same FIFOs
+     - qualified
+     - read only under the synchronized write pointer
+   * - ``u_host`` ``hold_host`` into ``clk_host`` and ``host_idle`` into
+       ``clk_core``
+     - synchroniser
+     - ``sync_2ff`` of a level from a flop
+   * - ``u_host`` core reset seen on ``clk_host``
+     - synchroniser
+     - ``sync_2ff`` of a flag that ``rst_host_x_core_n`` clears
+   * - ``u_seq`` ``nand_idle`` and ``nand_ready`` into ``clk_core``
+     - synchroniser
+     - two independent levels in one ``sync_2ff``
+   * - ``u_ring`` ``bist_start`` into ``clk_core``, and the four core events
+       into ``clk_ring``
+     - synchroniser
+     - ``pulse_sync``, a toggle into a ``sync_2ff``
+   * - ``u_ring`` ``retry_limit`` into ``clk_core`` and ``wr_dly_tap`` into
+       ``clk_nand``
+     - synchroniser
+     - a ``sync_2ff`` for each bit, and the register takes a new value only
+       when two successive samples agree
+   * - ``u_ring`` ``nvddr_enable``
+     - synchroniser
+     - ``sync_2ff`` into ``clk_nand``
+   * - ``u_ring`` ``bist_busy``, ``sweep_done``, ``nand_ready``
+     - synchroniser
+     - ``sync_2ff`` into ``clk_ring`` of levels from flops
+   * - ``u_ring`` ``bist_fail``
+     - qualified
+     - held in ``clk_core`` from ``bist_end``, taken by the synchronized
+       ``bist_end`` pulse
+   * - ``u_bist`` ``a_hold``, ``a_held``
+     - synchroniser
+     - ``sync_2ff`` each way
+   * - ``u_buf*/u_clk_a`` select and enables
+     - synchroniser
+     - ``sync_2ff`` into each clock of the mux
+   * - ``u_bist`` BIST bus to the port A half of each collar, and its fail flag
+       back
+     - qualified
+     - the collar's clock runs on ``clk_nand_g`` only while the mux's
+       synchronized ``bist_mode`` is low, and the bus changes only in a run.
+       The controller takes the fail flag only after the synchronized
+       ``a_held``
+   * - ``nand_seq`` port A requests to ``buf_ram``, during BIST
+     - qualified
+     - the pin flops' clock runs on ``clk_core_g`` only after the mux has seen
+       its ``clk_nand_g`` side off, and port A is held from before
+       ``bist_mode`` rises until 24 cycles after it falls
+   * - ``buf_ram`` port A output flops to ``nand_seq``, during BIST
+     - qualified
+     - the reader loads a word only after its own request, which the
+       synchronized ``a_hold`` stops until the mux is back on ``clk_nand_g``
+   * - PHY ``nand_io`` into ``sdr_data``
+     - other
+     - the sequencer uses a sample only 70 ns after RE_n falls, while the die
+       holds the byte
+   * - PHY ``rd_open_q`` to the read strobe gate
+     - other
+     - changed only while the die holds DQS low
+   * - PHY DQ output back into the read capture flops
+     - other
+     - the chip drives DQ only while the read strobe gate is closed
+   * - PHY ``dqs_oe_q`` to the DQS pad
+     - other
+     - changes only with DQS low and the read strobe gate closed
+
+The port A crossings rest on the handshake of `Memory BIST`_, which
+``infra_bist_tb`` runs.
 
 Verification
 ------------

@@ -54,22 +54,43 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # Crossings
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "u_core.u_ring.control[1]", "u_core.u_clkrst.u_rst_nand.released"]
+to = ["u_core.g_buf[*].u_buf.a_men_q", "u_core.g_buf[*].u_buf.a_wen_q", "u_core.g_buf[*].u_buf.a_ren_q"]
+modes = ["bist"]
+reason = "NAND reset of the port A pin flops, which run on clk_core during BIST. After rst_n both sides of the clock mux start off, and clk_a runs only from a NAND cycle after this release. A NAND soft reset during BIST is released while these flops and the port A requests that feed them are all 0, because the sequencer is reset with them and port A stays held, so the release cannot change a flop"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_core.u_ring.control[0]", "u_core.u_clkrst.u_rst_core.released"]
+to = ["u_core.g_buf[*].u_buf.u_collar.a_*"]
+modes = ["func"]
+reason = "core reset of the collar's port A half, which runs on clk_nand outside BIST. The controller is reset with it and leaves the BIST bus idle for far longer than a NAND cycle after the release, so every input of that half is at its reset value and the release cannot change a flop"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_ring.control[1]", "u_core.u_clkrst.u_rst_nand.released"]
+to = ["u_core.u_phy.even_byte", "u_core.u_phy.wr_bin", "u_core.u_phy.wr_gray"]
+reason = "NAND reset of the read strobe flops. The read strobe gate is closed from reset until the sequencer opens it for a read, so no strobe edge meets the release"
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_n"]
+from = ["rst_n", "u_core.u_ring.control[0]", "u_core.u_ring.control[1]", "u_core.u_ring.control[2]"]
+to = ["u_core.u_clkrst.*"]
 modes = ["func", "bist"]
-reason = "chip reset from its pad, released through a reset synchronizer in each domain"
+reason = "chip reset from its pad and the core, NAND and host soft reset bits of the ring, each into the reset synchronizers of the domains that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_core.u_ring.control[0]", "u_core.u_ring.control[1]", "u_core.u_ring.control[2]"]
+modes = ["func", "bist"]
+reason = "the same resets past the synchronizers. Synthesis folds each synchronizer's test bypass into the gate that drives the domain's reset pins, which keeps a path from the raw reset to every pin. With test_mode low the gate's output is the synchronizer's last stage alone, so that path passes no edge and every release comes from the synchronizer"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["scan_shift"]
 reason = "test mode bypasses the reset synchronizers, and rst_n is held high while the chains shift"
-
-[[crossing]]
-scheme = "other"
-from = ["ring_sdi", "ring_upd"]
-modes = ["scan_shift"]
-reason = "idle while the chains shift; nothing that they feed is used in that mode"
 
 [[crossing]]
 scheme = "static"
@@ -80,6 +101,41 @@ reason = "strapped on the board; it changes only with the chip idle"
 scheme = "synchroniser"
 from = ["nand_rb_n"]
 reason = "ready/busy of the dies, an outside pin, into a two-flop synchronizer on clk_nand"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.control[4]", "u_core.u_ring.control[5]", "u_core.u_ring.control[6]", "u_core.u_ring.control[7]"]
+reason = "retry_limit into clk_core, a synchronizer for each bit, and the core register takes a new value only when two successive samples agree"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.control[8]"]
+reason = "nvddr_enable, one bit into a synchronizer on clk_nand"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.control[9]", "u_core.u_ring.control[10]", "u_core.u_ring.control[11]", "u_core.u_ring.control[12]"]
+reason = "wr_dly_tap into clk_nand, a synchronizer for each bit, and the NAND register takes a new value only when two successive samples agree"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_bist.bist_busy", "u_core.u_track.sweep_active", "u_core.u_seq.u_level_sync.q"]
+reason = "bist_busy, sweep_done and nand_ready, levels from flops into the ring's synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_seq.idle_nand", "u_core.u_seq.ready_nand", "u_core.u_host.idle_host"]
+reason = "idle and ready levels of the NAND and host sides into synchronizers on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_bist.hold_host", "u_core.u_bist.hold_core", "u_core.u_seq.u_porta.a_held"]
+reason = "BIST hold handshakes with the host side and port A, a level each way through a synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_bist.bist_mode"]
+reason = "select of each buffer's port A clock mux into a synchronizer on its clk_nand side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -105,6 +161,61 @@ reason = "pulse crossings by a toggle into a synchronizer"
 scheme = "synchroniser"
 from = ["u_core.*u_clk_a.enable_0", "u_core.*u_clk_a.enable_1"]
 reason = "each side's enable of the buffer clock mux, seen by the other side through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_bist.bist_fail"]
+to = ["u_core.u_ring.fail_flags"]
+reason = "BIST result, held by the controller from bist_end on and taken by the synchronized bist_end pulse"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_buf[*].u_buf.a_dout"]
+to = ["u_core.u_seq.u_porta.words"]
+modes = ["bist"]
+reason = "port A output flops, on clk_core during BIST. The port A reader loads a word three cycles after its own request, and the synchronized a_hold stops requests before bist_mode rises and until 24 core cycles after it falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_seq.u_porta.a_men", "u_core.u_seq.u_porta.a_wen", "u_core.u_seq.u_porta.a_ren", "u_core.u_seq.u_porta.a_addr", "u_core.u_seq.u_porta.a_din"]
+modes = ["bist"]
+reason = "port A requests into the port A pin flops, whose clock runs on clk_core only after the clock mux has seen its clk_nand side off through a synchronizer. The sequencer stops port A and answers a_held before bist_mode rises, and a_hold falls only 24 core cycles after bist_mode has fallen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_bist.bist_en_a", "u_core.u_bist.bist_men_a", "u_core.u_bist.bist_wen", "u_core.u_bist.bist_ren", "u_core.u_bist.bist_addr", "u_core.u_bist.bist_data", "u_core.u_bist.bist_clear"]
+modes = ["func"]
+reason = "BIST bus into the port A half of each buffer collar, whose clock runs on clk_nand only while the clock mux's synchronized bist_mode is low. The bus is idle then, and it changes only in a run, while bist_mode is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_buf[*].u_buf.u_collar.a_fail"]
+modes = ["func"]
+reason = "port A fail flag of each buffer collar, which changes only in a BIST run with port A on clk_core. The controller takes it only at the end of a run, in a state that it reaches only after the synchronized a_held"
+
+[[crossing]]
+scheme = "other"
+from = ["nand_io"]
+to = ["u_core.u_phy.sdr_data"]
+reason = "SDR read bytes, sampled at every clk_nand edge. The sequencer uses a sample only 70 ns after it drops RE_n, well after the die's access time, and the die holds the byte until RE_n rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_phy.rd_open_q"]
+to = ["u_core.u_phy.u_read_gate.u_icg.GATE"]
+reason = "enable of the read strobe gate. The sequencer changes it only while the die holds DQS low in its preamble or postamble, so the gate's latch never sees a strobe edge near a change"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_phy.dq_rise_q", "u_core.u_phy.dq_fall_q", "u_core.u_phy.dq_oe_q"]
+to = ["u_core.u_phy.even_byte", "u_core.u_phy.rx_mem"]
+reason = "the chip's own DQ output, seen by the read capture flops through the pads. The chip drives DQ only while the read strobe gate is closed, and the sequencer opens the gate only after it has turned both output enables off"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_phy.dqs_oe_q"]
+to = ["IO_BOND_u_pad_nand_dqs.u_cell"]
+reason = "drive enable of the DQS pad, whose bond pad carries both strobe clocks. It rises before the write preamble and falls after the postamble, with DQS low, and the read strobe gate is closed whenever the chip drives DQS"
 
 # Supply pads feed the core ring: each source sits on the pad's own stub to the ring
 [power]
