@@ -3,6 +3,7 @@
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 BACKEND_COMMON := $(FLOW_COMMON) flow/scenes.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -84,7 +85,7 @@ flow-views: $(VIEWS)
 
 signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_openroad.odb
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/oatmeal.log 2>&1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/oatmeal.log 2>&1; \
 	    status=$$?; tail -5 $(BUILD)/signoff/oatmeal.log; exit $$status
 
 signoff-checks: $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/oatmeal_chip_slow.lib
