@@ -28,11 +28,12 @@ create_generated_clock -name nand_dqs_wr -source [get_ports clk_nand] -master_cl
 
 # Select the write line's tap of the corner
 # The tap flops follow the ring, and without a tap the timer would mix all sixteen lines. The slow corner
-# is timed at tap 3 and the fast one at tap 14, the taps that training picks there, and every other corner
-# at the reset tap 8.
+# is timed at tap 2 and the fast one at tap 14, the middle of the taps that pass there on the routed
+# layout, which training picks, and every other corner at the reset tap 8. Tap 3, the Liberty estimate's
+# middle at the slow corner, left the write hold 0.41 ns short after routing.
 set write_tap 8
 if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "slow"} {
-    set write_tap 3
+    set write_tap 2
 }
 if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "fast"} {
     set write_tap 14

@@ -94,7 +94,9 @@ chip testbench), model or sign-off item that covers it.
        at the other.
      - high
      - Both delay lines are sized from both corners' windows, derived in
-       :doc:`nand`, and placed as one group.
+       :doc:`nand`. The Liberty estimate left 0.08 ns, under the plan's 0.1 ns,
+       so the write line has a ring-selected tap whose sign-off value each
+       corner sets by case analysis (2 slow, 8 typical, 14 fast).
      - NAND port timing at both corners; ``program`` and ``workload``
    * - B2
      - A driving cell on the bidirectional pads loads 10 pF into the input slew.
@@ -157,6 +159,8 @@ chip testbench), model or sign-off item that covers it.
      - The write DQS, delayed for the data window, misses the ONFI limit against
        CLK at one corner, and no limit checks it.
      - high
-     - CLK is delayed by a matched line so that DQS against CLK holds at both
-       corners; the constraint is written in the SDC (see :doc:`nand`).
-     - NAND port timing at both corners
+     - CLK is delayed by a line of eight cells so that DQS against CLK holds at
+       both corners. The timer cannot compare two clocks at their pins, so the
+       limit is held by the strobe window script and the bench's die model,
+       not by the SDC (see :doc:`nand`).
+     - ``checks/strobe_window.py``; ``taps`` and ``program``

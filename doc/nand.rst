@@ -355,8 +355,12 @@ The constraints need these clocks and checks:
   before), see `Write line taps`_.
 * write line tap: case analysis on the S pins of
   ``u_phy/u_write_line/u_select0`` to ``u_select3`` (bit 0 to 3), set to the
-  corner's sign-off tap of `Write line taps`_: tap 3 (``0011``) at the slow
+  corner's sign-off tap of `Write line taps`_: tap 2 (``0010``) at the slow
   corner, tap 14 (``1110``) at the fast corner and the reset tap 8 otherwise.
+  The Liberty estimate below centres the slow window at tap 3, but on the
+  routed layout of run r05 tap 3 left the write hold 0.41 ns short, and tap 2
+  keeps 0.22 ns of hold and 0.82 ns of setup (an STA session on that layout's
+  extracted parasitics), so the slow corner is signed off at tap 2.
   Without it the timer would mix the paths of all sixteen taps.
 * tDQSS: every write DQS edge at ``nand_dqs`` lies within 5.0 ns of the
   matching rising edge of ``nand_ck`` at ``nand_we_n``, both ways, at both
@@ -464,7 +468,7 @@ needs training before its first program.
 =========  ===============  ========  ==================
 corner     sign-off tap     select    cells in the line
 =========  ===============  ========  ==================
-slow       3                ``0011``  8
+slow       2                ``0010``  7
 typical    8 (reset value)  ``1000``  13
 fast       14               ``1110``  19
 =========  ===============  ========  ==================

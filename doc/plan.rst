@@ -157,6 +157,13 @@ area, and its target is 53%. The core height is
 so each 0.1 mm2 of standard cells adds 56 um. The first full pass measures
 ``A_cells`` and fixes ``H``, which then joins the limits at RTL freeze.
 
+The first full passes fixed the outline. From commit 6e7173a on, the core is
+3,366.0 x 1,236.1 um and the die 4,086.0 x 1,956.1 um, 6 um wider than the
+derivation above, because each supply pad of the bottom row needs a 1 um I/O
+filler on both sides to meet the kit's rules. Placed cells and macros fill 52%
+of that core after detailed placement and 54% after routing, when the clock
+trees and about 6,000 hold buffers have been added.
+
 The core is laid out in four horizontal bands, from the bottom:
 
 ==============  ========  =============================================================
@@ -223,3 +230,10 @@ are stitched by location after global placement and never end on the first
 stage of a synchronizer. ``test_mode`` alone sets the pads so that shift
 patterns never reach the dies. Memory BIST is described in
 :doc:`infrastructure`.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6e7173a, after the first full passes. Any later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+named in its commit.

@@ -133,7 +133,7 @@ Core structure
 --------------
 
 ``oatmeal_chip`` holds the pads and one ``oatmeal_core``. The core holds these
-instances; the helpers of a row are written by the same owner.
+instances.
 
 ==================  ===============  ==============================================
 instance            module           clock

@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is the worst
-setup slack of any clock in func at the slow corner, in ns; hold is the worst
-hold slack; overflow is the global router's; DRC is the router's violation
+Each row is one run of the flow that decided something. WNS and TNS are the
+worst and total negative setup slack of func at any corner, in ns; hold is the
+worst hold slack; overflow is the global router's; DRC is the router's violation
 count. Figures before the clock tree use ideal clocks. The record of each run
 is in the file named in the first column.
 
@@ -12,4 +12,8 @@ run                               commit      stage reached     WNS     TNS    h
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================
 :doc:`r01_sizing`                 b9edb2b     synthesis         -0.32   n/a    n/a     n/a       n/a   41,390 cells at P = 8
 :doc:`r02_first_placement`        b9edb2b     detailed place    +0.18   0      n/a     0         n/a   47,347 cells, 52.3% util.
+:doc:`r03_first_route`            475fbfc     sign-off (part)   +0.18   0      -12.23  0         0     54.7% util.
+:doc:`r04_rebuild`                475fbfc     sign-off (part)   -0.11   -0.21  +0.01   0         0     54.4% util.
+:doc:`r05_signoff`                564844d     sign-off (part)   +0.24   0      -0.41   0         0     43,945 cells, 53.9% util.
+:doc:`r06_slow_tap`               564844d     STA session       +0.82   0      +0.22   n/a       n/a   r05's layout, tap 2
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================

@@ -219,8 +219,8 @@ reason = "drive enable of the DQS pad, whose bond pad carries both strobe clocks
 
 # Supply pads feed the core ring: each source sits on the pad's own stub to the ring
 [power]
-sources.VDD = [["TopMetal2", 300.75, 970.0], ["TopMetal2", 3785.25, 1050.0], ["TopMetal2", 1295.5, 1624.25], ["TopMetal2", 2658.5, 1624.25]]
-sources.VSS = [["TopMetal2", 310.0, 1099.7], ["TopMetal2", 3776.0, 1197.7], ["TopMetal1", 1369.0, 1615.0], ["TopMetal1", 2732.0, 1615.0]]
+sources.VDD = [["TopMetal2", 300.75, 985.0], ["TopMetal2", 3785.25, 1067.0], ["TopMetal2", 1295.5, 1655.25], ["TopMetal2", 2658.5, 1655.25]]
+sources.VSS = [["TopMetal2", 310.0, 1123.345], ["TopMetal2", 3776.0, 1224.345], ["TopMetal1", 1369.0, 1646.0], ["TopMetal1", 2732.0, 1646.0]]
 
 # Strobe delay lines
 [[mutants.keep]]
