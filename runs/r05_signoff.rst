@@ -43,6 +43,17 @@ r05's layout with them. The project's own checks on this layout passed
 floorplan (utilization, macros, pad sides, layers, chains) and bonding order
 (DEF and GDS, 64 of 64 pads).
 
-Not known when the repository landed: DRC, the gate simulation of the final
-netlist (its BIST run included), rtl, the mutant draw on this RTL, goals and
-record.
+DRC came in later in the run and failed one rule only:
+
+::
+
+    fail rule/M2Fil.h: 2 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 1200.00) in oatmeal_chip, (1600.00, 1200.00) in oatmeal_chip
+
+The project's SRAM slack check passed all 1,424 macro pins in func and bist
+on this layout. The gate simulation of the synthesized netlist passed every
+run; on the routed netlist one run (reset_nand, seed 1) failed with a write
+DQ change at a DQS edge, and the others reported so far passed.
+
+Not known when the repository landed: the rest of the routed-netlist gate
+simulation (its BIST run included), rtl, the mutant draw on this RTL, goals
+and record.
