@@ -16,4 +16,5 @@ run                               commit      stage reached     WNS     TNS    h
 :doc:`r04_rebuild`                475fbfc     sign-off (part)   -0.11   -0.21  +0.01   0         0     54.4% util.
 :doc:`r05_signoff`                564844d     sign-off (part)   +0.24   0      -0.41   0         0     43,945 cells, 53.9% util.
 :doc:`r06_slow_tap`               564844d     STA session       +0.82   0      +0.22   n/a       n/a   r05's layout, tap 2
+:doc:`r07_ir`                     564844d     power and IR      n/a     n/a    n/a     n/a       n/a   IR 0.44%, 124 mW
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================
