@@ -54,6 +54,14 @@ on this layout. The gate simulation of the synthesized netlist passed every
 run; on the routed netlist one run (reset_nand, seed 1) failed with a write
 DQ change at a DQS edge, and the others reported so far passed.
 
-Not known when the repository landed: the rest of the routed-netlist gate
-simulation (its BIST run included), rtl, the mutant draw on this RTL, goals
-and record.
+The run ended later with this verdict, and wrote its figures to
+``runs/signoff.csv`` (``--record``):
+
+::
+
+    fail final/test=reset_nand: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: 99075.9 ns NAND ERROR: DQ set up 0.00 ns before a DQS edge, 2.0 needed
+    note: 2724 instances of the final netlist have the delays that sim.delay_ps states
+    SIGNOFF FAIL oatmeal (not signed off): 21 passed; failed: gatesim, routing, ir, drc, slack, clocks, electrical, sdc
+
+Every other gate-level run passed on both netlists, the BIST run on the routed
+netlist among them; rtl, mutants and goals passed.
