@@ -68,14 +68,6 @@ set_max_delay 8.474 -ignore_clock_latency -from [get_clocks {clk_core nand_dqs_r
     -to [get_clocks clk_nand]
 set_false_path -hold -from [get_clocks {clk_core nand_dqs_rd clk_host clk_ring}] -to [get_clocks clk_nand]
 
-# Soft resets of the NAND and host domains
-# A soft reset bit asserts its domain's reset asynchronously, and the domain's reset synchronizer releases
-# it. Synthesis folds the synchronizer's test bypass into its output gate, so the timer also sees the bit
-# reach every reset pin of the domain beside the synchronizer, which outside test mode passes no edge.
-# The bit stays set for at least a ring cycle, so it is bounded by the domain's own period.
-set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_core.u_ring.control[1]*}] -to [get_clocks clk_nand]
-set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_core.u_ring.control[2]*}] -to [get_clocks clk_host]
-
 # Crossings into clk_host
 # Bounded as those into clk_core.
 set_max_delay 8.474 -ignore_clock_latency -from [get_clocks {clk_core clk_nand nand_dqs_rd clk_ring}] \

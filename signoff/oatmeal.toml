@@ -55,21 +55,21 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Crossings
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_core.u_ring.control[1]", "u_core.u_clkrst.u_rst_nand.released"]
+from = ["u_core.u_clkrst.u_rst_nand.released"]
 to = ["u_core.g_buf[*].u_buf.a_men_q", "u_core.g_buf[*].u_buf.a_wen_q", "u_core.g_buf[*].u_buf.a_ren_q"]
 modes = ["bist"]
 reason = "NAND reset of the port A pin flops, which run on clk_core during BIST. After rst_n both sides of the clock mux start off, and clk_a runs only from a NAND cycle after this release. A NAND soft reset during BIST is released while these flops and the port A requests that feed them are all 0, because the sequencer is reset with them and port A stays held, so the release cannot change a flop"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_core.u_ring.control[0]", "u_core.u_clkrst.u_rst_core.released"]
+from = ["u_core.u_clkrst.u_rst_core.released"]
 to = ["u_core.g_buf[*].u_buf.u_collar.a_*"]
 modes = ["func"]
 reason = "core reset of the collar's port A half, which runs on clk_nand outside BIST. The controller is reset with it and leaves the BIST bus idle for far longer than a NAND cycle after the release, so every input of that half is at its reset value and the release cannot change a flop"
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_ring.control[1]", "u_core.u_clkrst.u_rst_nand.released"]
+from = ["u_core.u_clkrst.u_rst_nand.released"]
 to = ["u_core.u_phy.even_byte", "u_core.u_phy.wr_bin", "u_core.u_phy.wr_gray"]
 reason = "NAND reset of the read strobe flops. The read strobe gate is closed from reset until the sequencer opens it for a read, so no strobe edge meets the release"
 
@@ -79,12 +79,6 @@ from = ["rst_n", "u_core.u_ring.control[0]", "u_core.u_ring.control[1]", "u_core
 to = ["u_core.u_clkrst.*"]
 modes = ["func", "bist"]
 reason = "chip reset from its pad and the core, NAND and host soft reset bits of the ring, each into the reset synchronizers of the domains that it resets"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "u_core.u_ring.control[0]", "u_core.u_ring.control[1]", "u_core.u_ring.control[2]"]
-modes = ["func", "bist"]
-reason = "the same resets past the synchronizers. Synthesis folds each synchronizer's test bypass into the gate that drives the domain's reset pins, which keeps a path from the raw reset to every pin. With test_mode low the gate's output is the synchronizer's last stage alone, so that path passes no edge and every release comes from the synchronizer"
 
 [[crossing]]
 scheme = "other"
