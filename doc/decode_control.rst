@@ -339,7 +339,12 @@ When requests meet
        after a reset or after BIST, when no sector is in flight
    * - two reads of one block in flight
      - the younger was seeded before the older decoded. Its first reread
-       takes the record's offset when the older stored another one
+       takes the record's offset when the older stored another one. In the
+       chip testbench's drift run (seed 1), 16 sectors of a block whose best
+       offset has moved one step are all in flight and every one rereads
+       once. That is 15 rereads per 16 sectors more than if the later
+       sectors had been seeded from the first one's record. Read again
+       afterwards, they need none
    * - syndrome unit, Chien and encoder on port B
      - each buffer has one owner, so they never meet on one buffer
    * - reread decision and a younger sector in the syndrome unit or BM
