@@ -21,7 +21,9 @@ module               contents
 ===================  ==============================================================
 ``sync_2ff``         two flops, reset to ``RESET_VALUE``, ``WIDTH`` independent bits
 ``reset_sync``       two flops, asserted by ``rst_in_n`` and released on ``clk``,
-                     bypassed by ``test_mode``
+                     bypassed by ``test_mode`` through a kept ``sg13g2_mux2_1``
+                     (``u_bypass``), which synthesis cannot fold into the gates
+                     after it
 ``clk_gate``         one ``sg13g2_slgcp_1`` (``GATE`` = ``enable``, ``SCE`` = ``test_enable``)
 ``clk_test_mux``     one ``sg13g2_mux2_1`` (``u_mux``), ``test_mode`` selects ``clk_test``
 ``clk_mux``          glitch-free mux of two running clocks, with a ``clk_test_mux`` after it
@@ -322,6 +324,9 @@ signal              meaning
 Each ``mbist_collar`` registers the bus in flops beside the macro's BIST pins,
 carries the read's expected bit along the pipeline, compares the whole word in
 the wrapper's output flops with it, and sets a sticky fail flag on a mismatch.
+The compare is enabled by the controller's read, registered in a flop of its
+own, and not by the enable pin flops, so a stuck enable pin flop leaves the
+output stale and fails the run.
 The bit masks of the BIST pins are tied to all ones.
 
 The datasheet asks that no operation is enabled in the cycle before and the
@@ -383,11 +388,6 @@ to hold.
        ``clk_rst_gen``
      - reset
      - asserted asynchronously and released by the ``reset_sync`` of the domain
-   * - the same resets at every other reset pin
-     - other
-     - synthesis folds the test bypass into the gate after each ``reset_sync``,
-       which keeps a path from the raw reset to every reset pin. With
-       ``test_mode`` low that path passes no edge
    * - core reset of the collar's port A half, on ``clk_nand_g`` outside BIST
      - other
      - the controller is reset with it and holds the BIST bus at its reset

@@ -371,10 +371,6 @@ The constraints need these clocks and checks:
   is captured by the delayed edge that came with it (a multicycle of 0 for
   setup, for paths through the DQ pads' inputs), with hold against the next
   edge's byte.
-* soft resets: ring bits 1 and 2 are bounded by one period of the NAND and
-  host domains (20 ns). Synthesis folds the test bypass of each reset
-  synchronizer into its output gate, so the timer sees a path from the bit to
-  every reset pin of the domain, which outside test mode passes no edge.
 
 The cells of each line (``u_phy/u_write_line``, ``u_phy/u_clock_line``,
 ``u_phy/u_read_line``) are placed as one group beside the NAND pads, so that
