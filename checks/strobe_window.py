@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
-# Strobe window tables of doc/nand.rst, from the kit's Liberty tables and the PHY's line parameters
+# NAND PHY strobe windows, from the kit's Liberty tables or from a routed layout
 
 import argparse
 import bisect
 import os
 import re
+import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SESSION = os.path.join(ROOT, "checks", "strobe_window.tcl")
+LAYOUT_CORNERS = ("slow", "fast")
+TAP_LINE = re.compile(r"^tap (\d+) setup (-?[\d.]+) hold (-?[\d.]+) enable_setup (-?[\d.]+) "
+                      r"enable_hold (-?[\d.]+) strobe (-?[\d.]+)$")
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_LIB = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_%s.lib")
 PAD_LIB = os.path.join(KIT, "sg13g2_io", "lib", "sg13g2_io_%s.lib")
@@ -323,11 +328,132 @@ def rst_table(header, rows):
     return "\n".join(lines)
 
 
+def run_session(corner, arguments):
+    """Time the write line at every tap of the routed layout at one corner, in a session of its own."""
+    log = os.path.join(arguments.out, "%s.log" % corner)
+    os.makedirs(arguments.out, exist_ok=True)
+    if corner not in arguments.spef:
+        print("%s: no parasitics given (--spef %s=FILE)" % (corner, corner))
+        return None
+    for what, path in (("layout", arguments.layout), ("parasitics", arguments.spef[corner])):
+        if not os.path.isfile(path):
+            print("%s: %s %s is missing" % (corner, what, path))
+            return None
+    environment = dict(os.environ, STROBE_CORNER=corner, STROBE_DB=os.path.abspath(arguments.layout),
+                       STROBE_SPEF=os.path.abspath(arguments.spef[corner]))
+    command = [arguments.timer, "-exit", SESSION]
+    print("%s: %s > %s" % (corner, " ".join(command), log), flush=True)
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, cwd=ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=1800)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        print("%s: the timing session did not run: %s" % (corner, error))
+        return None
+    if result.returncode != 0:
+        print("%s: the timing session failed (exit %d), see %s" % (corner, result.returncode, log))
+        return None
+    return log
+
+
+def read_session(corner, log):
+    """Taps of one session log, or None with the reason printed."""
+    if log is None:
+        return None
+    if not os.path.isfile(log):
+        print("%s: session log %s is missing" % (corner, log))
+        return None
+    taps = {}
+    done = False
+    with open(log, errors="replace") as handle:
+        for line in handle:
+            line = line.strip()
+            if line == "strobe taps done":
+                done = True
+            elif line.startswith("tap "):
+                match = TAP_LINE.match(line)
+                if not match:
+                    print("%s: unparsed line in %s: %s" % (corner, log, line))
+                    return None
+                values = [float(v) for v in match.groups()[1:]]
+                taps[int(match.group(1))] = dict(zip(("setup", "hold", "enable_setup", "enable_hold", "strobe"), values))
+    if not done:
+        print("%s: session log %s ends early (no closing line)" % (corner, log))
+        return None
+    if sorted(taps) != list(range(16)):
+        print("%s: session log %s lacks taps %s" % (corner, log, sorted(set(range(16)) - set(taps))))
+        return None
+    return taps
+
+
+def tap_passes(result):
+    return all(result[k] >= 0.0 for k in ("setup", "hold", "enable_setup", "enable_hold"))
+
+
+def layout_windows(arguments, parameters):
+    """Passing taps and window of each corner on the routed layout. Returns the list of faults."""
+    faults = []
+    estimate = {}
+    for name in LAYOUT_CORNERS:
+        print("reading the %s corner's Liberty for the estimate" % name, flush=True)
+        estimate[name] = centre_tap(Corner(name), parameters)[2]
+    for corner in LAYOUT_CORNERS:
+        if arguments.session:
+            log = arguments.session.get(corner)
+            if log is None:
+                print("%s: no session log given (--session %s=LOG)" % (corner, corner))
+        else:
+            log = run_session(corner, arguments)
+        if log is not None:
+            print("%s: reading %s" % (corner, log), flush=True)
+        taps = read_session(corner, log)
+        if taps is None:
+            faults.append("%s: no tap results" % corner)
+            continue
+        rows = []
+        for tap in range(16):
+            result = taps[tap]
+            rows.append([str(tap), "%.2f" % result["strobe"], "%.2f" % result["setup"], "%.2f" % result["hold"],
+                         "%.2f" % result["enable_setup"], "%.2f" % result["enable_hold"],
+                         "pass" if tap_passes(result) else "fail"])
+        print()
+        print(rst_table(["tap", "DQS (ns)", "write setup", "write hold", "enable setup", "enable hold", "%s corner" % corner],
+                        rows))
+        passing = [tap for tap in range(16) if tap_passes(taps[tap])]
+        liberty = ", ".join(map(str, estimate[corner])) or "none"
+        if not passing:
+            print("%s: no passing tap; the Liberty estimate passes taps %s" % (corner, liberty))
+            faults.append("%s: no passing tap" % corner)
+            continue
+        earliest = min(taps[tap]["strobe"] - taps[tap]["setup"] for tap in passing)
+        latest = max(taps[tap]["strobe"] + taps[tap]["hold"] for tap in passing)
+        middle = passing[len(passing) // 2]
+        gaps = [tap for tap in range(passing[0], passing[-1] + 1) if tap not in passing]
+        print("%s: taps %d to %d pass (%d of 16), DQS at %.2f to %.2f ns; DQS may land from %.2f to %.2f ns, a window "
+              "of %.2f ns; training sets tap %d; the Liberty estimate passes taps %s" % (
+                  corner, passing[0], passing[-1], len(passing), taps[passing[0]]["strobe"],
+                  taps[passing[-1]]["strobe"], earliest, latest, latest - earliest, middle, liberty))
+        if gaps:
+            print("%s: taps %s inside the window fail" % (corner, ",".join(map(str, gaps))))
+            faults.append("%s: the passing taps are not contiguous" % corner)
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Strobe windows of the NAND PHY at the slow, typical and fast corners")
     parser.add_argument("--write-base", type=int, help="override WRITE_BASE_CELLS of rtl/nand_phy.sv")
     parser.add_argument("--write-step", type=int, help="override WRITE_STEP_CELLS of rtl/nand_phy.sv")
+    parser.add_argument("--layout", help="routed database whose write line is timed at every tap")
+    parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
+                        help="extracted parasitics of the slow and the fast corner")
+    parser.add_argument("--session", action="append", default=[], metavar="CORNER=LOG",
+                        help="judge the log of an earlier timing session instead of running one")
+    parser.add_argument("--timer", default=os.environ.get("LAYOUT", "openroad"),
+                        help="command that runs the timing session (default: $LAYOUT, else openroad)")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "strobe_window"))
     options = parser.parse_args()
+    options.spef = dict(item.split("=", 1) for item in options.spef)
+    options.session = dict(item.split("=", 1) for item in options.session)
 
     parameters = phy_parameters()
     if options.write_base is not None:
@@ -335,6 +461,18 @@ def main():
     if options.write_step is not None:
         parameters["WRITE_STEP_CELLS"] = options.write_step
     print("line parameters: %s" % ", ".join("%s %d" % kv for kv in sorted(parameters.items())), flush=True)
+
+    # Routed layout, with the Liberty estimate as a cross-check
+    if options.layout or options.session:
+        faults = layout_windows(options, parameters)
+        print()
+        for fault in faults:
+            print("FAIL %s" % fault)
+        if faults:
+            print("strobe windows on the layout: FAIL, %d faults" % len(faults))
+            return 1
+        print("strobe windows on the layout: every corner has passing taps")
+        return 0
 
     corners = {}
     for name in CORNERS:

@@ -97,6 +97,11 @@ expect_fail scan_shift "python3 checks/scan_shift.py --log $cases/check_scan_shi
 expect_fail scan_shift_missing "python3 checks/scan_shift.py --log $out/no_such.log --lengths 6,6,6,7" \
     'is missing'
 
+# Strobe window: a slow-corner session in which no tap passes, and no fast-corner session
+expect_fail strobe_window "python3 checks/strobe_window.py --session slow=$cases/check_strobe_window_bad.log --out $out/strobe_window" \
+    'slow: no passing tap' \
+    'fast: no session log given'
+
 echo "selftest: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
