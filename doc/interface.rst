@@ -275,10 +275,60 @@ Counters and status clear with ``rst_n`` only.
 
 ``wr_dly_tap`` selects how many delay cells the write DQS passes after the DQ
 launch, because the window that one fixed length leaves across corners is too
-narrow. Change it only while no program runs. To train it, you program a test
-page at each tap from 0 to 15, read it back with ``retry_limit`` 0, note the taps
-whose reads end ``FINAL`` with no corrections, and set the middle one. The
-tap for each timing corner and the derivation are in :doc:`nand`.
+narrow. Change it only while no program runs. `Write tap training`_ sets it,
+and the tap for each timing corner and the derivation are in :doc:`nand`.
+
+Write tap training
+------------------
+
+The write line is more than twice as slow at the slow corner as at the fast
+one, so no single tap puts DQS inside the write data window at every corner. On
+the routed layout of run r05 the write setup and hold pass only at taps 1 and 2
+at the slow corner (1.08 V, 125 C) and only at taps 8 to 15 at the fast corner
+(1.32 V, -40 C), and the reset tap 8 misses write hold at the slow corner by
+3.6 ns. Sign-off times each corner at a tap inside its own window, so the chip
+meets its write timing only after the tap has been trained on the part where it
+runs. You must train it after every ``rst_n`` and before the first program, and
+again when the die temperature or the core supply has moved far since the last
+training, because the windows of the two corners do not overlap. The read
+strobe has a fixed line and needs no training.
+
+Training needs the dies ready (``nand_ready``), no other command outstanding, and
+one block on each die that the host keeps for training and that is erased before
+it starts. Each ring write below loads bits 15:0 as a whole, so it carries the
+operating value of every other writable field: the soft resets and
+``bist_start`` 0, ``nvddr_enable`` 1 and the reserved bits 0.
+
+=====  ========================================================  ==========================
+step   action                                                    ring bits 15:0 (hex)
+=====  ========================================================  ==========================
+1      shift and update until bit 28 (``nand_ready``) reads 1    unchanged
+2      set ``retry_limit`` 0 and ``wr_dly_tap`` to tap n         ``0100 + 200 x n``
+3      program page n of each die's training block               unchanged
+4      read the 8 sectors of each page back and compare them     unchanged
+5      repeat steps 2 to 4 for n = 1 to 15                       as in step 2
+6      set the chosen tap t and the operating ``retry_limit``    ``0140 + 200 x t`` for the
+                                                                 default limit of 4
+7      erase the training block of each die                      unchanged
+=====  ========================================================  ==========================
+
+The pattern makes every DQ line toggle at every strobe edge, for example host
+words ``00FFh`` in even sectors and ``FF00h`` in odd ones, so that a byte taken
+on the wrong edge shows as an error. Pages are programmed in order, as the
+dies require. Send each program only after its ring update has ended and the
+previous command's status has arrived, so the tap changes while no program
+runs.
+
+Tap n passes on a die when its program ends ``DONE`` with bit 0 (the NAND fail
+flag) clear, and each of the 8 reads ends ``FINAL`` with 0 corrections and
+returns exactly the words that were written. With ``retry_limit`` 0 no sector is
+reread, so a marginal tap shows as corrections or as ``UNCORR`` at once. A tap
+passes training when it passes on both dies. The passing taps must be
+contiguous. The chosen tap is the middle one, and the higher of the two
+middle taps when their number is even: on r05's layout that is tap 2 at the
+slow corner and tap 12 at the fast corner. If no tap passes, or the passing
+taps have a gap, training has failed: leave ``wr_dly_tap`` as it is and do not
+program.
 
 Resets
 ------
