@@ -68,30 +68,75 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/10_stream.gds $(STAMPS)/density_fill.sha
 	    || (tail -30 $(FLOW_DIR)/10_fill.log; exit 1)
 	@grep "density" $(FLOW_DIR)/10_fill.log
 
-# Hand-off views, one session a corner
+# Hand-off views
+# Each corner's parasitics and each timing model come from a session of their own, because with several
+# corners loaded the fast model takes the slow clock-to-output. The views are checked once all are written.
+VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-VIEWS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/oatmeal_chip_$(corner).lib)
+VIEW_MODES := func bist scan_shift
+LIBERTY_CORNERS := slow fast
+VIEWS := $(VIEWS_DIR)/oatmeal_chip.gds $(VIEWS_DIR)/oatmeal_chip.lef $(VIEWS_DIR)/oatmeal_chip.v \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oatmeal_chip_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(LIBERTY_CORNERS),$(VIEWS_DIR)/oatmeal_chip_$(mode)_$(corner).lib))
 
-$(FLOW_DIR)/views/oatmeal_chip_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC)
-	@mkdir -p $(FLOW_DIR)/views
-	@echo "flow: views $*"
-	@CORNER=$* $(LAYOUT) -exit flow/views.tcl > $(FLOW_DIR)/11_views_$*.log 2>&1 || (tail -30 $(FLOW_DIR)/11_views_$*.log; exit 1)
+# Run one session of flow/views.tcl, keeping its log
+define run_view
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "views: $(1)"
+	@$(2) FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) -exit flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
+	    || (tail -30 $(VIEWS_DIR)/logs/$(1).log; exit 1)
+endef
+
+$(eval $(call content_stamp,views,flow/views.tcl $(FLOW_COMMON)))
+
+$(VIEWS_DIR)/oatmeal_chip.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: copy $(notdir $@)"
+	@cp $< $@
+
+$(VIEWS_DIR)/oatmeal_chip.v: $(FLOW_DIR)/final.v
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: copy $(notdir $@)"
+	@cp $< $@
+
+$(VIEWS_DIR)/oatmeal_chip.lef: $(FLOW_DIR)/final.odb $(STAMPS)/views.sha
+	$(call run_view,lef,VIEW=lef)
+
+$(VIEWS_DIR)/%.sdc: $(FLOW_SDC) $(STAMPS)/views.sha
+	$(call run_view,sdc_$*,VIEW=sdc MODE=$*)
+
+$(VIEWS_DIR)/oatmeal_chip_%.spef: $(FLOW_DIR)/final.odb $(STAMPS)/views.sha
+	$(call run_view,spef_$*,VIEW=spef CORNER=$*)
+
+define liberty_view
+$(VIEWS_DIR)/oatmeal_chip_$(1)_$(2).lib: $(VIEWS_DIR)/oatmeal_chip_$(2).spef $(VIEWS_DIR)/$(1).sdc
+	$$(call run_view,liberty_$(1)_$(2),VIEW=liberty MODE=$(1) CORNER=$(2))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(LIBERTY_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
+
+$(VIEWS_DIR)/views_check.txt: $(VIEWS) $(FLOW_DIR)/final.def checks/views_check.py
+	@python3 checks/views_check.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/final.def > $@.new 2>&1; \
+	    status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
+
+.PHONY: views
+views: $(VIEWS_DIR)/views_check.txt
 
 # Sign-off of the final layout, then the project's own checks of it
 .PHONY: flow-route flow-gds flow-views signoff-run signoff-checks
 flow-route: $(FLOW_DIR)/8_1_eco.odb $(FLOW_DIR)/8_1_eco.png
 flow-gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_openroad.odb $(FLOW_DIR)/final.png
-flow-views: $(VIEWS)
+flow-views: views
 
 signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_openroad.odb
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/oatmeal.log 2>&1; \
 	    status=$$?; tail -5 $(BUILD)/signoff/oatmeal.log; exit $$status
 
-signoff-checks: $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/oatmeal_chip_slow.lib
+signoff-checks: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/oatmeal_chip_slow.spef
 	python3 checks/floorplan_check.py --def $(FLOW_DIR)/final.def
 	python3 checks/scan_shift.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v --out $(BUILD)/checks/scan_shift_final
 	python3 checks/xprop.py
-	python3 checks/sram_slack.py --def $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/views/oatmeal_chip.spef
+	python3 checks/sram_slack.py --def $(FLOW_DIR)/final.def --spef $(VIEWS_DIR)/oatmeal_chip_slow.spef
 	python3 checks/bonding_order.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds
 	python3 checks/strobe_window.py
