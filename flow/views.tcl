@@ -1,40 +1,103 @@
-# Hand-off views of one corner
+# Hand-off views
 
-# Read the views of this corner alone
-# With several corners in one session the timing model of the fast corner takes the slow clock to
-# output, so each corner is written by a session of its own.
 source flow/config.tcl
 set_thread_count $threads
-set corner $::env(CORNER)
-set corner_libs [dict get [dict create slow $slow_libs typical $typical_libs fast $fast_libs] $corner]
+set view $::env(VIEW)
+set flow_dir $::env(FLOW_DIR)
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+# Flatten a mode's constraints into one file
+# The mode files source the clock and pad files beside them, which an integrator reading the views
+# doesn't have, so each is copied in where it is sourced.
+if {$view eq "sdc"} {
+    set mode $::env(MODE)
+    set in [open constraints/$mode.sdc]
+    set lines [split [string trimright [read $in]] \n]
+    close $in
+    set out [open $views/$mode.sdc w]
+    foreach line $lines {
+        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
+            set part [open constraints/$name]
+            puts $out [string trimright [read $part]]
+            close $part
+        } elseif {[regexp {^\s*source\s} $line]} {
+            error "constraints/$mode.sdc sources a file in a way that can't be flattened: $line"
+        } else {
+            puts $out $line
+        }
+    }
+    close $out
+    puts "views: wrote $views/$mode.sdc"
+    exit
+}
+
+# Read the layout
 foreach lef $lefs {
     read_lef $lef
 }
-foreach lib $corner_libs {
+if {$view eq "lef"} {
+    read_db $flow_dir/final.odb
+    write_abstract_lef $views/$top.lef
+    puts "views: wrote $views/$top.lef"
+    exit
+}
+set corner $::env(CORNER)
+foreach lib [dict get [dict create slow $slow_libs typical $typical_libs fast $fast_libs] $corner] {
     read_liberty $lib
 }
-read_db $build/final.odb
-file mkdir $views
+read_db $flow_dir/final.odb
 
-# Time the routed layout on extracted wires
-read_sdc constraints/func.sdc
+# Extract the routed wires at the corner's RC
+# The kit's calibrated rules are nominal only. Its uncalibrated min and max rule sets lie a fixed share
+# either side of their own nominal set, net by net, in resistance and in capacitance (on r05's layout
+# R 0.884 and 1.116, C 0.890 and 1.113), so the nominal extraction is written with its units scaled by
+# that share.
+if {$view eq "spef"} {
+    set scales [dict create slow {1.116 1.113} typical {1.0 1.0} fast {0.884 0.890}]
+    lassign [dict get $scales $corner] resistance_scale capacitance_scale
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $views/$top.nominal.spef
+
+    # Scale the units and name the corner in the header
+    set in [open $views/$top.nominal.spef]
+    set out [open $views/${top}_$corner.spef w]
+    while {[gets $in line] >= 0} {
+        if {[string match "\*R_UNIT *" $line]} {
+            set line "*R_UNIT $resistance_scale OHM"
+        } elseif {[string match "\*C_UNIT *" $line]} {
+            set line "*C_UNIT $capacitance_scale PF"
+        }
+        puts $out $line
+        if {[string match "\*SPEF *" $line]} {
+            puts $out "// corner $corner, nominal rules scaled by $resistance_scale in R and $capacitance_scale in C"
+        }
+        if {[string match "\*NAME_MAP*" $line]} {
+            break
+        }
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    file delete $views/$top.nominal.spef
+
+    # Read it back to see that the timer takes it
+    read_spef $views/${top}_$corner.spef
+    puts "views: wrote $views/${top}_$corner.spef"
+    exit
+}
+
+# Time the mode on the corner's wires
+# The constraints select the write strobe tap of the corner from the role variable, as sign-off sets it.
+set mode $::env(MODE)
+set ::SIGNOFF_ROLE $corner
+read_sdc $views/$mode.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $views/$top.spef
-read_spef $views/$top.spef
+read_spef $views/${top}_$corner.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# Write the timing model, constraints and abstract
-write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
-if {$corner eq "slow"} {
-    foreach mode $modes {
-        file copy -force constraints/$mode.sdc $views/$mode.sdc
-    }
-    file copy -force constraints/clocks.sdc $views/clocks.sdc
-    file copy -force constraints/ports.sdc $views/ports.sdc
-    write_abstract_lef $views/$top.lef
-    file copy -force $build/final.v $views/$top.v
-    file copy -force $build/final.gds $views/$top.gds
-}
-puts "views: wrote the $corner corner to $views"
+# Write the timing model
+# The constraints set no driving cell, so the model's arcs start at the pins themselves.
+write_timing_model -library_name ${top}_${mode}_$corner $views/${top}_${mode}_$corner.lib
+puts "views: wrote $views/${top}_${mode}_$corner.lib"

@@ -102,6 +102,43 @@ expect_fail strobe_window "python3 checks/strobe_window.py --session slow=$cases
     'slow: no passing tap' \
     'fast: no session log given'
 
+# Hand-off views: a wrong copy of each view
+views=$out/views_bad
+rm -rf "$views"
+mkdir -p "$views"
+cp $cases/check_views_bad.v $views/oatmeal_chip.v
+cp $cases/check_views_bad.lef $views/oatmeal_chip.lef
+cp $cases/check_views_bad.lib $views/oatmeal_chip_func_slow.lib
+for name in oatmeal_chip oatmeal_chip_slow oatmeal_chip_typical oatmeal_chip_fast; do
+    cp $cases/check_views_bad.spef $views/$name.spef
+done
+cp constraints/func.sdc constraints/bist.sdc constraints/scan_shift.sdc $views/
+python3 -c "
+import klayout.db as db
+layout = db.Layout()
+top = layout.create_cell('oatmeal_chip')
+top.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 4086000, 1956060))
+layout.write('$views/oatmeal_chip.gds')
+"
+expect_fail views "python3 checks/views_check.py --views $views --def $cases/check_floorplan_bad.def" \
+    'outline 4086.000 x 1956.060 um, die 4086.000 x 1793.520 um: FAULT' \
+    'FAULT: the LEF lacks ports of the netlist \(45\)' \
+    'FAULT: the LEF makes ring_sdo an input, the netlist an output' \
+    'FAULT: pin shapes on no bond pad: rst_n' \
+    'to \(4086.000, 1956.060\) um, die .* to \(4086.000, 1793.520\): FAULT' \
+    'states 1.2 V and 25.0 C, the corner 1.08 V and 125.0 C: FAULT' \
+    'FAULT: the model makes nand_dqs an output, the netlist an inout' \
+    'FAULT: the model has ports that the netlist lacks \(1\): host_data\[16\]' \
+    'FAULT: no func model at the fast corner' \
+    'FAULT: neither the name nor the header states a corner' \
+    'falls from slow to fast: 0.4 > 0.4 > 0.4 pF: FAULT' \
+    'FAULT: it still reads another file: source \[file join \[file dirname \[info script\]\] clocks.sdc\]' \
+    'scan_shift.sdc: .* 0 files sourced: ok'
+
+# Hand-off views: no views at all
+expect_fail views_missing "python3 checks/views_check.py --views $out/no_such_views --def $cases/check_floorplan_bad.def" \
+    'is missing'
+
 echo "selftest: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
