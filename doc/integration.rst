@@ -1,0 +1,306 @@
+Integration
+===========
+
+Oatmeal-BCH is delivered as one sealed, filled die of 4,086.0 x 1,956.1 um on
+IHP SG13G2, with 48 signal pads and 16 supply pads in a ring of kit I/O cells.
+It sits in the package beside two MLC NAND dies, which it reaches through the
+NAND group of the bottom pad row, and the host reaches it through the host
+group beside them. What the chip does at its pads is specified in
+:doc:`interface`.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final database into
+``build/views`` (``$(BUILD)/views``) and then checks them. The layout folder is
+``build/flow`` unless you give ``FLOW_DIR``.
+
+=================================  ===============================================================
+file                               contents
+=================================  ===============================================================
+``oatmeal_chip.gds``               the sealed, filled layout
+``oatmeal_chip.lef``               abstract of the die: its outline, a TopMetal2 pin on each of the
+                                   64 bond pads (70 x 70 um) and obstructions over the rest
+``oatmeal_chip.v``                 the final netlist, without fill, bond pad, pad filler and corner
+                                   cells
+``oatmeal_chip_MODE_CORNER.lib``   timing model of the die for ``func``, ``bist`` and
+                                   ``scan_shift`` at the ``slow`` and ``fast`` corners
+``oatmeal_chip_CORNER.spef``       parasitics of the routed wires at the ``slow``, ``typical`` and
+                                   ``fast`` corners
+``func.sdc``, ``bist.sdc``,        the constraints of each mode, in one file each
+``scan_shift.sdc``
+``views_check.txt``                the report of the views check
+=================================  ===============================================================
+
+Each timing model and each corner's parasitics come from a session of their
+own. With several corners loaded in one session the fast model would take the
+slow corner's clock-to-output times and hide hold misses at your level. The
+models are written from constraints that set no driving cell, so their arcs
+start at the pads themselves. They leave out path exceptions that name
+``-through`` or ``-to`` points, so they can be tighter than flat timing of the
+netlist with its SPEF.
+
+The ``bist`` model has the same arcs at every pad as the ``func`` model. It is
+delivered because the clock-tree delay and the pulse width of ``clk_core``
+differ, since in BIST every buffer's port A runs on ``clk_core``. The
+``scan_shift`` model is a different chip at its pads: every domain runs on the
+``clk_core`` pad and the scan chains use the host data pads.
+
+The kit's calibrated extraction rules are nominal only. Its uncalibrated
+minimum and maximum rule sets lie a fixed share either side of their own
+nominal set, net by net. The ``typical`` SPEF is therefore the nominal
+extraction, and the ``slow`` and ``fast`` SPEFs are the same extraction with
+their resistance and capacitance units scaled by that share (R 1.116 and C
+1.113 for slow, R 0.884 and C 0.890 for fast, measured on r05's layout). Each
+file states its corner in a comment after the first line of its header.
+
+The mode constraints read the clock and pad constraints into one file, so you
+can read each without the project's folders. The write strobe's delay tap is
+chosen in them by case analysis from the Tcl variable ``::SIGNOFF_ROLE``: set
+it to ``slow`` (tap 2) or ``fast`` (tap 14) before you read a file at that
+corner. Without it the reset tap 8 is timed.
+
+``checks/views_check.py`` holds the views to the final layout: the LEF and
+GDS outlines equal the die of the final DEF, every LEF pin shape lies on a bond
+pad of the DEF, the LEF and every timing model have exactly the netlist's top
+ports with the netlist's directions, each model states the supply and
+temperature of its corner, each SPEF states its corner and the wire
+capacitance falls from slow to fast, and no SDC still sources another file.
+
+Bonding order
+-------------
+
+The bottom row holds the NAND group and then the host group, each in signal
+order, with two I/O supply pairs among them. The substrate is reused, so this
+row must not change. Positions are counted left to right on the bottom and top
+edges and bottom to top on the left and right edges. Each bond pad centre is in
+um from the die's lower left corner.
+
+.. include:: bonding_order.inc
+
+``doc/integration_tables.py layout`` writes this table from the final DEF. It
+first holds the pad ring to the bonding order of the plan with
+``checks/bonding_order.py`` and writes nothing if the ring differs. The same
+check runs on the final DEF and GDS in ``make signoff``.
+
+Bring-up
+--------
+
+Supplies
+^^^^^^^^
+
+The core takes 1.2 V on ``VDD`` and the pad ring 3.3 V on ``IOVDD``, each with
+its own ground (``VSS``, ``IOVSS``) on four pads. Timing is signed off from
+1.08 V, 3.0 V and 125 C (slow) to 1.32 V, 3.6 V and -40 C (fast). Hold
+``rst_n`` low while the supplies come up.
+
+Clocks
+^^^^^^
+
+All four clocks are mutually asynchronous, and every crossing between them is
+synchronized inside the chip, so you need no phase relation between them.
+The constraints assume 1 ns edges at every input pad.
+
+=============  ========================  ==========================================================
+clock          frequency                 use
+=============  ========================  ==========================================================
+``clk_core``   118 MHz (8.474 ns)        decoder, encoder, tracker, BIST, buffer port B, history
+                                         banks; the shift clock in test mode
+``clk_nand``   50 MHz                    sequencer and NAND PHY; forwarded to the dies as NV-DDR
+                                         CLK on ``nand_we_n``
+``clk_host``   50 MHz                    host bus, system-synchronous with the host
+``clk_ring``   10 MHz                    register ring
+=============  ========================  ==========================================================
+
+Reset
+^^^^^
+
+``rst_n`` resets every domain at once, without a clock. Keep it low until all
+four clocks run. Each domain leaves reset through its own synchronizer, so the
+first edge at which a domain acts comes two to three of its own clock cycles
+after ``rst_n`` rises. Three ring bits reset one domain each for as long as
+they are 1.
+
+============  ============  ==================================  ===================================
+domain        clock         reset by                            after the release
+============  ============  ==================================  ===================================
+ring          ``clk_ring``  ``rst_n``                           ring fields at their reset values
+core          ``clk_core``  ``rst_n``, ``soft_rst_core`` (0)    history records swept to zero
+NAND          ``clk_nand``  ``rst_n``, ``soft_rst_nand`` (1)    both dies reset, then NV-DDR set up
+host          ``clk_host``  ``rst_n``, ``soft_rst_host`` (2)    host bus idle, ready for commands
+============  ============  ==================================  ===================================
+
+You can send commands once ``host_wready`` rises. Reads wait inside the chip
+for the history sweep (``sweep_done``, ring bit 27) and for the dies
+(``nand_ready``, ring bit 28). What each soft reset does to traffic in flight
+is given under "Resets" in :doc:`interface`.
+
+Programming the ring
+^^^^^^^^^^^^^^^^^^^^
+
+The ring is written and read in frames of 64 bits on ``clk_ring``:
+
+#. Shift the 64 bits in on ``ring_sdi``, bit 0 first, one bit at each rising
+   edge with ``ring_upd`` low. The first bit shifted in ends in bit 0.
+#. Hold ``ring_upd`` high for one rising edge. The writable fields take the
+   frame, and the whole chain is loaded with the current values.
+#. Shift the next frame in. Bit 0 of the loaded values comes out on
+   ``ring_sdo`` first, so you read the result of the last update while you
+   write the next one.
+
+The writable fields are bits 15:0. An update writes all of them, so every
+frame must carry the values that you want to keep. After ``rst_n`` they read
+``1140h``: ``retry_limit`` 4, ``nvddr_enable`` 1 and ``wr_dly_tap`` 8. The
+fields are listed under "Register ring" in :doc:`interface`. Inputs are
+sampled and ``ring_sdo`` launched with 40 ns of the 100 ns period each way.
+
+NAND interface mode
+^^^^^^^^^^^^^^^^^^^
+
+After each NAND reset the sequencer runs SDR timing mode 0, resets die 0 and
+then die 1, and switches both to NV-DDR timing mode 4 by SET FEATURES ``01h``
+with the parameter ``14h``. It then runs NV-DDR at 50 MHz. ``nand_wp_n`` stays
+low until this has ended, and ``nand_ready`` (ring bit 28) is 1 from then on.
+You do nothing for this in normal operation.
+
+The dies stay in SDR timing mode 0 when ``nvddr_enable`` is 0 as the NAND
+domain leaves reset. To run them so, write a frame with ``soft_rst_nand`` at 1
+and ``nvddr_enable`` at 0, then one with both at 0.
+
+Write tap training
+^^^^^^^^^^^^^^^^^^
+
+The write DQS passes a delay line whose tap is ``wr_dly_tap`` (ring bits
+12:9). No single tap passes at both the slow and the fast corner, and the reset
+tap 8 fails write hold on a slow part, so you must train the tap after every
+``rst_n`` and before the first program. The procedure is given under "Write tap
+training" in :doc:`interface`, and the taps that pass at each corner on the
+routed layout are in :doc:`nand`.
+
+Timing results
+--------------
+
+Every mode is timed on the extracted layout at the slow corner (1.08 V, 125 C)
+and at the fast corner (1.32 V, -40 C), with 5% on-chip variation, 0.25 ns of
+setup and 50 ps of hold uncertainty. The tables below are from the last
+whole sign-off run, r05, on the database of commit 564844d. Total negative
+setup counts every setup, output setup and recovery check. The SRAM slack
+covers every functional path into and out of the eight macros. Scan shift runs
+at 50 ns, so its slack is large.
+
+.. include:: signoff_timing.inc
+
+``doc/integration_tables.py signoff`` writes these tables from the sign-off
+report and its timing facts, after it has checked that the figures recorded
+in ``runs/signoff.csv`` are the same run's. Run it on the release run's report
+to refresh them.
+
+Three results of r05 concern you at the pads:
+
+* The write data hold on ``nand_io`` missed by 0.41 ns at the slow corner,
+  timed at tap 3. The constraints now time that corner at tap 2, where r05's
+  layout gives +0.22 ns (r06), but no sign-off run has confirmed it yet.
+* The NAND PHY's registers see 0.9 to 1.4 ns of clock spread against the
+  0.6 ns allowed, because the tree does not balance the falling-edge and read
+  capture branches. The pad timing in the models includes this spread.
+* The sign-off's check of the ``nand_io`` output budgets fails in func and
+  bist, because it reads the write strobe's latency as a shift of the budget
+  (the strobe is defined on the DQS bond pad). The constraints set exactly the
+  specification's 2.0 ns either side of each DQS edge.
+
+Static IR drop
+--------------
+
+.. include:: signoff_ir.inc
+
+The drop is static, from the power of the testbench's sustained workload, with
+ideal supplies at one point on the stub of each core supply pad. The pads' own
+current is left out, and ``IOVDD`` and ``IOVSS`` feed no logic, so they are not
+analysed. The sign-off analyses the drop once, at the typical corner's power.
+No analysis at the slow or fast corner has been run, so the drop at those
+corners is not known. The whole 3% limit of each core rail belongs to this
+die, which has no hierarchy.
+
+Test
+----
+
+Test pin map
+^^^^^^^^^^^^
+
+Scan runs with ``test_mode`` high for the whole test. Every clock domain then
+runs from the ``clk_core`` pad, every reset comes straight from ``rst_n``, and
+the clock gates are on. ``test_mode`` alone sets the pads below, so no shift
+pattern reaches the dies.
+
+========================================  =================================================
+pad                                       in test mode
+========================================  =================================================
+``test_mode``                             high, static
+``scan_en``                               high to shift, low to capture
+``clk_core``                              shift clock, 20 MHz (50 ns)
+``rst_n``                                 high while the chains shift
+``host_data[3:0]``                        scan inputs of chains 0 to 3
+``host_data[7:4]``                        scan outputs of chains 0 to 3
+``host_data[15:8]``                       driven low
+``host_wready``, ``host_rvalid``          low
+``ring_sdo``                              low
+``nand_ce_n[1:0]``                        high, so both dies ignore the bus
+``nand_wp_n``                             low
+``nand_we_n``, ``nand_re_n``              high
+``nand_cle``, ``nand_ale``                steady while the chains shift
+``nand_io[7:0]``, ``nand_dqs``            not driven
+``clk_nand``, ``clk_host``, ``clk_ring``  not used
+``host_wvalid``, ``host_rready``          not read while the chains shift
+``nand_rb_n[1:0]``                        not read while the chains shift
+``ring_sdi``, ``ring_upd``                not read while the chains shift
+========================================  =================================================
+
+Only the shift is signed off (mode ``scan_shift``). The capture cycle with
+``scan_en`` low has no constraints of its own.
+
+The four chains run from ``host_data[n]`` to ``host_data[n+4]``. Chain 0 holds
+the NAND PHY's falling-edge flops, so a bit passes some pairs of its flops in
+one cycle and its shift takes fewer cycles than it has flops. The shift cycles
+count from a bit applied at the scan input to the same bit at the scan output,
+with the inputs changed and the outputs strobed after each falling edge of
+``clk_core``, as the project's scan shift simulation does.
+
+.. include:: scan_chains.inc
+
+Memory BIST
+^^^^^^^^^^^
+
+BIST tests all eight macros in parallel with March C-, at the core clock and
+with ``test_mode`` low. You run it from the ring:
+
+#. Wait until no command is outstanding and the NAND side is idle.
+#. Write a frame with ``bist_start`` (bit 3) at 1 and the other writable
+   fields as you want them, such as ``1148h`` after reset. A change of the bit
+   from 0 to 1 requests a run. It is judged within four ``clk_ring`` cycles of
+   the update and refused if a command is outstanding or the sequencer is
+   busy.
+#. Read the ring. ``bist_busy`` is 1 while the run goes on, and
+   ``host_wready`` is held low meanwhile. ``bist_refused`` set means that the
+   request was not taken.
+#. When ``bist_busy`` is 0 and ``bist_done`` is 1, read ``bist_fail``. All
+   zero means that every macro passed.
+#. Write ``bist_start`` back to 0 before you request another run.
+
+=======  =================  ============================================================
+bits     field              meaning
+=======  =================  ============================================================
+3        ``bist_start``     a change from 0 to 1 requests a run
+16       ``bist_busy``      the run goes on
+17       ``bist_done``      a run has ended since ``rst_n``
+18       ``bist_refused``   the last request was refused
+26:19    ``bist_fail``      one bit a macro that failed: bits 19 to 22 buffers 0 to 3,
+                            bits 23 to 26 history banks 0 to 3
+27       ``sweep_done``     the history sweep after the run has ended
+=======  =================  ============================================================
+
+A run takes 10,859 core cycles from the request to its end (92 us at
+118 MHz), as derived under "Memory BIST" in :doc:`infrastructure`. The chip
+testbench measured 10,874 core cycles from the ring update to the host port
+reopening in r05, against the limit of 20,000, and the BIST run passed on the
+routed netlist. A run clears every history record, so the next reads of each
+block start from offset 0.
