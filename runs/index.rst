@@ -17,4 +17,7 @@ run                               commit      stage reached     WNS     TNS    h
 :doc:`r05_signoff`                564844d     sign-off (part)   +0.24   0      -0.41   0         0     43,945 cells, 53.9% util.
 :doc:`r06_slow_tap`               564844d     STA session       +0.82   0      +0.22   n/a       n/a   r05's layout, tap 2
 :doc:`r07_ir`                     564844d     power and IR      n/a     n/a    n/a     n/a       n/a   IR 0.44%, 124 mW
+:doc:`r08_host_pads`              564844d     STA session       n/a     n/a    n/a     n/a       n/a   r05's layout, host pads
+:doc:`r09_exceptions`             564844d     STA session       n/a     n/a    n/a     n/a       n/a   r05's layout, exceptions
+:doc:`r10_hold_buffers`           564844d     STA session       n/a     n/a    n/a     n/a       n/a   3,506 hold cells
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================
