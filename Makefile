@@ -5,7 +5,15 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIGNOFF_CONFIG := signoff/oatmeal.toml
 THREADS := 4
 
-.PHONY: all ci ci-signoff ci-units test units model-test bench model place early checks selftest signoff clean FORCE
+# Scripts that write under build/ take the folder from the environment
+export BUILD
+
+# Layout stage that CI ends on, and that the gate, equivalence, early sign-off and own checks read:
+# global placement with the scan chains stitched
+CI_STAGE := 5_scan_stitch
+
+.PHONY: all test units model-test bench model place early checks check-floorplan check-scan check-xprop \
+    check-strobe selftest signoff clean FORCE
 
 all: place
 
@@ -22,6 +30,7 @@ endef
 
 include tools/tools.mk
 include tools/backend.mk
+include .ci/ci.mk
 
 # Unit tests
 units: model-test
@@ -44,14 +53,22 @@ model:
 place: flow-place flow-report
 
 # Early sign-off of constraints on the placed design
-early: $(FLOW_DIR)/6_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/6_detail_place.def --out $(BUILD)/signoff/early
+early: $(FLOW_DIR)/$(CI_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/$(CI_STAGE).def --out $(BUILD)/signoff/early
 
 # Own checks of the placed design
-checks: $(FLOW_DIR)/6_detail_place.odb
-	python3 checks/floorplan_check.py --def $(FLOW_DIR)/6_detail_place.def
-	python3 checks/xprop.py
-	python3 checks/scan_shift.py --def $(FLOW_DIR)/6_detail_place.def
+checks: check-floorplan check-scan check-xprop check-strobe
+
+check-floorplan: $(FLOW_DIR)/$(CI_STAGE).odb
+	python3 checks/floorplan_check.py --def $(FLOW_DIR)/$(CI_STAGE).def --before-legalization
+
+check-scan: $(FLOW_DIR)/$(CI_STAGE).odb
+	python3 checks/scan_shift.py --def $(FLOW_DIR)/$(CI_STAGE).def --out $(BUILD)/checks/scan_shift
+
+check-xprop:
+	python3 checks/xprop.py --out $(BUILD)/checks/xprop/sim.log
+
+check-strobe:
 	python3 checks/strobe_window.py
 
 selftest:
@@ -65,20 +82,6 @@ signoff:
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
-
-# Continuous integration
-# Each step stops the run on failure; the last line counts the steps.
-CI_STEPS := ci-signoff model-test ci-units place gate equiv early checks selftest
-
-ci:
-	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
-
-ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-
-ci-units:
-	bash tests/run_units.sh 8
 
 test: ci
 

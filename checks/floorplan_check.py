@@ -39,7 +39,7 @@ class Findings:
 
 # Utilization
 
-def check_utilization(design, library, core, settings, tolerance, findings):
+def check_utilization(design, library, core, settings, tolerance, legal, findings):
     findings.say("utilization:")
     cell_area = 0.0
     cell_count = 0
@@ -67,8 +67,16 @@ def check_utilization(design, library, core, settings, tolerance, findings):
     planned = layout.setting(settings, "utilization", float) * 100.0
     findings.judge(abs(planned - UTILIZATION_PCT) < 0.01,
                    f"flow setting utilization {planned:.1f}%, target {UTILIZATION_PCT:.1f}%")
-    findings.judge(abs(percent - UTILIZATION_PCT) <= tolerance,
-                   f"utilization {percent:.2f}%, target {UTILIZATION_PCT:.1f}% +- {tolerance:.1f}")
+    if legal:
+        findings.judge(abs(percent - UTILIZATION_PCT) <= tolerance,
+                       f"utilization {percent:.2f}%, target {UTILIZATION_PCT:.1f}% +- {tolerance:.1f}")
+        return
+
+    # Judge only an excess before repair
+    # Repair and the clock tree still add cells, so the utilization can only rise from here.
+    findings.judge(percent <= UTILIZATION_PCT + tolerance,
+                   f"utilization {percent:.2f}% before repair, at most {UTILIZATION_PCT + tolerance:.1f}% "
+                   f"(the lower bound is judged once the placement is legal)")
 
 
 # Macros
@@ -296,7 +304,8 @@ def main():
                         help="percentage points either side of the target")
     parser.add_argument("--skip-scan", action="store_true", help="leave the scan chains out, before stitching")
     parser.add_argument("--before-legalization", action="store_true",
-                        help="check the rows but not the cells against the keep-outs, after global placement")
+                        help="after global placement: check the rows but not the cells against the keep-outs, "
+                             "and only an excess of utilization")
     arguments = parser.parse_args()
 
     findings = Findings()
@@ -314,7 +323,8 @@ def main():
               f"core ({core[0]:.2f}, {core[1]:.2f}) to ({core[2]:.2f}, {core[3]:.2f}), "
               f"{len(design.components)} components, {len(design.nets)} nets")
 
-        check_utilization(design, library, core, settings, arguments.utilization_tolerance, findings)
+        check_utilization(design, library, core, settings, arguments.utilization_tolerance,
+                          not arguments.before_legalization, findings)
         macros = check_macros(design, library, core, settings, findings)
         check_keepouts(design, library, macros, settings, not arguments.before_legalization, findings)
         findings.say("pads:")

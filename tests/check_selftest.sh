@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/checks/selftest
+out=${BUILD:-build}/checks/selftest
 cases=tests/cases
 mkdir -p "$out"
 passed=0

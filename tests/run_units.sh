@@ -8,7 +8,7 @@ if [ "$width" -lt 7 ] || [ "$width" -gt 12 ]; then
   exit 2
 fi
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/datapath/units_p$width
+build=$root/${BUILD:-build}/datapath/units_p$width
 cases=${CASES:-tests/cases/bch_vectors.hex}
 
 sources=(

@@ -1,0 +1,46 @@
+# Continuous integration
+
+CI_LOGS := $(BUILD)/ci
+CI_SIGNOFF_JOBS := 8
+
+# Lanes
+# The sign-off checks of the RTL take longest, so they run in a lane of their own on 8 threads. The
+# other steps run one after another in a second lane, none on more than 4 threads, so that CI holds
+# about 12 threads in all.
+ci_lane_signoff := signoff
+ci_lane_main := flow gate equiv early floorplan scan model units xprop strobe selftest
+CI_STEPS := $(ci_lane_signoff) $(ci_lane_main)
+
+# Make target of each step, where it has another name
+ci_target_signoff := ci-signoff
+ci_target_flow := $(FLOW_DIR)/$(CI_STAGE).odb
+ci_target_floorplan := check-floorplan
+ci_target_scan := check-scan
+ci_target_model := model-test
+ci_target_units := ci-units
+ci_target_xprop := check-xprop
+ci_target_strobe := check-strobe
+
+# Steps that read the layout, and so can't run when the flow fails
+ci_needs_flow := gate equiv early floorplan scan
+
+.PHONY: ci ci-signoff ci-units
+
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: $(words $(CI_STEPS)) steps in two lanes, logs in $(CI_LOGS)"
+	+@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 2 ci-lane-signoff ci-lane-main; \
+	.ci/summary $(CI_LOGS) $$(($$(date +%s) - start)) $(CI_STEPS)
+
+# Run the steps of a lane in order
+ci-lane-%:
+	+@$(foreach step,$(ci_lane_$*),.ci/step $(CI_LOGS) $(step) $(if $(filter $(step),$(ci_needs_flow)),flow,-) \
+	    $(MAKE) --no-print-directory $(or $(ci_target_$(step)),$(step));)
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+ci-units:
+	bash tests/run_units.sh 8
