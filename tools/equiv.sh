@@ -12,8 +12,8 @@ rtl=${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("desig
 
 # Work in the real folder
 # The checker refuses a path through a link, and build/ is one.
-mkdir -p build/equiv
-work=$(readlink -f build/equiv)
+mkdir -p "${BUILD:-build}/equiv"
+work=$(readlink -f "${BUILD:-build}/equiv")
 rm -rf "$work/in" "$work/out" "$work/broken"
 mkdir -p "$work/in" "$work/out"
 start=$(date +%s)

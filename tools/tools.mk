@@ -11,7 +11,7 @@ FLOW_SDC := constraints/func.sdc constraints/bist.sdc constraints/scan_shift.sdc
 # Run one layout stage, keeping its log, and show the log's end if it fails
 define run_stage
 	@echo "flow: $(1)"
-	@$(LAYOUT) -exit flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || (tail -30 $(FLOW_DIR)/$(2).log; exit 1)
+	@FLOW_DIR=$(FLOW_DIR) $(LAYOUT) -exit flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || (tail -30 $(FLOW_DIR)/$(2).log; exit 1)
 endef
 
 # Synthesize the sources that the Makefile lists in RTL_FILES
@@ -50,25 +50,30 @@ $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb $(STAMPS)/detail_p
 $(eval $(call content_stamp,report,flow/report.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(FLOW_DIR)/report_%.txt: $(FLOW_DIR)/6_detail_place.odb $(STAMPS)/report.sha
 	@echo "flow: report $*"
-	@MODE=$* $(LAYOUT) -exit flow/report.tcl > $(FLOW_DIR)/7_report_$*.log 2>&1 || (tail -30 $(FLOW_DIR)/7_report_$*.log; exit 1)
+	@MODE=$* FLOW_DIR=$(FLOW_DIR) $(LAYOUT) -exit flow/report.tcl > $(FLOW_DIR)/7_report_$*.log 2>&1 || (tail -30 $(FLOW_DIR)/7_report_$*.log; exit 1)
 
 # Pictures of a stage, from its DEF
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	@echo "flow: picture $*"
-	@STAGE=$* QT_QPA_PLATFORM=offscreen $(VIEWER) -threads 4 -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture_$*.log 2>&1
+	@STAGE=$* FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(VIEWER) -threads 4 -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture_$*.log 2>&1
 
-# Gate of continuous integration: legal macros and cells, joined supplies
-gate: $(FLOW_DIR)/6_detail_place.odb flow/gate.tcl
-	$(call run_stage,gate,6_gate)
+# Gate of continuous integration on the stage that the Makefile names: placed cells, legal macros,
+# joined supplies
+gate: $(FLOW_DIR)/$(CI_STAGE).odb checks/placement_gate.tcl
+	@echo "flow: gate on $(CI_STAGE)"
+	@GATE_DB=$(FLOW_DIR)/$(CI_STAGE).odb $(LAYOUT) -exit checks/placement_gate.tcl > $(FLOW_DIR)/gate.log 2>&1 \
+	    || (tail -30 $(FLOW_DIR)/gate.log; exit 1)
+	@grep "^gate: .* cells\|^gate: PASS" $(FLOW_DIR)/gate.log
 
-# Prove the placed netlist equal to the RTL, and see the proof fail on a broken copy
-EQUIV_INPUTS := $(FLOW_DIR)/6_detail_place.odb $(RTL_FILES) tools/equiv.sh tools/equiv_job.yaml tools/equiv_netlist.tcl
+# Prove the netlist of that stage equal to the RTL, and see the proof fail on a broken copy
+EQUIV_INPUTS := $(FLOW_DIR)/$(CI_STAGE).odb $(RTL_FILES) tools/equiv.sh tools/equiv_job.yaml tools/equiv_netlist.tcl
+EQUIV_ENV := FLOW_DIR=$(FLOW_DIR) BUILD=$(BUILD) EQUIV_STAGE=$(CI_STAGE) RTL_FILES="$(RTL_FILES)"
 
 equiv: $(EQUIV_INPUTS)
-	@FLOW_DIR=$(FLOW_DIR) RTL_FILES="$(RTL_FILES)" bash tools/equiv.sh
+	@$(EQUIV_ENV) bash tools/equiv.sh
 
 equiv-broken: $(EQUIV_INPUTS)
-	@FLOW_DIR=$(FLOW_DIR) RTL_FILES="$(RTL_FILES)" bash tools/equiv.sh --broken
+	@$(EQUIV_ENV) bash tools/equiv.sh --broken
 
 .PHONY: flow-synth flow-floorplan flow-place flow-report gate equiv equiv-broken
 flow-synth: $(FLOW_DIR)/synth.v
