@@ -6,6 +6,9 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+    set build $::env(FLOW_DIR)
+}
 set threads 4
 set top oatmeal_chip
 set buffer_macro RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -73,11 +76,12 @@ set pads_top_second {u_vdd_top_1 u_vss_top_1}
 
 # Floorplan: core
 # Utilization counts placed cells and macros over the core. The synthesized area grows by scan, the clock
-# tree and repair before it is measured, so the height is sized for the grown area until the first full
-# pass fixes it.
+# tree and repair before it is measured, so the height was sized for the grown area until the first full
+# pass. The outline is now frozen at the RTL freeze's 327 rows (core 3,366.0 x 1,236.1 um), and the
+# sizing below only reports what the netlist would ask for.
 set utilization 0.53
 set cell_growth 1.30
-set core_height ""
+set core_height [expr {327 * 3.78}]
 
 # Floorplan: macros and the I/O strip
 # Buffers sit above the I/O strip, flipped so that their pins face up, with equal channels between and

@@ -59,8 +59,10 @@ foreach inst [$block getInsts] {
 }
 set row_height 3.78
 set site_width 0.48
+set needed [expr {($macro_area + $cell_growth * $cell_area) / ($utilization * $core_width)}]
+puts [format "floorplan: utilization %.2f would ask for a core %.1f um high" $utilization \
+    [expr {ceil($needed / $row_height) * $row_height}]]
 if {$core_height eq ""} {
-    set needed [expr {($macro_area + $cell_growth * $cell_area) / ($utilization * $core_width)}]
     set core_height [expr {ceil($needed / $row_height) * $row_height}]
 }
 set die_height [expr {2 * $core_left + $core_height}]
@@ -153,6 +155,37 @@ foreach inst [$block getInsts] {
 }
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_size}]] $pads
 remove_io_rows
+
+# Put the signal port pins on the bond pads' Metal5
+# The bond pad's pin spans Metal2 to TopMetal2, and a port pin left on TopMetal2 counts as a signal
+# net above the top routing layer.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+set moved_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {![llength $boxes]} {
+            continue
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $pin $port_layer {*}$box
+        }
+        $pin setPlacementStatus $status
+        incr moved_pins
+    }
+}
+puts "floorplan: $moved_pins port pins moved to Metal5"
 
 # Collect the macros in instance order
 proc macros_of {master_name} {
