@@ -2,10 +2,14 @@ include = "signoff/oatmeal.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout folder can be set for one run (-D flow=FOLDER)
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final_openroad.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final_openroad.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -221,5 +225,6 @@ sources.VSS = [["TopMetal2", 310.0, 1123.345], ["TopMetal2", 3776.0, 1224.345], 
 module = "dly_line"
 reason = "a chain of kit delay cells whose delay is its function; the RTL adds the nominal delay in simulation, which a mutant run without delays would drop"
 
+# Only the strobe delay lines' own cells get a delay: hold repair uses the same kit cells elsewhere
 [sim]
-delay_ps = { "sg13g2_dlygate4sd3_1" = 430, "sg13g2_dlygate4sd2_1" = 230, "sg13g2_dlygate4sd1_1" = 120 }
+delay_ps = { "u_core.u_phy.u_*_line.*g_long.u_cell" = 430, "u_core.u_phy.u_*_line.*g_medium.u_cell" = 230 }
