@@ -56,17 +56,29 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Crossings into clk_core
-# Every crossing is a synchronizer, a Gray-coded FIFO pointer or a handshake, so its path is bounded by
-# one core period and its hold check is dropped.
+# Every path between asynchronous clocks ends at the first flop of a two-flop synchronizer (Gray-coded
+# FIFO pointers, each FIFO end's out-of-reset flag, levels and toggles), at a register that takes a FIFO
+# word under the synchronized write pointer, at a register that takes a bus held by a handshake (the BIST
+# bus and port A), or at a reset pin that another domain's reset synchronizer drives. So its path is
+# bounded by one core period and its hold check is dropped.
 set_max_delay 8.474 -ignore_clock_latency -from [get_clocks {clk_nand nand_dqs_rd clk_host clk_ring}] \
     -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks {clk_nand nand_dqs_rd clk_host clk_ring}] -to [get_clocks clk_core]
 
 # Crossings into clk_nand
-# Bounded as those into clk_core. The read FIFO is written on the read strobe and read on clk_nand.
+# Bounded as those into clk_core. The read FIFO is written on the read strobe and read on clk_nand, and
+# sdr_data samples nand_io, which the sequencer reads only 70 ns after RE_n falls.
 set_max_delay 8.474 -ignore_clock_latency -from [get_clocks {clk_core nand_dqs_rd clk_host clk_ring}] \
     -to [get_clocks clk_nand]
 set_false_path -hold -from [get_clocks {clk_core nand_dqs_rd clk_host clk_ring}] -to [get_clocks clk_nand]
+
+# Crossings into the read strobe
+# The read strobe gate is closed from reset until the sequencer opens it for a read, rd_open_q changes only
+# while the die holds DQS low, and the chip drives DQ only while the gate is closed. So no strobe edge meets
+# the NAND reset's release, a change of the gate's enable or the chip's own DQ, and the paths from clk_nand
+# are bounded by one NAND period with their hold check dropped.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_nand] -to [get_clocks nand_dqs_rd]
+set_false_path -hold -from [get_clocks clk_nand] -to [get_clocks nand_dqs_rd]
 
 # Crossings into clk_host
 # Bounded as those into clk_core.

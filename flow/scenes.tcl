@@ -45,26 +45,24 @@ proc report_scenes {file} {
     report_tns -min
 }
 
-# Leave the NAND strobe windows out of repair
-# The timer finds no clock path into the bidirectional DQS port, so the write strobe has no latency and
-# the write data and command pins show misses that no buffer mends. The strobe gate is clocked through
-# every tap of the write line, about 12.8 ns at the slow corner, because no tap is selected by case
-# analysis. The read capture flops on the falling strobe edge see a hold check against the edge that
-# launched their data, which hold repair would pad by several nanoseconds and so move the data out of
-# its eye. The windows are judged from the final report instead.
+# Leave the NAND write data and the read capture out of repair
+# One mode's constraints serve both of its corners, so the flow times the reset write tap 8, where the slow
+# corner's write hold misses by several nanoseconds and a trained part runs at another tap. No buffer
+# should mend that, so the write data pins are judged from the final report. The read capture flops on the
+# falling strobe edge see a hold check against the edge that launched their data, which hold repair would
+# pad out of the eye.
 proc exclude_nand_windows {} {
     global modes
     foreach mode $modes {
         set_mode $mode
-        set nand_outputs [get_ports -quiet {nand_io[*] nand_re_n nand_cle nand_ale nand_wp_n nand_ce_n[*]}]
-        set strobe_gate [get_pins -quiet u_core.u_phy.u_dqs_gate.u_icg/GATE]
-        if {[llength $nand_outputs]} {
-            set_false_path -to $nand_outputs
+        set nand_data [get_ports -quiet {nand_io[*]}]
+        set read_capture [get_cells -quiet u_core.u_phy.rx_mem*]
+        if {[llength $nand_data]} {
+            set_false_path -to $nand_data
         }
-        if {[llength $strobe_gate]} {
-            set_false_path -to $strobe_gate
+        if {[llength $nand_data] && [llength $read_capture]} {
+            set_false_path -hold -from $nand_data -to $read_capture
         }
-        set_false_path -hold -from [get_ports -quiet {nand_io[*]}]
     }
     set_mode [lindex $modes 0]
 }
