@@ -4,7 +4,13 @@ set stage_input 6_detail_place
 source flow/load.tcl
 source flow/scenes.tcl
 set_layout_rules
-read_sdc constraints/func.sdc
+
+# Build the trees in the shift mode
+# There the core clock reaches every register through the domains' test muxes, so one tree balances the
+# domains against each other as well as within, and shift paths between domains need little hold padding.
+# Each domain's tree below its mux is the same in the functional mode, where it measured 0.2 ns of spread
+# in the core domain against 0.4 ns from a tree built on the functional clocks.
+read_sdc constraints/scan_shift.sdc
 
 # Keep the hand-placed clock cells
 # The strobe delay lines, clock muxes and clock gates are instantiated by name, and their delays are the
@@ -14,9 +20,22 @@ set clock_cells [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate* || ref_na
 puts "cts: [llength $clock_cells] clock cells kept"
 set_dont_touch $clock_cells
 
-# Build the trees of every clock in the functional mode
-# Port A of each buffer hangs on clk_nand here, through its clock mux, and the read strobe's tree starts
-# behind its delay line.
+# Release the NAND PHY's region
+# The region held the PHY's cells at their pads through placement. The tree builder puts no buffer into a
+# region whose group does not hold it, so the PHY's leaf buffers sat 90 to 330 um away beyond the buffer
+# row, with 0.37 ns clock edges at the slow corner. The cells are placed by now, so the region goes.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
+
+# Build the trees
+# The read strobe's tree hangs behind its delay line and test mux, and gets its balance from the shift
+# mode too.
 estimate_parasitics -placement
 set_cts_config -buf_list $cts_buffers
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
