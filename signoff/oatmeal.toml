@@ -51,6 +51,21 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = ["*.u_cell/pad"]
 reason = "the board loads of the specification (8 and 10 pF) lie beyond the pads' own capacitance limit, though within their tables"
 
+# NAND PHY registers clocked apart by their pads
+# The pad input cells pass a falling edge about 1.1 ns later than a rising one at the slow corner (0.9 ns
+# at the fast one, with the board's 1 ns edge). The NAND PHY's falling-edge launch registers therefore sit
+# that much behind its rising-edge ones on clk_nand, and on the read strobe the rising-edge capture flops
+# sit that much ahead of the falling-edge ones. The write strobe and CLK take their falling edges from the
+# same clk_nand pad, and the falling read strobe edge passes the same DQS pad, so each DDR half stays
+# aligned with its own strobe edge; balancing the two edges would move one half of every bit out of its
+# eye. Each edge has a balanced branch of its own, and the listed registers are the smaller group of each
+# clock.
+[[timing.offset]]
+name = ["u_core.u_phy.dq_fall_q*", "u_core.u_phy.ce_n_q*", "u_core.u_phy.cle_q*", "u_core.u_phy.ale_q*",
+        "u_core.u_phy.wp_n_q*", "u_core.u_phy.we_n_q*", "u_core.u_phy.re_n_q*", "u_core.u_phy.dq_oe_q*",
+        "u_core.u_phy.dqs_oe_q*", "u_core.u_phy.nvddr_q*", "u_core.u_phy.even_byte*"]
+reason = "NAND PHY registers on the other edge than most of their clock's port registers, which the pads' slower falling edge sets apart and their strobe edge shares; see the comment above"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
