@@ -5,12 +5,11 @@ source flow/load.tcl
 source flow/scenes.tcl
 set_layout_rules
 
-# Build the trees in the shift mode
-# There the core clock reaches every register through the domains' test muxes, so one tree balances the
-# domains against each other as well as within, and shift paths between domains need little hold padding.
-# Each domain's tree below its mux is the same in the functional mode, where it measured 0.2 ns of spread
-# in the core domain against 0.4 ns from a tree built on the functional clocks.
-read_sdc constraints/scan_shift.sdc
+# Build the trees on the functional clocks
+# A tree built in the shift mode, where every domain hangs on the clk_core pad, balanced the domains for
+# shift but took 27 levels and 4.5 ns of latency, and the derates on that depth cost 5,305 hold cells
+# against 4,067 for this one (r11).
+read_sdc constraints/func.sdc
 
 # Keep the hand-placed clock cells
 # The strobe delay lines, clock muxes and clock gates are instantiated by name, and their delays are the
@@ -34,8 +33,8 @@ foreach group [$block getGroups] {
 }
 
 # Build the trees
-# The read strobe's tree hangs behind its delay line and test mux, and gets its balance from the shift
-# mode too.
+# Port A of each buffer hangs on clk_nand here, through its clock mux, and the read strobe's tree starts
+# behind its delay line.
 estimate_parasitics -placement
 set_cts_config -buf_list $cts_buffers
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
