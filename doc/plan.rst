@@ -162,7 +162,7 @@ The first full passes fixed the outline. From commit 6e7173a on, the core is
 derivation above, because each supply pad of the bottom row needs a 1 um I/O
 filler on both sides to meet the kit's rules. Placed cells and macros fill 52%
 of that core after detailed placement and 54% after routing, when the clock
-trees and about 6,000 hold buffers have been added.
+trees and about 4,000 hold cells have been added (r11).
 
 The core is laid out in four horizontal bands, from the bottom:
 
@@ -215,10 +215,46 @@ is flat, so the whole limit belongs to this level.
 Clock trees
 -----------
 
-clk_core enters on the left and runs a trunk along the logic band. The SRAM
-clock pins are balanced with their pin flops. clk_nand serves the NAND corner
-and the port A pins along the buffer row. clk_host stays in the bottom right,
-and clk_ring by the ring pads. ``scan_en`` gets a buffer tree of its own.
+Each pad clock drives one tree from its pad cell's output. clk_core enters on
+the left and reaches the logic band, the SRAM clock pins and, through the test
+muxes, every other domain, so the tree builder balances the domains against
+each other for scan shift as well as within each domain. The builder's leaves
+take at most eight sinks within 60 um, its buffers stand at most 600 um apart,
+and only the root levels get a non-default rule. The SRAM clock pins are
+balanced with their pin flops. ``scan_en`` gets a buffer tree of its own.
+
+The NAND PHY's registers sit in the I/O strip next to their pads. Their region
+is released once they are placed, so that the tree's leaf buffers can stand
+beside them. Each edge of clk_nand and of the read strobe then has a branch of
+its own. The pad input cells pass a falling edge about 1.1 ns later than a
+rising one at the slow corner (0.9 ns at the fast corner), so the falling-edge
+registers of each clock sit that far from the rising-edge ones. The write
+strobe, CLK and the falling read strobe pass the same pads, so each half of a
+DDR bit stays aligned with its own strobe edge, and the sign-off configuration
+lists the smaller group of each clock as clocked apart.
+
+The plan and the measured trees of run r11 (placement and tree of commit
+d833c7e, slow corner, functional mode unless named):
+
+===========================================  =============  ======================================
+figure                                       plan           measured (r11)
+===========================================  =============  ======================================
+levels of the clk_core tree                  about 20       19
+clk_core latency at the registers            3.0 to 3.5 ns  3.16 to 3.39 ns
+spread within clk_core, macros included      0.3 ns         0.23 ns
+clk_host, clk_ring latency                   under clk_core 1.61 to 1.70 ns, 1.94 to 2.09 ns
+clk_nand rising / falling edge               within 0.6 ns  2.85 to 3.43 ns / 3.84 to 3.87 ns
+read strobe rising / falling edge            within 0.6 ns  7.00 to 7.03 ns / 8.44 to 8.49 ns
+every domain in scan shift                   within 0.5 ns  3.05 to 3.57 ns (falling edge aside)
+clock slew at a register, typical corner     150 ps         57 ps in a trial on the placed design
+===========================================  =============  ======================================
+
+Hold repair adds cells where the tree cannot help. The SRAMs need 0.93 to
+0.99 ns of hold on their inputs at the slow corner, while their pin flops
+launch 0.33 ns after the clock, so each SRAM input takes two or three delay
+cells: 2,334 of the 4,052 hold cells of r11. Scan inputs take 823, and the
+remaining 895 sit on functional paths and ports (r10 and r11 give the
+census).
 
 Test
 ----
