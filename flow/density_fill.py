@@ -120,25 +120,19 @@ report("GatPoly", 5, count)
 # Fill Metal1 to Metal5 beside the wires, leaving the pads alone and the macros below Metal5
 # Small boxes close to the rules' least spacing reach into the gaps between the wires and inside the
 # filler cells, and the I/O fillers of the pad ring take fill beside their own rails, because their
-# Metal2 is empty.
+# Metal2 is empty. Over the logic band beside the history banks the square boxes left Metal2 under its
+# 25% minimum in two 800 um windows, so Metal2 gets a second pass of strips of the least fill width
+# along its routing direction, which fit the gaps of four free tracks. Every box keeps 0.42 um from
+# the wires and from other fill.
+strips = {10: (1.0, 2.0, 1.42, 2.42)}
 for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     over_macros = number == 67
     metal = region(number, 0, over_macros) + region(number, 2, over_macros)
     blocked = pads + bond_pads if over_macros else pads + bond_pads + macros
-    free = inside - grown(metal, 0.45) - grown(blocked, 1.0)
-    count = fill_boxes(free, number, 1.6, 1.6, 2.05, 2.05)
+    clearance = 0.22 if number in strips else 0.45
+    free = inside - grown(metal, clearance) - grown(blocked, 1.0)
+    count = fill_boxes(free, number, 1.6, 1.6, 2.05, 2.05, strips.get(number))
     report(name, number, count)
-
-# Add narrow fill along the routing direction of Metal1 and Metal2
-# Over the logic band beside the history banks the square boxes left Metal2 under its 25% minimum in
-# two 800 um windows. Strips of the least fill width, 0.42 um from the wires and from each other, fit
-# the gaps of four free tracks.
-for name, number, strip in (("Metal1", 8, (2.0, 1.0, 2.42, 1.42)), ("Metal2", 10, (1.0, 2.0, 1.42, 2.42))):
-    metal = region(number, 0) + region(number, 2)
-    placed = region(number, 22)
-    free = inside - grown(metal, 0.22) - grown(placed, 0.22) - grown(pads + bond_pads + macros, 1.0)
-    count = fill_boxes(free, number, *strip)
-    report(name + " strips", number, count)
 
 # Fill TopMetal1 and TopMetal2 between the supply straps
 for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
