@@ -27,16 +27,16 @@ create_generated_clock -name nand_dqs_wr -source [get_ports clk_nand] -master_cl
     -add $strobe_pins
 
 # Select the write line's tap of the corner
-# The tap flops follow the ring, and without a tap the timer would mix all sixteen lines. The slow corner
-# is timed at tap 2 and the fast one at tap 14, the middle of the taps that pass there on the routed
-# layout, which training picks, and every other corner at the reset tap 8. Tap 3, the Liberty estimate's
-# middle at the slow corner, left the write hold 0.41 ns short after routing.
+# The tap flops follow the ring, and without a tap the timer would mix all sixteen lines. Each corner is
+# timed at the tap that training picks on the routed layout, the middle of its passing taps (taps 1 to 2
+# at the slow corner and 8 to 15 at the fast one in r12), and every other corner at the reset tap 8.
+# Tap 3, the Liberty estimate's middle at the slow corner, left the write hold 0.41 ns short in r05.
 set write_tap 8
 if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "slow"} {
     set write_tap 2
 }
 if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "fast"} {
-    set write_tap 14
+    set write_tap 12
 }
 foreach bit {0 1 2 3} {
     set_case_analysis [expr {($write_tap >> $bit) & 1}] [get_pins u_core.u_phy.u_write_line.u_select$bit/S]

@@ -57,7 +57,7 @@ file states its corner in a comment after the first line of its header.
 The mode constraints read the clock and pad constraints into one file, so you
 can read each without the project's folders. The write strobe's delay tap is
 chosen in them by case analysis from the Tcl variable ``::SIGNOFF_ROLE``: set
-it to ``slow`` (tap 2) or ``fast`` (tap 14) before you read a file at that
+it to ``slow`` (tap 2) or ``fast`` (tap 12) before you read a file at that
 corner. Without it the reset tap 8 is timed.
 
 ``checks/views_check.py`` holds the views to the final layout: the LEF and

@@ -355,13 +355,14 @@ The constraints need these clocks and checks:
   before), see `Write line taps`_.
 * write line tap: case analysis on the S pins of
   ``u_phy/u_write_line/u_select0`` to ``u_select3`` (bit 0 to 3), set to the
-  corner's sign-off tap of `Write line taps`_: tap 2 (``0010``) at the slow
-  corner, tap 14 (``1110``) at the fast corner and the reset tap 8 otherwise.
-  The Liberty estimate below centres the slow window at tap 3, but on the
-  routed layout of run r05 tap 3 left the write hold 0.41 ns short, and tap 2
-  keeps 0.22 ns of hold and 0.82 ns of setup (an STA session on that layout's
-  extracted parasitics), so the slow corner is signed off at tap 2.
-  Without it the timer would mix the paths of all sixteen taps.
+  tap that training picks at the corner on the routed layout: tap 2
+  (``0010``) at the slow corner, tap 12 (``1100``) at the fast corner and the
+  reset tap 8 otherwise. ``checks/strobe_window.py`` times every tap of the
+  routed layout of run r12: taps 1 and 2 pass at the slow corner (a window of
+  1.12 ns for DQS) and taps 8 to 15 at the fast corner (3.10 ns). The Liberty
+  estimate below centres the slow window at tap 3, which the routed layout
+  misses by 0.28 ns of hold. Without a tap the timer would mix the paths of
+  all sixteen.
 * tDQSS: every write DQS edge at ``nand_dqs`` lies within 5.0 ns of the
   matching rising edge of ``nand_ck`` at ``nand_we_n``, both ways, at both
   corners. The timer does not compare two clocks at their pins, so
@@ -453,8 +454,8 @@ tap  cells  slow line  slow window    typical line  typical        fast line  fa
 15   20     12.88      8.68 / -5.97   8.10          4.64 / -0.73   5.49       2.31 / 1.98
 ===  =====  =========  =============  ============  =============  =========  =============
 
-The sign-off tap of a corner is the tap whose smaller write margin is
-largest. The base of 5 cells puts the typical corner's centre at tap 8, the
+In this estimate the best tap of a corner is the one whose smaller write
+margin is largest. The base of 5 cells puts the typical corner's centre at tap 8, the
 reset value of ``wr_dly_tap``. A step of one cell is 0.6 ns at the slow corner
 and 0.26 ns at the fast one, so at least six taps pass at every corner and
 the training procedure of the interface chapter can find the middle of
@@ -466,11 +467,12 @@ corner     sign-off tap     select    cells in the line
 =========  ===============  ========  ==================
 slow       2                ``0010``  7
 typical    8 (reset value)  ``1000``  13
-fast       14               ``1110``  19
+fast       12               ``1100``  17
 =========  ===============  ========  ==================
 
-At the sign-off taps every check keeps well over 0.1 ns (estimates from
-Liberty):
+At the estimate's best taps every check keeps well over 0.1 ns (estimates
+from Liberty). On the routed layout the slow window is narrower, and the
+sign-off taps of the table above follow the routed layout:
 
 =======================================  ===================  ===================
 check (slack)                            slow, tap 3 (ns)     fast, tap 14 (ns)
