@@ -149,6 +149,11 @@ set antenna_margin 10
 # The flow extracts at nominal RC, and sign-off times hold at the fast corner on min RC, 12% lower, so
 # routed hold is padded by 0.1 ns, the margin that IHP's SRAM inputs needed.
 set routed_hold_margin 0.10
+# Sign-off times the slow corner with 12% more wire capacitance than the flow's nominal extraction, which
+# took the longest core paths 0.36 ns below the flow's routed slack in r12 and one PHY net 7% over its
+# slew limit, so routed setup, slew and load are repaired with that much in hand.
+set routed_setup_margin 0.40
+set routed_limit_margin 15
 
 # Filler cells
 # Plain fillers only, because the decap cells break Metal1 spacing (M1.b) beside some neighbours.

@@ -86,12 +86,13 @@ write_spef $build/8_1_eco.spef
 read_spef $build/8_1_eco.spef
 report_scenes $build/8_1_eco_before_timing.rpt
 
-# Repair the slews and hold misses that the routed wires brought
+# Repair the slews, setup and hold misses that the routed wires brought
 # Some routes detour far past their estimates, and the routed clock trees came out faster than theirs,
 # mostly on the port A branches behind the buffer clock muxes, so ends that met hold after the tree
 # miss it now. The new buffers are placed and routed, and the wires of every other net stay.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
