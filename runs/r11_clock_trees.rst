@@ -96,3 +96,26 @@ listed in the README.
 Not checked in this run: the trees of the shift mode and of the SRAM trial were
 not routed; the figures come from the flow's own timing on estimated and, for
 the routed ECO, extracted wires, not from sign-off.
+
+Sign-off items on the shift-mode layout
+---------------------------------------
+
+The layout with the shift-mode tree (commit 55081c8, with the Metal2 strips
+of a16aac7) was taken to the sealed, filled GDS, and sign-off ran its
+routing, clocks, slack, electrical, sdc, drc and goals items on it
+(``--only``, 4 jobs). The port pins on Metal5, the released PHY region with
+the listed falling-edge registers, the slow corner at write tap 2 and the
+Metal2 strips each passed, so their rows were removed:
+
+::
+
+    fail pending/top_layer: nothing fails under the pending row oatmeal:routing:top_layer: remove the row
+    fail pending/port_skew/*: nothing fails under the pending row oatmeal:clocks:port_skew/*: remove the row
+    fail pending/slew/*: nothing fails under the pending row oatmeal:clocks:slew/*: remove the row
+    fail pending/output_hold/*: nothing fails under the pending row oatmeal:slack:output_hold/*: remove the row
+    fail pending/rule/M2Fil.h: nothing fails under the pending row oatmeal:drc:rule/M2Fil.h: remove the row
+    figures: wire_length_um=4.3121e+06 period_ns=8.474 setup_slack_ns=0.028221 hold_slack_ns=0.095963
+
+The host data capacitance (10.28 pF) and the tool row on the ``nand_io``
+output budget stayed open. The goals item could not run in a partial run,
+which measures no bench figures.
