@@ -21,4 +21,5 @@ run                               commit      stage reached     WNS     TNS    h
 :doc:`r09_exceptions`             564844d     STA session       n/a     n/a    n/a     n/a       n/a   r05's layout, exceptions
 :doc:`r10_hold_buffers`           564844d     STA session       n/a     n/a    n/a     n/a       n/a   3,506 hold cells
 :doc:`r11_clock_trees`            d833c7e     routed ECO        +0.21   0      n/a     0         0     4,052 hold cells, 54.2%
+:doc:`r12_signoff`                d833c7e     sign-off          -0.15   -0.50  +0.11   0         0     44,069 cells, 53.9% util.
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================
