@@ -183,7 +183,7 @@ Timing results
 Every mode is timed on the extracted layout at the slow corner (1.08 V, 125 C)
 and at the fast corner (1.32 V, -40 C), with 5% on-chip variation, 0.25 ns of
 setup and 50 ps of hold uncertainty. The tables below are from the last
-whole sign-off run, r05, on the database of commit 564844d. Total negative
+whole sign-off run, r13, on the database of commit 763084b. Total negative
 setup counts every setup, output setup and recovery check. The SRAM slack
 covers every functional path into and out of the eight macros. Scan shift runs
 at 50 ns, so its slack is large.
@@ -195,18 +195,26 @@ report and its timing facts, after it has checked that the figures recorded
 in ``runs/signoff.csv`` are the same run's. Run it on the release run's report
 to refresh them.
 
-Three results of r05 concern you at the pads:
+Three results of r13 concern you at the pads:
 
-* The write data hold on ``nand_io`` missed by 0.41 ns at the slow corner,
-  timed at tap 3. The constraints now time that corner at tap 2, where r05's
-  layout gives +0.22 ns (r06), but no sign-off run has confirmed it yet.
-* The NAND PHY's registers see 0.9 to 1.4 ns of clock spread against the
-  0.6 ns allowed, because the tree does not balance the falling-edge and read
-  capture branches. The pad timing in the models includes this spread.
+* The write data on ``nand_io`` meets its window at both corners only at the
+  trained tap: the slow corner is timed at tap 2 and the fast one at tap 12,
+  the taps that training picks on this layout (see "Write tap training" in
+  :doc:`interface`). At the reset tap 8 the slow corner misses write hold.
+* The NAND PHY's falling-edge registers sit about 1.1 ns (slow) and 0.9 ns
+  (fast) behind its rising-edge ones, because the pad input cells pass a
+  falling clock edge later than a rising one. The strobe edges that these
+  registers serve pass the same pads, and the sign-off lists them as clocked
+  apart; every other port register is within the 0.6 ns allowed.
 * The sign-off's check of the ``nand_io`` output budgets fails in func and
   bist, because it reads the write strobe's latency as a shift of the budget
   (the strobe is defined on the DQS bond pad). The constraints set exactly the
-  specification's 2.0 ns either side of each DQS edge.
+  specification's 2.0 ns either side of each DQS edge, and the write slack
+  items pass.
+
+The ``host_data`` pads drive the specification's 10 pF board load, which with
+the pad's own pin comes to 10.28 pF, just past the 10 pF edge of the pad's
+delay tables. Their clock to out is timed by extrapolation there.
 
 Static IR drop
 --------------
@@ -216,9 +224,10 @@ Static IR drop
 The drop is static, from the power of the testbench's sustained workload, with
 ideal supplies at one point on the stub of each core supply pad. The pads' own
 current is left out, and ``IOVDD`` and ``IOVSS`` feed no logic, so they are not
-analysed. The sign-off analyses the drop once, at the typical corner's power.
-No analysis at the slow or fast corner has been run, so the drop at those
-corners is not known. The whole 3% limit of each core rail belongs to this
+analysed. The whole sign-off run analyses the drop at the typical corner's
+power; the slow and fast rows come from runs of the same power and IR items
+on the same layout with ``signoff/oatmeal_ir_slow.toml`` and
+``signoff/oatmeal_ir_fast.toml``, which set only the power corner. The whole 3% limit of each core rail belongs to this
 die, which has no hierarchy.
 
 Test
@@ -301,6 +310,6 @@ bits     field              meaning
 A run takes 10,859 core cycles from the request to its end (92 us at
 118 MHz), as derived under "Memory BIST" in :doc:`infrastructure`. The chip
 testbench measured 10,874 core cycles from the ring update to the host port
-reopening in r05, against the limit of 20,000, and the BIST run passed on the
+reopening in r13, against the limit of 20,000, and the BIST run passed on the
 routed netlist. A run clears every history record, so the next reads of each
 block start from offset 0.

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import os
 import re
@@ -331,11 +332,24 @@ def ir_table(runs, command):
     return "\n".join(lines) + "\n"
 
 
-def same_layout(report, other):
-    """Whether two runs read the same final database and GDS, by content."""
+def same_layout(report, report_path, other, other_path):
+    """Whether two runs read the same final database and GDS, by content.
+
+    A partial run hashes no layout that lies outside the project, so its exported DEF is compared with
+    the other run's instead.
+    """
     def layouts(run):
         return {digest for name, digest in run.get("inputs", {}).items() if name.endswith((".odb", ".gds"))}
-    return bool(layouts(report)) and layouts(report) == layouts(other)
+    if layouts(report) and layouts(other):
+        return layouts(report) == layouts(other)
+
+    def exported(path):
+        name = os.path.join(os.path.dirname(path), "layout", "final.def")
+        if not os.path.isfile(name):
+            raise layout.CheckError(f"{name} is missing, so the layout of {path} can't be compared")
+        with open(name, "rb") as handle:
+            return hashlib.sha256(handle.read()).hexdigest()
+    return exported(report_path) == exported(other_path)
 
 
 def signoff_tables(arguments, command):
@@ -362,7 +376,7 @@ def signoff_tables(arguments, command):
             raise layout.CheckError(f"--ir-corner wants RUN=REPORT, not {entry}")
         runs.append((run, load_report(path), path))
     for run, ir_report, path in runs:
-        if not same_layout(report, ir_report):
+        if not same_layout(report, arguments.report, ir_report, path):
             raise layout.CheckError(f"{path} is not of the same layout as {arguments.report}")
     drop = ir_table(runs, command)
     write_tables(arguments.out, (("signoff_timing.inc", timing), ("signoff_ir.inc", drop)))

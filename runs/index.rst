@@ -22,4 +22,6 @@ run                               commit      stage reached     WNS     TNS    h
 :doc:`r10_hold_buffers`           564844d     STA session       n/a     n/a    n/a     n/a       n/a   3,506 hold cells
 :doc:`r11_clock_trees`            d833c7e     routed ECO        +0.21   0      n/a     0         0     4,052 hold cells, 54.2%
 :doc:`r12_signoff`                d833c7e     sign-off          -0.15   -0.50  +0.11   0         0     44,069 cells, 53.9% util.
+:doc:`r13_release`                763084b     sign-off          +0.27   0      +0.10   0         0     SIGNOFF OPEN, 54.0% util.
+:doc:`r14_ir_corners`             763084b     power and IR      n/a     n/a    n/a     n/a       n/a   IR 0.44% slow and fast
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================
