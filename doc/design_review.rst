@@ -107,9 +107,12 @@ chip testbench), model or sign-off item that covers it.
      - The timer adds the pad's own 0.27 pF to the 10 pF load on ``host_data``,
        past the pad's 10 pF table edge.
      - medium
-     - The load stays 10 pF. The item stays a listed miss with its figure unless
-       the extra count is shown to be the timer's.
-     - sign-off ``electrical``
+     - The load stays 10 pF. The extra count is the kit's convention: the
+       pad's tables count the pad pin into their load axis (r08). None of the
+       kit's three bidirectional pads meets both the 10 pF edge and the 12 ns
+       clock to out (r08), so the item stays a listed miss with its figure
+       (10.28 pF in r13).
+     - sign-off ``electrical``; r08
    * - B4
      - As L3, seen from the crossing check.
      - high
