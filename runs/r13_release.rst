@@ -26,7 +26,15 @@ The first is the specification's 10 pF board load on the ``host_data`` pads
 plus the pad's own pin, beyond its 10 pF table edge (r08 tried every
 bidirectional pad of the kit). The second is the ``tool:`` row: the check reads
 the write strobe's latency, which has to stand on the DQS bond pad, as a shift
-of the budget.
+of the budget. Created on the ``nand_dqs`` port itself, on this layout, in an
+OpenROAD session with the slow libraries, the write strobe gets no path from
+its master, and its latency is then that of the read capture flops behind the
+same port:
+
+::
+
+    [WARNING STA-1062] generated clock nand_dqs_wr source pin nand_dqs missing paths from master clock clk_nand.
+       6.19         network latency u_core.u_phy.even_byte[0]$_DFF_PN0_/CLK
 
 ==========================  =================  =================
 figure                      r12                r13
