@@ -272,4 +272,7 @@ RTL freeze
 
 The RTL is frozen at commit 6e7173a, after the first full passes. Any later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
-named in its commit.
+named in its commit. Two have been made since: the reset synchronizers keep
+their test bypass as a kit mux (6262ff7, for the crossing report), and the
+BIST collars compare by the controller's read (f923bf6, for the failing
+stuck-enable test). The outline stayed as frozen.
