@@ -19,6 +19,11 @@ UTILIZATION_PCT = 53.0
 MIN_CHANNEL_UM = 60.0
 SCAN_BALANCE = 0.05
 
+# Clock sources of the SRAMs
+SRAM_CLOCK_PINS = {"A": ("A_CLK", "A_BIST_CLK"), "B": ("B_CLK", "B_BIST_CLK")}
+PORT_A_MUX = "u_clk_a.u_test.u_mux"
+CORE_CLOCK_PORT = "clk_core"
+
 
 class Findings:
     def __init__(self):
@@ -292,6 +297,120 @@ def check_scan(design, library, settings, findings):
         findings.say(f"    {name}: scan enable from {driver[0] + '/' + driver[1] if driver else 'nothing'}")
 
 
+# SRAM clocks
+
+def read_functions(paths):
+    """Each Liberty cell's signal pins, with their directions and functions."""
+    cells = {}
+    for path in paths:
+        cell = None
+        pin = None
+        for line in layout.read_text(path, "Liberty").split("\n"):
+            match = re.match(r'\s*(cell|pin)\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+            if match and match.group(1) == "cell":
+                cell = cells.setdefault(match.group(2), {})
+                pin = None
+            elif match and cell is not None:
+                pin = cell.setdefault(match.group(2), {"direction": None, "function": None})
+            elif pin is not None:
+                field = re.match(r'\s*(direction|function)\s*:\s*"?([^";]*)"?\s*;', line)
+                if field:
+                    pin[field.group(1)] = field.group(2).strip()
+    return cells
+
+
+def repeater_kind(pins):
+    """'buffer' or 'inverter' where a cell's function is one, else None."""
+    inputs = [name for name, pin in pins.items() if pin["direction"] == "input"]
+    outputs = [pin["function"] for pin in pins.values() if pin["direction"] == "output"]
+    if len(inputs) != 1 or len(outputs) != 1 or not outputs[0]:
+        return None
+    function = re.sub(r"[\s()]", "", outputs[0])
+    if function == inputs[0]:
+        return "buffer"
+    if function in ("!" + inputs[0], inputs[0] + "'"):
+        return "inverter"
+    return None
+
+
+def clock_source(netlist, repeaters, net):
+    """Follow a clock net back through buffers and inverters to the first other cell that drives it."""
+    passed = []
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver = netlist.driver(net)
+        if driver is None:
+            return None, passed
+        instance = driver[0]
+        if netlist.design.components[instance].master not in repeaters:
+            return driver, passed
+        passed.append(instance)
+        pins = netlist.pins_of.get(instance, {})
+        inputs = [pins.get(pin.name) for pin in netlist.master(instance).signal_pins("INPUT")]
+        net = inputs[0] if len(inputs) == 1 else None
+    return None, passed
+
+
+def check_sram_clocks(design, library, settings, findings):
+    buffer_master = layout.setting(settings, "buffer_macro")
+    bank_master = layout.setting(settings, "history_macro")
+    libraries = settings.get("slow_libs", [])
+    if not libraries:
+        raise layout.CheckError("the flow settings have no slow_libs")
+
+    # Take buffers and inverters among the standard cells
+    # The pads' Liberty functions are buffers too, but a pad is the clock's source and ends the trace.
+    functions = read_functions(libraries)
+    repeaters = {cell: repeater_kind(pins) for cell, pins in functions.items()
+                 if repeater_kind(pins) and cell in library.macros
+                 and library.macros[cell].kind.split()[:1] == ["CORE"]}
+    netlist = scan_chains.Netlist(design, library)
+    findings.say(f"SRAM clocks (buffer port A from its {PORT_A_MUX}, the rest from the {CORE_CLOCK_PORT} pad, "
+                 f"through {len(repeaters)} kinds of buffer and inverter):")
+    try:
+        core_pad = netlist.pad_of_port(CORE_CLOCK_PORT)
+    except layout.CheckError as error:
+        core_pad = None
+        findings.fault(f"{error}, so the core clock has no source")
+
+    # Check each port's pins, net and source
+    # The core clock has no gate or mux of its own, because clk_core_g is the clk_core pad's output, so the
+    # history banks and port B of the buffers are held to that pad.
+    macros = sorted(name for name, component in design.components.items()
+                    if component.master in (buffer_master, bank_master))
+    traced = 0
+    wrong = 0
+    for name in macros:
+        master = design.components[name].master
+        pins_of = netlist.pins_of.get(name, {})
+        for port in ("A", "B") if master == buffer_master else ("A",):
+            clock, bist_clock = SRAM_CLOCK_PINS[port]
+            nets = {pin: pins_of.get(pin) for pin in (clock, bist_clock)}
+            shared = nets[clock] is not None and nets[clock] == nets[bist_clock]
+            if shared:
+                findings.judge(True, f"{name} {clock} and {bist_clock} on one net, {nets[clock]}")
+            else:
+                findings.judge(False, f"{name} {clock} on {nets[clock] or 'no net'}, "
+                                      f"{bist_clock} on {nets[bist_clock] or 'no net'}")
+            if port == "A" and master == buffer_master:
+                expected = name.rsplit(".", 1)[0] + "." + PORT_A_MUX
+            else:
+                expected = core_pad
+            groups = [((clock, bist_clock), nets[clock])] if shared else [((pin,), net) for pin, net in nets.items()]
+            for pins, net in groups:
+                traced += len(pins)
+                driver, passed = clock_source(netlist, repeaters, net) if net else (None, [])
+                inverting = sum(1 for cell in passed if repeaters[design.components[cell].master] == "inverter")
+                source = f"{driver[0]} ({design.components[driver[0]].master})" if driver else "no driver"
+                ok = driver is not None and driver[0] == expected
+                if not ok:
+                    wrong += len(pins)
+                findings.judge(ok, f"{name} {', '.join(pins)} from {source} through {len(passed)} cells "
+                                   f"({inverting} inverting){'' if ok else f', expected {expected}'}")
+    findings.judge(len(macros) == 8 and traced and not wrong,
+                   f"{traced - wrong} of {traced} clock pins of {len(macros)} SRAMs reach their clock source")
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design and the flow settings to the floorplan "
                                                  "and scan targets.")
@@ -334,6 +453,7 @@ def main():
             findings.say("scan chains: SKIPPED at the caller's request (--skip-scan), so the chains are not checked")
         else:
             check_scan(design, library, settings, findings)
+        check_sram_clocks(design, library, settings, findings)
     except layout.CheckError as error:
         print(f"floorplan: {error}")
         print("FLOORPLAN FAIL")

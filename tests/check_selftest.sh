@@ -59,6 +59,16 @@ expect_fail floorplan_unstitched "python3 checks/floorplan_check.py --def $out/u
 expect_fail floorplan_missing "python3 checks/floorplan_check.py --def $out/no_such.def" \
     'is missing'
 
+# Floorplan: SRAM clock pins moved off their mux or pad, in a copy of the placed and stitched layout
+# The copy is made from the flow's own stage, so this case fails whenever that stage has not been built.
+rm -f "$out/clock_bad.def"
+python3 $cases/check_floorplan_clock_bad.py --def "${FLOW_DIR:-build/flow}/5_scan_stitch.def" --out "$out/clock_bad.def"
+expect_fail floorplan_clocks "python3 checks/floorplan_check.py --def $out/clock_bad.def --before-legalization" \
+    'g_buf\[0\]\.u_buf\.u_macro A_CLK on [^,]+, A_BIST_CLK on [^ ]+: FAULT' \
+    'g_buf\[0\]\.u_buf\.u_macro A_CLK from u_pad_clk_core\.u_cell .*expected u_core\.g_buf\[0\]\.u_buf\.u_clk_a\.u_test\.u_mux: FAULT' \
+    'g_hist\[3\]\.u_hist\.u_macro A_CLK, A_BIST_CLK from u_core\.g_buf\[3\]\.u_buf\.u_clk_a\.u_test\.u_mux .*expected u_pad_clk_core\.u_cell: FAULT' \
+    '21 of 24 clock pins of 8 SRAMs reach their clock source: FAULT'
+
 # Bonding order: two swapped pads
 expect_fail bonding_order "python3 checks/bonding_order.py --def $cases/check_floorplan_bad.def" \
     'nand_ale +nand_cle +<- FAULT' \
