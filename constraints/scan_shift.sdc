@@ -8,6 +8,16 @@ set_case_analysis 1 [get_ports test_mode]
 # scan_en selects the scan data input of every scan flop.
 set_case_analysis 1 [get_ports scan_en]
 
+# Leave the functional data inputs of the scan flops untimed
+# Every scan flop's next state is SCE ? SCD : D in the kit's Liberty, and scan_en holds SCE at 1 through
+# its buffer tree here, so nothing that reaches D is captured while the chains shift. The kit's checks on
+# D carry no condition on SCE, and without this the skew between the domain trees in shift would pad
+# functional paths for hold. The synthesized netlist has no scan flops yet.
+set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdfrbp*" *]
+if {[llength $scan_flops]} {
+    set_disable_timing -from CLK -to D $scan_flops
+}
+
 # Shift clock
 create_clock -name clk_core -period 50.0 [get_ports clk_core]
 
