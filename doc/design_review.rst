@@ -167,3 +167,90 @@ chip testbench), model or sign-off item that covers it.
        limit is held by the strobe window script and the bench's die model,
        not by the SDC (see :doc:`nand`).
      - ``checks/strobe_window.py``; ``taps`` and ``program``
+
+Release 1.1 clock plan
+----------------------
+
+From release 1.1 every macro clock pin arrives earlier than its own pin flops
+by a designed offset (see the plan's SRAM clock offset). The architecture's
+change was read by one reader with the requirements and the plan alone (K1 to
+K5), and the plan's SRAM clock offset section by a second fresh reader (S1 to
+S3). Runs r15 and r16 hold the measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A buffer's ``A_CLK`` taken off its tree ahead of the port A clock mux
+       would keep toggling while ``A_BIST_EN`` changes, and the macro and its
+       pin flops would run on different clocks around a switch.
+     - high
+     - The macro pins are taken off at the mux output or below it, so
+       ``A_CLK`` and ``A_BIST_CLK`` stay one net behind the mux.
+     - the SRAM clock query of ``checks/floorplan_check.py`` on the final
+       layout, seen to fail on ``tests/cases/check_floorplan_clock_bad.py``;
+       sign-off's gate-level ``bist`` run on the routed netlist; bench run
+       ``bist``, which asks for BIST during traffic
+   * - K2
+     - ``MEN`` and ``WEN`` need +0.31 to +0.45 ns of setup, so the offset gives
+       them nothing and costs them its full size in setup.
+     - medium
+     - The enables are listed apart in the offset budget. Their setup bound
+       lies near 7 ns, far above the offset.
+     - SRAM slack by pin group in the plan's measured offset table, 0.4 ns
+       floor (r16)
+   * - K3
+     - Macro hold grows with the clock slew at the macro pin, so an offset
+       sized at a sharp edge falls short where a tap reaches the pin over a
+       long wire.
+     - medium
+     - The budget takes the hold at up to 0.2 ns of clock slew, and each tap
+       has a repeater every 400 um, which holds the slew at the macro pins
+       near 0.1 ns.
+     - macro pin slew at both corners in the measured offset table; hold cells
+       on macro inputs before and after (r15, r16)
+   * - K4
+     - A collar flop that drives ``B_BIST_DIN`` from port A's mux output would
+       share only the path up to the mux with ``B_BIST_CLK``.
+     - medium
+     - None needed: the collars clock every ``B_BIST_*`` input from port B's
+       clock.
+     - bist-mode hold on the port B pins in the measured offset table (r16)
+   * - K5
+     - The clock text said that the port A pin flops and collar share the
+       ``A_BIST_CLK`` net and that clk_core reaches every ``*_BIST_CLK`` pin.
+     - low
+     - Reworded: the same mux output, with the macro pins taken off ahead of
+       the branch; clk_core reaches port A in bist mode.
+     - none needed
+   * - S1
+     - The targets of 1.0 ns at the slow corner and 0.5 ns at the fast one do
+       not fit one branch, and at the pin flop's derated clock to output and
+       the fastest data slew the fast corner needs 0.42 ns, 0.52 ns with the
+       flow's margin.
+     - medium
+     - The budget takes the derated clock to output and the worst data slew,
+       and the targets are 1.2 ns at the slow corner and 0.6 ns at the fast
+       one, both required of every tap.
+     - the clock tree stage's offset report; hold cells on macro inputs (r16)
+   * - S2
+     - Port A's highest tap is its mux output, and a fixed chain of four
+       buffers leaves some buffers short of the target.
+     - high
+     - Each port A branch takes buffers one at a time until it holds the
+       offset at both corners, up to twelve.
+     - the clock tree stage's report of each port A branch; port A rows of the
+       measured offset table (r16)
+   * - S3
+     - The plan's clock tree table allowed 0.3 ns of spread within clk_core
+       with the macros included, which the offset breaks on purpose.
+     - low
+     - The row counts registers only, and the macro offset has a row of its
+       own.
+     - the plan's clock tree table (r16)

@@ -117,8 +117,9 @@ Buffer port A clock
 Each ``buf_ram`` drives its macro's ``A_CLK`` and ``A_BIST_CLK`` from one
 ``clk_mux`` (instance ``u_clk_a``), which selects ``clk_nand_g`` when ``bist_mode``
 is low and ``clk_core_g`` when it is high. The port A pin flops, the port A
-output flops and the port A half of the collar run on the same net
-(``clk_a``).
+output flops and the port A half of the collar run on the same mux output
+(``clk_a``), through a branch that is longer than the macro's, so that the
+macro pins clock ahead of their pin flops (see the plan's SRAM clock offset).
 
 The mux has one enable path for each clock: a ``sync_2ff`` of the select and a
 ``sync_2ff`` of the other side's enable feed an enable flop, which drives the

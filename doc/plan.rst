@@ -80,7 +80,7 @@ Clocks
 clock              source           period     reaches
 =================  ===============  =========  =================================================
 ``clk_core``       pad, left edge   8.474 ns   decoder, encoder, tracker, decode control, port B,
-                                               history banks, BIST and every ``*_BIST_CLK`` pin
+                                               history banks, BIST, and port A in bist mode
 ``clk_nand``       pad, left edge   20 ns      sequencer, NAND PHY, buffer port A
 ``nand_ck``        ``nand_we_n``    20 ns      NV-DDR CLK, forwarded from clk_nand
 ``nand_dqs_wr``    ``nand_dqs``     20 ns      write strobe, delayed from the DQ launch
@@ -95,9 +95,10 @@ ownership passes by handshake (see :doc:`infrastructure`).
 
 The macros time ``DOUT`` from ``A_CLK`` and ``B_CLK`` only, and select their
 BIST inputs with a plain mux inside. Each buffer's ``A_CLK`` therefore comes
-from a glitch-free clock mux that selects clk_core in BIST and in test mode,
-and ``A_BIST_CLK``, the port A pin flops and the BIST collar take the same net.
-In BIST, port A is then timed as a clk_core path.
+from a glitch-free clock mux that selects clk_core in BIST and in test mode.
+``A_BIST_CLK`` shares the net of ``A_CLK``, and the port A pin flops and the
+collar's port A half take the same mux output through a longer branch (see
+SRAM clock offset). In BIST, port A is then timed as a clk_core path.
 
 Resets and modes
 ----------------
@@ -221,7 +222,9 @@ muxes, every other domain, so the tree builder balances the domains against
 each other for scan shift as well as within each domain. The builder's leaves
 take at most eight sinks within 60 um, its buffers stand at most 600 um apart,
 and only the root levels get a non-default rule. The SRAM clock pins are
-balanced with their pin flops. ``scan_en`` gets a buffer tree of its own.
+taken off the trees before they are built and hang on them afterwards, ahead
+of their pin flops (see SRAM clock offset). ``scan_en`` gets a buffer tree of
+its own.
 
 The NAND PHY's registers sit in the I/O strip next to their pads. Their region
 is released once they are placed, so that the tree's leaf buffers can stand
@@ -249,12 +252,76 @@ every domain in scan shift                   within 0.5 ns  3.05 to 3.57 ns (fal
 clock slew at a register, typical corner     150 ps         57 ps in a trial on the placed design
 ===========================================  =============  ======================================
 
-Hold repair adds cells where the tree cannot help. The SRAMs need 0.93 to
-0.99 ns of hold on their inputs at the slow corner, while their pin flops
-launch 0.33 ns after the clock, so each SRAM input takes two or three delay
-cells: 2,334 of the 4,052 hold cells of r11. Scan inputs take 823, and the
-remaining 895 sit on functional paths and ports (r10 and r11 give the
-census).
+SRAM clock offset
+^^^^^^^^^^^^^^^^^
+
+The macros latch address, data and mask well after the edge at their clock
+pin, and they need 0.8 to 1.0 ns of hold there at the slow corner. A pin flop
+launches 0.35 ns after its own clock (``sg13g2_sdfrbpq_1``, earliest at the
+slow corner; 0.16 ns at the fast corner). With the macro clock balanced to its
+pin flops, as in release 1.0, every such input took two or three delay cells.
+From release 1.1 every macro clock pin arrives earlier than its own pin flops
+by a designed offset, in every mode and at both corners, and the macro's
+outputs gain the same time.
+
+The offset is bounded from below by the worst input hold and from above by
+the hold of the flops that capture the macro outputs at the fast corner. The
+bounds below are taken from the macro Liberty at 0.2 ns of clock slew at the
+macro pin and 0.1 ns at the data pins, with the pin flop's earliest clock to
+output, 50 ps of hold uncertainty and 5% OCV on the clock paths below the
+tap. The "with flow margin" column adds the 0.1 ns that the flow keeps in
+hand at hold repair. The setup floor of 0.4 ns on the macro inputs bounds the
+offset at about 7 ns, far above any tree, so the enables, which need 0.35 to
+0.5 ns of setup at the slow corner, do not limit it. The outputs pass 0.4 ns
+of setup slack at any offset from 0, and the capture flops' hold at the fast
+corner bounds the offset at 2.4 ns.
+
+.. include:: sram_offset.inc
+
+So the offset must lie between 0.79 ns (0.89 ns with the flow margin) and
+about 5 ns at the slow corner, and between 0.34 ns (0.44 ns) and 2.40 ns at
+the fast corner. Clock buffers scale by about 2.3 from the fast corner to the
+slow one. The target is 1.0 ns at the slow corner and 0.5 ns at the fast one
+on the placed tree, which leaves 0.1 ns for routed clock wires that come out
+faster than the estimates. An address input then keeps about 0.2 ns of hold
+with no padding, and the outputs gain the offset in setup.
+
+The clock tree stage builds the offset by script (``flow/macro_clock.tcl``):
+
+#. Before the trees are built, each port's clock pins (``A_CLK`` with
+   ``A_BIST_CLK``, ``B_CLK`` with ``B_BIST_CLK``) are taken off their net,
+   so the tree builder balances the pin flops alone.
+#. The branch behind each buffer's port A clock mux is the most that port A
+   can gain, because its pins must hang behind the mux. It takes
+   ``sg13g2_buf_2`` cells at the mux output, one at a time, until it holds the
+   target and the delay of the tap's repeaters at both corners. The mux's
+   clk_nand gate is then hung higher on the clk_nand tree until the port A
+   registers are back at their func latency, and its clk_core gate and test
+   mux input higher on the clk_core tree until port A meets port B's pin
+   flops in bist and scan shift. These taps use ``sg13g2_buf_16`` repeaters
+   every 800 um and never rise above the clk_nand test mux or the clk_core
+   pad. Without them port A sat 1.2 to 2 ns behind the rest of clk_core in
+   bist, which took 134 hold cells in release 1.0.
+#. Each port's pins are hung, through a buffer of their own and a repeater
+   every 400 um, on the lowest net of their pin flops' shared clock path that
+   gives at least the target at both corners. For port A that path ends at
+   the clock mux output, so ``A_CLK`` and ``A_BIST_CLK`` stay one net behind
+   the mux, and the mux stops and switches the macro and its pin flops
+   together. The repeaters hold the macro pin slew near 0.1 ns.
+#. The tap and branch cells are marked do-not-touch, so no later repair
+   sizes, moves or buffers them, and the routed ECO keeps the offset.
+
+A mux that stands far from the clk_nand pad cannot be hung early enough on
+the clk_nand tree to take back its whole branch, so that port A's registers
+stay later than the rest of clk_nand in func. At the 20 ns NAND period this
+costs hold padding on the paths from the sequencer into those pin flops
+only.
+
+The collars clock the ``B_BIST_*`` inputs from port B's own clock, so no
+collar flop drives a port B pin from port A's mux. The project's floorplan
+check traces every macro clock pin of the final layout back to its mux (port
+A) or the clk_core pad (port B and the banks) and checks that each port's two
+clock pins share a net.
 
 Test
 ----

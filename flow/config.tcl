@@ -135,6 +135,23 @@ set cts_buffer_distance 600
 set cts_max_skew 0.3
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# SRAM clock offset
+# Every macro clock pin arrives at least this much before its own pin flops at each corner on the placed
+# tree, so the macros' late hold on address, data and mask needs no padding. The plan derives the size,
+# with room for the routed trees, which came out faster than the taps. The tap takes a repeater every
+# 400 um on its way to the macro, which holds the edge at the macro pins near 0.2 ns, and the first guess
+# of its delay is that of one buffer with its wire at the slow corner.
+set macro_clock_offset {func_slow 1.20 func_fast 0.60}
+set macro_clock_buffer sg13g2_buf_8
+set macro_clock_buffer_delay 0.20
+set macro_clock_span 400
+# Taps of the port A clock muxes' inputs, which cross up to 2 mm of the core
+set macro_clock_trunk_buffer sg13g2_buf_16
+set macro_clock_trunk_span 800
+# Buffers that lengthen each port A branch behind its clock mux, about 0.15 ns each at the slow corner
+set macro_clock_branch_buffer sg13g2_buf_2
+set macro_clock_branch_limit 12
+
 # Timing repair after the tree
 # Hold is padded by 0.1 ns here, because the routed trees come out faster than their estimates.
 set setup_margin 0.10
@@ -146,12 +163,12 @@ set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set route_top_layer Metal5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
-# The flow extracts at nominal RC, and sign-off times hold at the fast corner on min RC, 12% lower, so
-# routed hold is padded by 0.1 ns, the margin that IHP's SRAM inputs needed.
+# The routed ECO times each corner on its own scaled extraction, as sign-off does. Hold is still padded by
+# 0.1 ns there, for the nets that the ECO itself buffers and routes on estimates.
 set routed_hold_margin 0.10
-# Sign-off times the slow corner with 12% more wire capacitance than the flow's nominal extraction, which
-# took the longest core paths 0.36 ns below the flow's routed slack in r12 and one PHY net 7% over its
-# slew limit, so routed setup, slew and load are repaired with that much in hand.
+# On nominal wires the slow corner's 12% more capacitance took the longest core paths 0.36 ns below the
+# flow's routed slack in r12 and one PHY net 7% over its slew limit. Routed setup keeps the 0.4 ns in
+# hand that held release 1.0's slack, and slew and load keep 15%.
 set routed_setup_margin 0.40
 set routed_limit_margin 15
 

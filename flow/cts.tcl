@@ -32,6 +32,10 @@ foreach group [$block getGroups] {
     }
 }
 
+# Take the macro clock pins off the trees
+source flow/macro_clock.tcl
+set macro_roots [detach_macro_clocks]
+
 # Build the trees
 # Port A of each buffer hangs on clk_nand here, through its clock mux, and the read strobe's tree starts
 # behind its delay line.
@@ -40,6 +44,11 @@ set_cts_config -buf_list $cts_buffers
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew -no_gate_clones -apply_ndr root_only
 set_propagated_clock [all_clocks]
+
+# Reorder the scan chains along the built trees
+source flow/scan_reorder.tcl
+reorder_scan_chains
+
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
@@ -48,13 +57,23 @@ report_clock_skew
 set ::clock_tree_built 1
 define_mode_scenes 1
 estimate_parasitics -placement
+
+# Hang the macro clock pins on the trees ahead of their pin flops
+# No repair may size, move or buffer the taps, so the offset stays through every later stage.
+balance_port_a $macro_clock_offset
+tap_macro_clocks $macro_roots $macro_clock_offset
+estimate_parasitics -placement
+report_macro_clocks $macro_roots {func_slow func_fast bist_slow bist_fast}
 report_scenes $build/7_cts_before.rpt
 
 # Repair slews, then setup and hold over every scene
+# Hold repair pads only the ends under the margin. Without -hold_missed_only it also kept time in hand at
+# ends that already met it, mostly side branches of paths that it was mending, and 627 of release 1.0's
+# 850 hold cells on functional paths and ports left 0.1 ns or more of hold without them.
 exclude_nand_windows
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 pad_sparse_cells
 detailed_placement
 check_placement

@@ -74,26 +74,32 @@ foreach via $removed {
 }
 puts "eco: $mended gaps filled, [llength $removed] overlapping via arrays removed"
 
-# Time every mode and corner on extracted wires
+# Time every mode and corner on extracted wires at the corner's RC
+# Sign-off times the slow corner with 11% more wire resistance and capacitance than nominal and the fast
+# one with 11% less. On nominal wires the routed ECO left a scan input 13 ps short of hold at the slow
+# corner, behind the 4.1 ns clk_core tree, so each corner is timed on its own scaled copy.
 source flow/scenes.tcl
+source flow/parasitics.tcl
 set_layout_rules
-define_mode_scenes 1
-exclude_nand_windows
-
-# Bring the extracted wires to the timer through a SPEF file
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/8_1_eco.spef
-read_spef $build/8_1_eco.spef
+foreach corner {slow fast} {
+    write_corner_spef $build/8_1_eco.spef $build/8_1_eco_$corner.spef $corner
+    read_spef -name $corner $build/8_1_eco_$corner.spef
+}
+define_mode_scenes 1 {slow slow fast fast}
+exclude_nand_windows
 report_scenes $build/8_1_eco_before_timing.rpt
 
 # Repair the slews, setup and hold misses that the routed wires brought
 # Some routes detour far past their estimates, and the routed clock trees came out faster than theirs,
 # mostly on the port A branches behind the buffer clock muxes, so ends that met hold after the tree
-# miss it now. The new buffers are placed and routed, and the wires of every other net stay.
+# miss it now. As after the tree, hold is padded only at ends under the margin. The new buffers are placed
+# and routed, and the wires of every other net stay.
 global_route -start_incremental
 repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 detailed_route -top_routing_layer $route_top_layer -output_drc $build/8_1_eco_route.rpt

@@ -7,13 +7,19 @@ foreach lib $fast_libs {
 
 # Make a scene for each mode at each corner
 # Each mode reads its own constraints, so the hold of the scan paths and the BIST port A paths is
-# repaired together with the functional paths. Behind a built tree every clock is propagated.
-proc define_mode_scenes {propagated} {
+# repaired together with the functional paths. Behind a built tree every clock is propagated. On a
+# routed layout each corner can take its own extracted wires, named as read_spef -name named them.
+proc define_mode_scenes {propagated {spefs {}}} {
     global modes slow_libs fast_libs
     foreach mode $modes {
         read_sdc -mode $mode constraints/$mode.sdc
-        define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-        define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+        foreach corner {slow fast} {
+            set parasitics {}
+            if {[dict exists $spefs $corner]} {
+                set parasitics [list -spef [dict get $spefs $corner]]
+            }
+            define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] {*}$parasitics
+        }
         if {$propagated} {
             set_mode $mode
             set_propagated_clock [all_clocks]

@@ -49,36 +49,11 @@ foreach lib [dict get [dict create slow $slow_libs typical $typical_libs fast $f
 read_db $flow_dir/final.odb
 
 # Extract the routed wires at the corner's RC
-# The kit's calibrated rules are nominal only. Its uncalibrated min and max rule sets lie a fixed share
-# either side of their own nominal set, net by net, in resistance and in capacitance (on r05's layout
-# R 0.884 and 1.116, C 0.890 and 1.113), so the nominal extraction is written with its units scaled by
-# that share.
 if {$view eq "spef"} {
-    set scales [dict create slow {1.116 1.113} typical {1.0 1.0} fast {0.884 0.890}]
-    lassign [dict get $scales $corner] resistance_scale capacitance_scale
+    source flow/parasitics.tcl
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $views/$top.nominal.spef
-
-    # Scale the units and name the corner in the header
-    set in [open $views/$top.nominal.spef]
-    set out [open $views/${top}_$corner.spef w]
-    while {[gets $in line] >= 0} {
-        if {[string match "\*R_UNIT *" $line]} {
-            set line "*R_UNIT $resistance_scale OHM"
-        } elseif {[string match "\*C_UNIT *" $line]} {
-            set line "*C_UNIT $capacitance_scale PF"
-        }
-        puts $out $line
-        if {[string match "\*SPEF *" $line]} {
-            puts $out "// corner $corner, nominal rules scaled by $resistance_scale in R and $capacitance_scale in C"
-        }
-        if {[string match "\*NAME_MAP*" $line]} {
-            break
-        }
-    }
-    fcopy $in $out
-    close $in
-    close $out
+    write_corner_spef $views/$top.nominal.spef $views/${top}_$corner.spef $corner
     file delete $views/$top.nominal.spef
 
     # Read it back to see that the timer takes it
