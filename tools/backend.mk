@@ -19,7 +19,7 @@ GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
     $(KIT_DIR)/sg13g2_sram/gds/$(BUFFER_MACRO).gds $(KIT_DIR)/sg13g2_sram/gds/$(HISTORY_MACRO).gds
 
 # Clock trees, routing, routed repair, fillers and the final database
-$(eval $(call content_stamp,cts,flow/cts.tcl $(BACKEND_COMMON) $(FLOW_SDC)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/macro_clock.tcl flow/scan_reorder.tcl $(BACKEND_COMMON) $(FLOW_SDC)))
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_detail_place.odb $(STAMPS)/cts.sha
 	$(call run_stage,cts,7_cts)
 
@@ -27,7 +27,7 @@ $(eval $(call content_stamp,route,flow/route.tcl $(BACKEND_COMMON) $(FLOW_SDC)))
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb $(STAMPS)/route.sha
 	$(call run_stage,route,8_route)
 
-$(eval $(call content_stamp,eco,flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/parasitics.tcl $(BACKEND_COMMON) $(FLOW_SDC)))
 $(FLOW_DIR)/8_1_eco.odb: $(FLOW_DIR)/8_route.odb $(STAMPS)/eco.sha
 	$(call run_stage,eco,8_1_eco)
 
@@ -88,7 +88,7 @@ define run_view
 	    || (tail -30 $(VIEWS_DIR)/logs/$(1).log; exit 1)
 endef
 
-$(eval $(call content_stamp,views,flow/views.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,views,flow/views.tcl flow/parasitics.tcl $(FLOW_COMMON)))
 
 $(VIEWS_DIR)/oatmeal_chip.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
@@ -133,6 +133,31 @@ signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_openroad.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/oatmeal.log 2>&1; \
 	    status=$$?; tail -5 $(BUILD)/signoff/oatmeal.log; exit $$status
 
+# Reports of the final layout: the SRAM clock offsets by port, mode and corner, and the hold cells by group
+SRAM_TABLE_DIR := $(BUILD)/checks/sram_clock
+CENSUS_DIR := $(BUILD)/checks/hold_census
+LAYOUT_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+
+.PHONY: sram-table hold-census
+sram-table: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/oatmeal_chip_slow.spef $(VIEWS_DIR)/oatmeal_chip_fast.spef
+	@mkdir -p $(SRAM_TABLE_DIR)
+	@for mode in func bist; do for corner in slow fast; do \
+	    echo "sram table: $$mode $$corner"; \
+	    MODE=$$mode CORNER=$$corner LAYOUT_DB=$(FLOW_DIR)/final.odb SPEF=$(VIEWS_DIR)/oatmeal_chip_$$corner.spef \
+	    TABLE_OUT=$(SRAM_TABLE_DIR)/$${mode}_$$corner.tsv $(LAYOUT) -exit doc/sram_clock_table.tcl \
+	    > $(SRAM_TABLE_DIR)/$${mode}_$$corner.log 2>&1 || { tail -20 $(SRAM_TABLE_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 doc/sram_clock_table.py $(SRAM_TABLE_DIR)/func_slow.tsv $(SRAM_TABLE_DIR)/func_fast.tsv \
+	    $(SRAM_TABLE_DIR)/bist_slow.tsv $(SRAM_TABLE_DIR)/bist_fast.tsv --run "commit $(LAYOUT_COMMIT)" \
+	    --out $(SRAM_TABLE_DIR)/table.rst
+
+hold-census: $(FLOW_DIR)/8_1_eco.odb $(VIEWS_DIR)/oatmeal_chip_slow.spef $(VIEWS_DIR)/oatmeal_chip_fast.spef
+	@mkdir -p $(CENSUS_DIR)
+	@echo "hold census: $(FLOW_DIR)/8_1_eco.odb"
+	@FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) CENSUS_OUT=$(CENSUS_DIR)/hold_census.tsv $(LAYOUT) -exit \
+	    flow/hold_census.tcl > $(CENSUS_DIR)/census.log 2>&1 || { tail -20 $(CENSUS_DIR)/census.log; exit 1; }
+	@head -30 $(CENSUS_DIR)/hold_census.summary.txt
+
 signoff-checks: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/oatmeal_chip_slow.spef
 	python3 checks/floorplan_check.py --def $(FLOW_DIR)/final.def
 	python3 checks/scan_shift.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v --out $(BUILD)/checks/scan_shift_final
@@ -142,3 +167,4 @@ signoff-checks: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/oatmeal_chip_slow.spef
 	LAYOUT=$(LAYOUT) python3 checks/strobe_window.py --layout $(FLOW_DIR)/final.odb \
 	    --spef slow=$(VIEWS_DIR)/oatmeal_chip_slow.spef --spef fast=$(VIEWS_DIR)/oatmeal_chip_fast.spef \
 	    --out $(BUILD)/checks/strobe_window
+	$(MAKE) --no-print-directory sram-table hold-census
