@@ -138,15 +138,19 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # SRAM clock offset
 # Every macro clock pin arrives at least this much before its own pin flops at each corner on the placed
 # tree, so the macros' late hold on address, data and mask needs no padding. The plan derives the size,
-# with room for the routed trees, which came out faster than the taps. Port A's pins can hang no higher
-# than their clock mux and fall short where the mux stands near its macro. Each tap takes a repeater
-# every 400 um on its way to the macro, which holds the edge at the macro pins near 0.2 ns, and the
-# first guess of its delay is one repeater with its wire at the slow corner for each 400 um. The taps
-# toggle at the clock rate over millimetres, so they use the smallest buffers that keep that edge.
+# with room for the routed trees, which came out faster than the taps. The tap takes a repeater every
+# 400 um on its way to the macro, which holds the edge at the macro pins near 0.2 ns, and the first guess
+# of its delay is that of one buffer with its wire at the slow corner.
 set macro_clock_offset {func_slow 1.20 func_fast 0.60}
-set macro_clock_buffer sg13g2_buf_4
-set macro_clock_buffer_delay 0.25
+set macro_clock_buffer sg13g2_buf_8
+set macro_clock_buffer_delay 0.20
 set macro_clock_span 400
+# Taps of the port A clock muxes' inputs, which cross up to 2 mm of the core
+set macro_clock_trunk_buffer sg13g2_buf_16
+set macro_clock_trunk_span 800
+# Buffers that lengthen each port A branch behind its clock mux, about 0.15 ns each at the slow corner
+set macro_clock_branch_buffer sg13g2_buf_2
+set macro_clock_branch_limit 12
 
 # Timing repair after the tree
 # Hold is padded by 0.1 ns here, because the routed trees come out faster than their estimates.

@@ -60,6 +60,7 @@ estimate_parasitics -placement
 
 # Hang the macro clock pins on the trees ahead of their pin flops
 # No repair may size, move or buffer the taps, so the offset stays through every later stage.
+balance_port_a $macro_clock_offset
 tap_macro_clocks $macro_roots $macro_clock_offset
 estimate_parasitics -placement
 report_macro_clocks $macro_roots {func_slow func_fast bist_slow bist_fast}

@@ -175,26 +175,16 @@ proc shared_clock_path {inst port root_name} {
     return [list $own_flops $common]
 }
 
-# Count the repeaters of a tap from the cell that drives a net to a point
-proc tap_repeaters {net x y} {
-    global macro_clock_span
-    set block [ord::get_db_block]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] x0 y0
-            set length [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}]
-            return [expr {max(1, int(ceil($length / $macro_clock_span)))}]
-        }
-    }
-    return 1
-}
-
 # Build a port's tap: a buffer beside the tree cell that drives the tap net, and repeaters along the
 # way to the macro clock pins so that their edge stays sharp
-proc build_tap {name net load_net pin_location} {
+proc build_tap {name net load_net pin_location {buffer ""} {span ""}} {
     global macro_clock_buffer macro_clock_span
+    if {$buffer eq ""} {
+        set buffer $macro_clock_buffer
+        set span $macro_clock_span
+    }
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $macro_clock_buffer]
+    set master [[ord::get_db] findMaster $buffer]
     set dbu [$block getDbUnitsPerMicron]
     set start {0 0}
     foreach iterm [$net getITerms] {
@@ -205,7 +195,7 @@ proc build_tap {name net load_net pin_location} {
     lassign $start x0 y0
     lassign $pin_location x1 y1
     set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    set count [expr {max(1, int(ceil($length / $macro_clock_span)))}]
+    set count [expr {max(1, int(ceil($length / $span)))}]
     set cells {}
     set input $net
     for {set index 0} {$index < $count} {incr index} {
@@ -261,12 +251,10 @@ proc tap_macro_clocks {roots targets} {
         lassign [shared_clock_path $inst $port $root_name] flops common
         set flop_arrival [flop_arrival $flops $scene]
 
-        set bbox [[lindex $iterms 0] getBBox]
         set choice [expr {[llength $common] - 1}]
         for {set index 0} {$index < [llength $common]} {incr index} {
-            set net [lindex $common $index]
-            set delay [expr {[tap_repeaters $net [$bbox xMin] [$bbox yMin]] * $macro_clock_buffer_delay}]
-            if {$flop_arrival - [net_arrival $net $scene] - $delay >= $offset} {
+            set arrival [net_arrival [lindex $common $index] $scene]
+            if {$flop_arrival - $arrival - $macro_clock_buffer_delay >= $offset} {
                 set choice $index
                 break
             }
@@ -286,7 +274,7 @@ proc tap_macro_clocks {roots targets} {
     }
 
     # Time the taps where they stand and move short ones up
-    for {set round 0} {$round < 12} {incr round} {
+    for {set round 0} {$round < 6} {incr round} {
         estimate_parasitics -placement
         set moved 0
         set next {}
@@ -336,5 +324,187 @@ proc report_macro_clocks {roots scenes} {
             append line [format "  %s %.3f/%.3f" $scene $offset [rise_slew $pin $scene]]
         }
         puts $line
+    }
+}
+
+# Follow a clock pin back through buffers to the clock's source
+proc source_path {iterm} {
+    set path {}
+    while {1} {
+        set net [$iterm getNet]
+        lappend path $net
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return $path
+        }
+        set cell [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$cell getMaster] getName]]} {
+            return $path
+        }
+        set iterm [$cell findITerm A]
+    }
+}
+
+# Move clock pins onto a tap of their tree that brings one of them to a target arrival
+# The tap starts from the net on the pins' own clock path that comes closest with one buffer, and is
+# stepped up or down the tree while that comes closer. These taps reach across the core to the clock
+# muxes, so they take stronger buffers at a longer span than the macro taps.
+proc hang_clock_pins {name pins pin_name target scene} {
+    global macro_clock_buffer_delay macro_clock_trunk_buffer macro_clock_trunk_span
+    set block [ord::get_db_block]
+    set before [rise_arrival $pin_name $scene]
+    if {abs($before - $target) <= $macro_clock_buffer_delay / 2.0} {
+        puts [format "macro clock: %s at %.3f ns, target %.3f, left on its net" $pin_name $before $target]
+        return
+    }
+    set path [source_path [lindex $pins 0]]
+    set choice 0
+    set best ""
+    for {set index 0} {$index < [llength $path]} {incr index} {
+        set error [expr {abs([net_arrival [lindex $path $index] $scene] + $macro_clock_buffer_delay - $target)}]
+        if {$best eq "" || $error < $best} {
+            set best $error
+            set choice $index
+        }
+    }
+    set load_net [odb::dbNet_create $block ${name}_early]
+    $load_net setSigType CLOCK
+    foreach iterm $pins {
+        set cell [$iterm getInst]
+        set kept [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $load_net
+        $cell setDoNotTouch $kept
+    }
+    set location [[[lindex $pins 0] getInst] getLocation]
+    set cells [build_tap $name [lindex $path $choice] $load_net $location $macro_clock_trunk_buffer \
+        $macro_clock_trunk_span]
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set error [expr {[rise_arrival $pin_name $scene] - $target}]
+        set next [expr {$choice + ($error > 0 ? 1 : -1)}]
+        if {$next < 0 || $next >= [llength $path]} {
+            break
+        }
+        set step [expr {abs([net_arrival [lindex $path $next] $scene] - [net_arrival [lindex $path $choice] $scene])}]
+        if {abs($error) <= $step / 2.0} {
+            break
+        }
+        remove_tap $cells
+        set choice $next
+        set cells [build_tap $name [lindex $path $choice] $load_net $location $macro_clock_trunk_buffer \
+            $macro_clock_trunk_span]
+    }
+    foreach cell $cells {
+        $cell setDoNotTouch 1
+        [[$cell findITerm X] getNet] setDoNotTouch 1
+    }
+    puts [format "macro clock: %s at %.3f ns, was %.3f, target %.3f, tap %s, %d buffers" $pin_name \
+        [rise_arrival $pin_name $scene] $before $target [[lindex $path $choice] getName] [llength $cells]]
+}
+
+# Lengthen each port A branch behind its clock mux and hang the mux's inputs earlier by as much
+# The branch from the mux to the port A registers is the most that port A's macro pins, taken off at the
+# mux, can gain on their pin flops, and on the placed trees it fell short of the offset. Buffers at the
+# mux output make the branch longer, one at a time until it holds the offset and a tap buffer at each
+# corner. The clk_nand gate is then hung higher on its tree until the port A registers are back at their
+# latency in func, and the clk_core gate and test mux input until port A meets port B's pin flops in bist
+# and scan shift, where port A's clk_core input would otherwise sit 1.2 to 2 ns behind the rest of
+# clk_core.
+proc balance_port_a {targets} {
+    global macro_clock_branch_buffer macro_clock_branch_limit macro_clock_buffer_delay macro_clock_span
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $macro_clock_branch_buffer]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst findITerm B_CLK] eq "NULL"} {
+            continue
+        }
+        set wrapper [string range [$inst getName] 0 end-[string length .u_macro]]
+        set gates {}
+        foreach side {0 1} {
+            set gate [$block findInst $wrapper.u_clk_a.u_gate_$side.u_icg]
+            if {$gate eq "NULL"} {
+                error "macro clock: no port A clock gate $side in $wrapper"
+            }
+            lappend gates $gate
+        }
+        set test [$block findInst $wrapper.u_clk_a.u_test.u_mux]
+        set test_pin "[$test getName]/X"
+        set port_a [pin_flops $inst A]
+        set func_latency [flop_arrival $port_a func_slow]
+
+        # Count the tap's repeaters on the way from the mux to the macro
+        lassign [$test getLocation] x0 y0
+        set bbox [[$inst findITerm A_CLK] getBBox]
+        set length [expr {(abs([$bbox xMin] - $x0) + abs([$bbox yMin] - $y0)) / double([$block getDbUnitsPerMicron])}]
+        set tap_delay [expr {max(1, int(ceil($length / $macro_clock_span))) * $macro_clock_buffer_delay}]
+
+        # Chain buffers behind the mux until the branch is long enough
+        set mux_net [[$test findITerm X] getNet]
+        set name [string map {. _ [ _ ] _ \\ {}} "${wrapper}_clk_a"]
+        set cells {}
+        while {1} {
+            set short 0
+            dict for {scene target} $targets {
+                set branch [expr {[flop_arrival $port_a $scene] - [rise_arrival $test_pin $scene]}]
+                set delay [expr {$scene eq "func_fast" ? $tap_delay / 2.3 : $tap_delay}]
+                if {$branch < $target + $delay} {
+                    set short 1
+                }
+            }
+            if {!$short || [llength $cells] >= $macro_clock_branch_limit} {
+                break
+            }
+            set loads {}
+            foreach iterm [$mux_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            set cell [odb::dbInst_create $block $master ${name}_branch[llength $cells]]
+            $cell setLocation {*}[$test getLocation]
+            $cell setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${name}_branch[llength $cells]_out]
+            $output setSigType CLOCK
+            foreach iterm $loads {
+                set load [$iterm getInst]
+                set kept [$load isDoNotTouch]
+                $load setDoNotTouch 0
+                set net_kept [$mux_net isDoNotTouch]
+                $mux_net setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $output
+                $mux_net setDoNotTouch $net_kept
+                $load setDoNotTouch $kept
+            }
+            [$cell findITerm A] connect $mux_net
+            [$cell findITerm X] connect $output
+            $cell setDoNotTouch 1
+            $output setDoNotTouch 1
+            lappend cells $cell
+            estimate_parasitics -placement
+        }
+        puts [format "macro clock: %s port A branch lengthened by %d buffers, %.0f um from the mux to the macro" \
+            $wrapper [llength $cells] $length]
+
+        # Hang the clk_nand gate back to the func latency
+        set gate_pin "[[lindex $gates 0] getName]/CLK"
+        set behind [expr {[flop_arrival $port_a func_slow] - [rise_arrival $gate_pin func_slow]}]
+        hang_clock_pins ${name}_nand [list [[lindex $gates 0] findITerm CLK]] $gate_pin \
+            [expr {$func_latency - $behind}] func_slow
+
+        # Hang the clk_core gate and test mux input to port B's latency
+        set gate_pin "[[lindex $gates 1] getName]/CLK"
+        set behind [expr {[flop_arrival $port_a bist_slow] - [rise_arrival $gate_pin bist_slow]}]
+        hang_clock_pins ${name}_core [list [[lindex $gates 1] findITerm CLK] [$test findITerm A1]] $gate_pin \
+            [expr {[flop_arrival [pin_flops $inst B] bist_slow] - $behind}] bist_slow
+        puts [format "macro clock: %s port A registers at %.3f ns in func (was %.3f), %.3f in bist" $wrapper \
+            [flop_arrival $port_a func_slow] $func_latency [flop_arrival $port_a bist_slow]]
     }
 }
