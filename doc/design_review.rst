@@ -175,7 +175,7 @@ From release 1.1 every macro clock pin arrives earlier than its own pin flops
 by a designed offset (see the plan's SRAM clock offset). The architecture's
 change was read by one reader with the requirements and the plan alone (K1 to
 K5), and the plan's SRAM clock offset section by a second fresh reader (S1 to
-S3). Runs r15 and r16 hold the measurements.
+S3). Runs r15 to r17 hold the measurements; r16 is release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +244,7 @@ S3). Runs r15 and r16 hold the measurements.
        buffers leaves some buffers short of the target.
      - high
      - Each port A branch takes buffers one at a time until it holds the
-       offset at both corners, up to twelve.
+       offset and its tap's repeaters at both corners, up to twelve.
      - the clock tree stage's report of each port A branch; port A rows of the
        measured offset table (r16)
    * - S3

@@ -183,7 +183,7 @@ Timing results
 Every mode is timed on the extracted layout at the slow corner (1.08 V, 125 C)
 and at the fast corner (1.32 V, -40 C), with 5% on-chip variation, 0.25 ns of
 setup and 50 ps of hold uncertainty. The tables below are from the last
-whole sign-off run, r13, on the database of commit 763084b. Total negative
+whole sign-off run, r16, on the database of commit d3e81b0. Total negative
 setup counts every setup, output setup and recovery check. The SRAM slack
 covers every functional path into and out of the eight macros. Scan shift runs
 at 50 ns, so its slack is large.
@@ -195,7 +195,7 @@ report and its timing facts, after it has checked that the figures recorded
 in ``runs/signoff.csv`` are the same run's. Run it on the release run's report
 to refresh them.
 
-Three results of r13 concern you at the pads:
+Three results of r16 concern you at the pads:
 
 * The write data on ``nand_io`` meets its window at both corners only at the
   trained tap: the slow corner is timed at tap 2 and the fast one at tap 12,
@@ -310,6 +310,6 @@ bits     field              meaning
 A run takes 10,859 core cycles from the request to its end (92 us at
 118 MHz), as derived under "Memory BIST" in :doc:`infrastructure`. The chip
 testbench measured 10,874 core cycles from the ring update to the host port
-reopening in r13, against the limit of 20,000, and the BIST run passed on the
+reopening in r16, against the limit of 20,000, and the BIST run passed on the
 routed netlist. A run clears every history record, so the next reads of each
 block start from offset 0.

@@ -236,15 +236,18 @@ strobe, CLK and the falling read strobe pass the same pads, so each half of a
 DDR bit stays aligned with its own strobe edge, and the sign-off configuration
 lists the smaller group of each clock as clocked apart.
 
-The plan and the measured trees of run r11 (placement and tree of commit
-d833c7e, slow corner, functional mode unless named):
+The plan and the measured trees (run r11, placement and tree of commit
+d833c7e, unless a row names another run; slow corner, functional mode unless
+named):
 
 ===========================================  =============  ======================================
-figure                                       plan           measured (r11)
+figure                                       plan           measured
 ===========================================  =============  ======================================
 levels of the clk_core tree                  about 20       19
 clk_core latency at the registers            3.0 to 3.5 ns  3.16 to 3.39 ns
-spread within clk_core, macros included      0.3 ns         0.23 ns
+spread within clk_core, registers            0.3 ns         0.23 ns
+SRAM clock pins ahead of their pin flops     1.2 ns slow,   1.52 to 1.83 ns slow, 0.60 to 0.72 ns
+                                             0.6 ns fast    fast, every port and mode (r16)
 clk_host, clk_ring latency                   under clk_core 1.61 to 1.70 ns, 1.94 to 2.09 ns
 clk_nand rising / falling edge               within 0.6 ns  2.85 to 3.43 ns / 3.84 to 3.87 ns
 read strobe rising / falling edge            within 0.6 ns  7.00 to 7.03 ns / 8.44 to 8.49 ns
@@ -256,33 +259,35 @@ SRAM clock offset
 ^^^^^^^^^^^^^^^^^
 
 The macros latch address, data and mask well after the edge at their clock
-pin, and they need 0.8 to 1.0 ns of hold there at the slow corner. A pin flop
-launches 0.35 ns after its own clock (``sg13g2_sdfrbpq_1``, earliest at the
-slow corner; 0.16 ns at the fast corner). With the macro clock balanced to its
-pin flops, as in release 1.0, every such input took two or three delay cells.
+pin, and they need 0.8 to 1.1 ns of hold there at the slow corner. A pin flop
+launches 0.32 ns after its own clock (``sg13g2_sdfrbpq_1``, earliest and
+derated by 5% at the slow corner; 0.15 ns at the fast corner). With the macro
+clock balanced to its pin flops, as in release 1.0, every such input took two
+or three delay cells.
 From release 1.1 every macro clock pin arrives earlier than its own pin flops
 by a designed offset, in every mode and at both corners, and the macro's
 outputs gain the same time.
 
 The offset is bounded from below by the worst input hold and from above by
 the hold of the flops that capture the macro outputs at the fast corner. The
-bounds below are taken from the macro Liberty at 0.2 ns of clock slew at the
-macro pin and 0.1 ns at the data pins, with the pin flop's earliest clock to
-output, 50 ps of hold uncertainty and 5% OCV on the clock paths below the
-tap. The "with flow margin" column adds the 0.1 ns that the flow keeps in
-hand at hold repair. The setup floor of 0.4 ns on the macro inputs bounds the
-offset at about 7 ns, far above any tree, so the enables, which need 0.35 to
-0.5 ns of setup at the slow corner, do not limit it. The outputs pass 0.4 ns
-of setup slack at any offset from 0, and the capture flops' hold at the fast
-corner bounds the offset at 2.4 ns.
+bounds below take the worst hold of the macro Liberty over 0.05 to 0.2 ns of
+clock slew at the macro pin and 0.03 to 0.1 ns at the data pins, the pin
+flop's earliest clock to output derated by 5%, 50 ps of hold uncertainty and
+5% OCV on the clock paths below the tap. The "with flow margin" column adds
+the 0.1 ns that the flow keeps in hand at hold repair. The setup floor of
+0.4 ns on the macro inputs bounds the offset at about 7 ns, far above any
+tree, so the enables, which need up to 0.5 ns of setup at the slow corner, do
+not limit it. The outputs pass 0.4 ns of setup slack at any offset from 0,
+and the capture flops' hold at the fast corner bounds the offset at 2.4 ns.
 
 .. include:: sram_offset.inc
 
-So the offset must lie between 0.79 ns (0.89 ns with the flow margin) and
-about 5 ns at the slow corner, and between 0.34 ns (0.44 ns) and 2.40 ns at
+So the offset must lie between 0.90 ns (1.00 ns with the flow margin) and
+about 5 ns at the slow corner, and between 0.42 ns (0.52 ns) and 2.39 ns at
 the fast corner. Clock buffers scale by about 2.3 from the fast corner to the
-slow one. The target is 1.0 ns at the slow corner and 0.5 ns at the fast one
-on the placed tree, which leaves 0.1 ns for routed clock wires that come out
+slow one, so the fast corner binds. The target is at least 1.2 ns at the
+slow corner and 0.6 ns at the fast one on the placed tree, required of every
+tap at both corners, which leaves room for routed clock wires that come out
 faster than the estimates. An address input then keeps about 0.2 ns of hold
 with no padding, and the outputs gain the offset in setup.
 
@@ -294,34 +299,77 @@ The clock tree stage builds the offset by script (``flow/macro_clock.tcl``):
 #. The branch behind each buffer's port A clock mux is the most that port A
    can gain, because its pins must hang behind the mux. It takes
    ``sg13g2_buf_2`` cells at the mux output, one at a time, until it holds the
-   target and the delay of the tap's repeaters at both corners. The mux's
-   clk_nand gate is then hung higher on the clk_nand tree until the port A
-   registers are back at their func latency, and its clk_core gate and test
-   mux input higher on the clk_core tree until port A meets port B's pin
-   flops in bist and scan shift. These taps use ``sg13g2_buf_16`` repeaters
-   every 800 um and never rise above the clk_nand test mux or the clk_core
-   pad. Without them port A sat 1.2 to 2 ns behind the rest of clk_core in
-   bist, which took 134 hold cells in release 1.0.
-#. Each port's pins are hung, through a buffer of their own and a repeater
-   every 400 um, on the lowest net of their pin flops' shared clock path that
-   gives at least the target at both corners. For port A that path ends at
-   the clock mux output, so ``A_CLK`` and ``A_BIST_CLK`` stay one net behind
-   the mux, and the mux stops and switches the macro and its pin flops
+   target and the delay of the tap's repeaters at both corners (seven to nine
+   cells in r16). The mux's clk_nand gate is then hung higher on the clk_nand
+   tree until the port A registers are back at their func latency, and its
+   clk_core gate and test mux input higher on the clk_core tree until port A
+   meets port B's pin flops in bist and scan shift. These taps use
+   ``sg13g2_buf_16`` repeaters every 800 um and never rise above the clk_nand
+   test mux or the clk_core pad. Without them port A sat 1.2 to 2 ns behind
+   the rest of clk_core in bist, which took 134 hold cells in release 1.0.
+#. Each port's pins are hung, through an ``sg13g2_buf_8`` of their own and a
+   repeater every 400 um, on the lowest net of their pin flops' shared clock
+   path that gives at least the target at both corners. For port A that path
+   ends at the clock mux output, so ``A_CLK`` and ``A_BIST_CLK`` stay one net
+   behind the mux, and the mux stops and switches the macro and its pin flops
    together. The repeaters hold the macro pin slew near 0.1 ns.
 #. The tap and branch cells are marked do-not-touch, so no later repair
    sizes, moves or buffers them, and the routed ECO keeps the offset.
 
 A mux that stands far from the clk_nand pad cannot be hung early enough on
-the clk_nand tree to take back its whole branch, so that port A's registers
-stay later than the rest of clk_nand in func. At the 20 ns NAND period this
-costs hold padding on the paths from the sequencer into those pin flops
-only.
+the clk_nand tree to take back its whole branch. Buffer 3's mux stands about
+2 mm from that pad, and its port A registers stay 0.46 ns behind the rest of
+clk_nand in func, which costs hold padding on the paths from the sequencer
+into those pin flops only.
+
+The taps carry the clock over millimetres at its full rate. In r16 their 98
+cells took 0.88 mW at the typical corner, against 0.14 mW that the hold cells
+they replaced had taken, so the chip's power rose by 0.3%. Smaller tap cells
+(r15) and a layout without the port A branches and mux taps (r17) left the
+power above release 1.0's too.
 
 The collars clock the ``B_BIST_*`` inputs from port B's own clock, so no
 collar flop drives a port B pin from port A's mux. The project's floorplan
 check traces every macro clock pin of the final layout back to its mux (port
 A) or the clk_core pad (port B and the banks) and checks that each port's two
 clock pins share a net.
+
+The offsets, macro pin slews and SRAM slacks of the release layout, from
+``make sram-table`` on run r16, one session for each mode and corner on the
+hand-off parasitics. Hold and setup are the worst slack of each pin group's
+inputs, in ns; output setup and hold are those of the flops that capture the
+macro's data outputs. No macro input carries a hold cell.
+
+.. include:: sram_clock_offsets.inc
+
+Hold cells
+^^^^^^^^^^
+
+Hold repair pads only the ends under its 0.1 ns margin, the scan chains are
+ordered so that flops on one leaf buffer are neighbours, and the scan flops'
+data inputs are left untimed in scan shift, where they capture nothing. With
+the SRAM clock offset these took the hold cells from 4,057 in release 1.0 to
+64 (``make hold-census``, which groups each cell by the end of its chain):
+
+==================================  ============  ============
+end of the chain                    1.0 (r13)     1.1 (r16)
+==================================  ============  ============
+SRAM data and mask inputs           1,673         0
+SRAM BIST inputs                    377           0
+SRAM address inputs                 305           0
+SRAM enables                        39            0
+scan inputs                         813           17
+functional register data pins       728           47
+synchronizer data pins              118           0
+reset removal                       4             0
+all                                 4,057         64
+==================================  ============  ============
+
+Of the 64, 35 pad the paths from the sequencer into port A pin flops that
+sit late in func behind their lengthened branch, 17 pad scan inputs (9 of
+them from the ``host_data`` pads), and 8 pad the ring inputs, whose tree
+reaches the registers about 2 ns after the pad against an input hold of
+0 ns.
 
 Test
 ----

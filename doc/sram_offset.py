@@ -156,7 +156,7 @@ def load_cell(path, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--clock-slew", type=float, default=0.2, help="clock slew at the macro pins, ns")
-    parser.add_argument("--offset", type=float, default=1.0, help="designed offset at the slow corner, ns")
+    parser.add_argument("--offset", type=float, default=1.2, help="designed offset at the slow corner, ns")
     parser.add_argument("--out", help="file for the table, in reStructuredText")
     args = parser.parse_args()
 

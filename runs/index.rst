@@ -24,4 +24,6 @@ run                               commit      stage reached     WNS     TNS    h
 :doc:`r12_signoff`                d833c7e     sign-off          -0.15   -0.50  +0.11   0         0     44,069 cells, 53.9% util.
 :doc:`r13_release`                763084b     sign-off          +0.27   0      +0.10   0         0     SIGNOFF OPEN, 54.0% util.
 :doc:`r14_ir_corners`             763084b     power and IR      n/a     n/a    n/a     n/a       n/a   IR 0.44% slow and fast
+:doc:`r15_hold_recovery`          d3e81b0     routed ECO        +0.27   0      n/a     0         0     4,057 to 64 hold cells
+:doc:`r16_release`                d3e81b0     sign-off          +0.28   0      +0.10   0         0     SIGNOFF OPEN, 52.3% util.
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================
