@@ -322,8 +322,8 @@ the clk_nand tree to take back its whole branch. Buffer 3's mux stands about
 clk_nand in func, which costs hold padding on the paths from the sequencer
 into those pin flops only.
 
-The taps carry the clock over millimetres at its full rate. In r16 their 98
-cells took 0.88 mW at the typical corner, against 0.14 mW that the hold cells
+The taps carry the clock over millimetres at its full rate. In r16 their 82
+cells took 0.85 mW at the typical corner, against 0.14 mW that the hold cells
 they replaced had taken, so the chip's power rose by 0.3%. Smaller tap cells
 (r15) and a layout without the port A branches and mux taps (r17) left the
 power above release 1.0's too.

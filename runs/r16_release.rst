@@ -55,8 +55,8 @@ static IR drop, worst rail      0.44%         0.45%
 
 Cell area fell by 7% and the hold cells by 98%, and setup at the slow corner
 rose, but the power rose by 0.3% at every corner. Grouped from sign-off's
-power by instance at the typical corner, the 98 new clock cells took
-0.88 mW, and the hold cells that went had taken only 0.14 mW, because most of
+power by instance at the typical corner, the 82 new clock cells took
+0.85 mW, and the hold cells that went had taken only 0.14 mW, because most of
 them sat on paths that rarely toggle:
 
 ::
