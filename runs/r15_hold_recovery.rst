@@ -141,7 +141,7 @@ One more, different attempt was made at the ``tool:`` row on ``nand_io``'s
 output budget, on r13's routed layout in a separate checkout. The generated
 clock on the DQS bond pad was replaced by ``set_output_delay -clock clk_nand
 -reference_pin [get_ports nand_dqs]`` on both edges with ``-add_delay``, the
-form that sign-off's own helper writes after the tree. In a timer session the
+form that sign-off's ``at_mean_arrival`` writes after the tree. In a timer session the
 edges were the ones that the specification states, but clk_nand had no
 arrival at the port:
 
