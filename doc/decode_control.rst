@@ -196,7 +196,8 @@ and ``retry_limit``. ``total`` is ``errors_10 + errors_01 + errors_parity``.
    * - failed
      - below the limit
      - ``RETRY``
-     - first offset plus the walk entry
+     - first offset plus the walk entry, or the next entry where that one
+       equals the current offset (release 1.2)
    * - failed
      - at the limit
      - ``KEPT`` if a ``KEEP`` copy was sent, else ``UNCORR``
@@ -205,12 +206,18 @@ and ``retry_limit``. ``total`` is ``errors_10 + errors_01 + errors_parity``.
 The step is -1 when ``errors_10 >= errors_01`` and +1 otherwise. Every decode
 that did not fail stores that step for its page type (lower or upper, for both
 dies) in a two-entry direction table, which starts empty after reset. Walk
-entry ``k`` (the tag's walk position, which counts this sector's failed
-decodes) is ``+d, -d, +2d, -2d, ...`` for ``k = 0, 1, 2, 3, ...``, where ``d`` is
-the page type's stored step, or +1 when there is none. Offsets saturate at -32
-and +31. For the first reread of a sector only, the record's offset for the
-page type replaces the computed one when it is valid and differs from the
-first sensing offset.
+entry ``k`` (the tag's four-bit walk position) is ``+d, -d, +2d, -2d, ...`` for
+``k = 0, 1, 2, 3, ...``, where ``d`` is the page type's stored step, or +1 when
+there is none. Offsets saturate at -32 and +31. From release 1.2 the tracker
+also forms entry ``k + 1`` in the same cycle and compares entry ``k``, after
+saturation, with the tag's current sensing offset: when they are equal, entry
+``k`` is skipped, the reread takes entry ``k + 1`` and the walk position moves
+on by two, else by one (release 1.1 always takes entry ``k`` and moves on by
+one). Both entries and the compare are formed from the tag and the direction
+table alone, not from the final counts, so the skip puts no logic after the
+counts on the 7-cycle path. For the first reread of a
+sector only, the record's offset for the page type replaces the computed one
+when it is valid and differs from the first sensing offset.
 
 A good decode writes its current sensing offset, the valid bit of its page
 type and its reread count into the record. The write uses the bank's bit mask,

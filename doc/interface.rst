@@ -152,11 +152,15 @@ retry limit (ring field ``retry_limit``, default 4). The next offset is:
 * after a heavy decode: the last sensing offset plus the step against its
   dominant direction, -1 when ``errors_10 >= errors_01`` and +1 otherwise;
 * after a failed decode: the first sensing offset plus the next entry of the
-  walk ``+d, -d, +2d, -2d, ...``, where ``d`` is the step that the page type's
-  last good or heavy decode took or would have taken (+1 when there is none), and
-  the walk position counts the failed decodes of this sector. That direction is
-  kept once for each page type, shared by both dies, updated by every decode
-  that did not fail, and cleared by ``rst_n`` and a core reset;
+  walk ``+d, -d, +2d, -2d, ..., +8d, -8d``, where ``d`` is the step that the page
+  type's last good or heavy decode took or would have taken (+1 when there is
+  none). That direction is kept once for each page type, shared by both dies,
+  updated by every decode that did not fail, and cleared by ``rst_n`` and a core
+  reset. A walk entry whose offset, after saturation, equals the offset just
+  sensed for this sector (the sensing offset of the copy that failed) is
+  skipped, and the next entry is taken (from release 1.2, see below). The walk
+  position counts the entries taken and skipped; it is four bits wide, so
+  after the sixteenth entry the walk starts again at ``+d``;
 * in both cases, if the block's history record is valid and holds an offset for
   this page type that differs from the first sensing offset, that stored offset
   is used for the first reread instead, because another sector of the block
@@ -165,6 +169,60 @@ retry limit (ring field ``retry_limit``, default 4). The next offset is:
 Offsets saturate at -32 and +31. A heavy decode at the retry limit ends as
 ``FINAL``; a failed one as ``KEPT`` when a ``KEEP`` copy was sent, else
 ``UNCORR``.
+
+Skipped walk entries
+^^^^^^^^^^^^^^^^^^^^
+
+The skip rule applies from release 1.2. Release 1.1 and earlier take every
+walk entry in turn, so after a heavy decode the first entry can sense the
+offset just sensed again.
+
+The skip is decided when the failed decode ends, from the entry at the walk
+position and the page type's ``d`` at that moment. Two successive entries
+with the same ``d`` always differ, even when saturated, so at most one entry
+is skipped for each failed decode. A walk entry mostly equals the offset just
+sensed after a heavy step, at a first sensing on a saturation edge, and after
+a first reread taken from the history record. Because ``d`` is shared by every
+sector of the page type, a decode of another sector can also reverse ``d``
+between two failed decodes of one sector, and the next entry can then equal
+the offset just sensed. Examples with ``d = -1``:
+
+* a heavy decode at 0 steps to -1, and the copy at -1 fails: the first entry
+  (-1) is skipped and the walk senses +1, then -2, +2, ... (release 1.1
+  sensed -1 twice);
+* the first sensing at 0 fails: the first entry (-1) differs from 0 and is
+  sensed; the rule never skips an entry that senses a new offset.
+
+A skip senses nothing, so it costs no reread: the reread count in the status
+word and the retry limit count sensings only, and a sector gets as many
+sensings as in release 1.1 for the same retry limit, each at a walk entry one
+further on where an entry was skipped. With skips the walk position can pass
+the sixteenth entry within the largest retry limit, and it then starts again
+at ``+d``.
+
+The first reread of a sector can take the history record's offset instead of
+the walk entry (see above). The skip is decided before the record is read, so
+the entry that the stored offset replaces, and the one skipped before it,
+count as used all the same, as in release 1.1, where the replaced entry
+counts.
+
+At the saturation edges the entries beyond -32 or +31 all become the edge
+offset, so where the first sensing offset lies within eight steps of an edge,
+several entries on that side are equal. The rule compares each entry with the
+offset just sensed only, not with older sensings of the sector. For a first
+sensing at +31 with ``d = +1``, the first entry (+32, saturated to +31) equals
+the first sensing and is skipped, so the walk senses 30 next; the third entry
+(+33, saturated) then follows the sensing at 30 and senses +31 again, and so on:
++31, 30, +31, 29, +31, 28, ... At -32 with ``d = -1`` the same happens mirrored:
+-32, -31, -32, -30, ... Such a repeat of an older sensing is a listed
+weakness of the rule, not a fault: each repeat is one more page read at an
+offset that already failed for this sector.
+
+A heavy decode at an edge whose step points outward saturates to the same
+offset. The die's page register still holds the page at that offset, so the
+reread returns the same heavy copy, and the sector ends ``FINAL`` at the retry
+limit with correct data. The skip rule concerns walk entries only and leaves
+this as in release 1.1.
 
 History records
 ^^^^^^^^^^^^^^^
