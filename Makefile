@@ -28,8 +28,35 @@ $(STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# Release 1.2: the walk ECO's sources
+# The patches of eco/ are applied to copies of rtl/ and tb/ under the build folder, never to the
+# sources of 1.1, and a patch that does not apply exactly stops the build.
+WALK_DIR := $(BUILD)/walk
+WALK_PATCHES := eco/walk_rtl.patch eco/walk_tb.patch
+WALK_RTL_FILES := $(patsubst rtl/%,$(WALK_DIR)/rtl/%,$(RTL_FILES))
+$(eval $(call content_stamp,walk_sources,$(wildcard rtl/*.sv tb/*.sv tb/*.sh) $(WALK_PATCHES) design.json))
+$(WALK_DIR)/sources.txt: $(STAMPS)/walk_sources.sha
+	@echo "walk: applying $(WALK_PATCHES)"
+	@rm -rf $(WALK_DIR)/rtl $(WALK_DIR)/tb $@
+	@mkdir -p $(WALK_DIR)
+	@cp -r rtl tb design.json $(WALK_DIR)/
+	@for patch in $(WALK_PATCHES); do \
+	    patch -d $(WALK_DIR) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - < $$patch \
+	        || { echo "walk: $$patch does not apply"; rm -rf $(WALK_DIR)/rtl $(WALK_DIR)/tb; exit 1; }; \
+	done
+	@cd $(WALK_DIR) && sha1sum rtl/*.sv tb/*.sv > sources.txt
+
+.PHONY: walk-sources walk-tests
+walk-sources: $(WALK_DIR)/sources.txt
+
+# Directed walk tests on the patched RTL, then the patched bench's retry run, which holds the walk cases
+walk-tests: walk-sources
+	bash tests/walk_run.sh
+	bash $(WALK_DIR)/tb/run.sh retry
+
 include tools/tools.mk
 include tools/backend.mk
+include tools/walk.mk
 include .ci/ci.mk
 
 # Unit tests

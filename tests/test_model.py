@@ -96,3 +96,110 @@ def test_vectors_match_the_model():
         packed = sum(syndrome[2 * i + 1] << (14 * i) for i in range(bch.T))
         assert int(fields[6], 16) == packed, name
         assert bytes.fromhex(fields[10]) == result.data, name
+
+
+import walk  # noqa: E402
+
+
+# Walk examples of the interface chapter's read tracking
+def test_heavy_step_then_failures():
+    tracker = walk.Tracker(retry_limit=4)
+    read = tracker.read(["H10", "F", "F", "G10"])
+    assert read.offsets == [0, -1, 1, -2]
+    assert read.kinds == [walk.KEEP, walk.RETRY, walk.RETRY, walk.FINAL]
+    assert [decision.walk for decision in read.decisions] == [0, 2, 3, 3]
+    assert [decision.skipped for decision in read.decisions] == [False, True, False, False]
+
+
+def test_release_one_one_senses_the_offset_twice():
+    assert walk.sensing_offsets(["H10", "F", "F", "G10"], skip=False) == [0, -1, -1, 1]
+
+
+def test_first_failure_takes_the_first_entry():
+    assert walk.sensing_offsets(["F", "G10"], direction=-1) == [0, -1]
+    assert walk.sensing_offsets(["F", "F", "G01"]) == [0, 1, -1]
+
+
+def test_edge_at_plus_31():
+    tracker = walk.Tracker(retry_limit=5)
+    tracker.history[(0, False)] = 31
+    read = tracker.read(["F"] * 6)
+    assert read.offsets == [31, 30, 31, 29, 31, 28]
+    assert read.kind == walk.UNCORR
+    assert read.rereads == 5
+    assert [decision.walk for decision in read.decisions] == [2, 3, 4, 5, 6, 6]
+
+
+def test_edge_at_minus_32_with_direction_down():
+    assert walk.sensing_offsets(["F"] * 5, first=-32, direction=-1) == [-32, -31, -32, -30, -32]
+
+
+def test_direction_is_kept_for_each_page_type():
+    tracker = walk.Tracker()
+    tracker.read(["G10"], block=8)
+    assert tracker.read(["F", "F", "G01"], block=9, upper=True).offsets == [0, 1, -1]
+    assert tracker.read(["F", "G10"], block=10).offsets == [0, -1]
+    tracker.reset()
+    assert tracker.direction == {False: None, True: None}
+
+
+def test_skip_costs_no_reread():
+    read = walk.Tracker(retry_limit=3).read(["H10", "F", "F", "F"])
+    assert read.offsets == [0, -1, 1, -2]
+    assert read.kind == walk.KEPT
+    assert read.rereads == 3
+    tracker = walk.Tracker(retry_limit=2)
+    tracker.history[(0, True)] = 31
+    read = tracker.read(["F"] * 3, upper=True)
+    assert read.offsets == [31, 30, 31]
+    assert read.kind == walk.UNCORR
+    read = walk.Tracker(retry_limit=1).read(["H10", "H10"])
+    assert read.offsets == [0, -1]
+    assert read.kind == walk.FINAL
+
+
+def test_walk_position_wraps_after_sixteen_entries():
+    tracker = walk.Tracker(retry_limit=15)
+    tracker.history[(0, False)] = 31
+    read = tracker.read(["F"] * 16)
+    assert read.offsets == [31, 30, 31, 29, 31, 28, 31, 27, 31, 26, 31, 25, 31, 24, 31, 23]
+    assert read.decisions[-2].walk == 0
+    assert read.kind == walk.UNCORR
+
+
+def test_heavy_step_outward_at_the_edge():
+    tracker = walk.Tracker()
+    tracker.history[(0, False)] = 31
+    read = tracker.read(["H01", "F", "G01"])
+    assert read.offsets == [31, 31, 30]
+    assert [decision.walk for decision in read.decisions] == [0, 2, 2]
+
+
+def test_stored_offset_replaces_the_first_reread():
+    assert walk.sensing_offsets(["F", "F", "G10"], record=3) == [0, 3, -1]
+    assert walk.sensing_offsets(["F", "F", "G10"], record=0) == [0, 1, -1]
+
+
+# Sequences of the chip testbench's walk run
+def test_chip_walk_run():
+    tracker = walk.Tracker(retry_limit=4)
+    assert tracker.read(["H10", "F", "F", walk.Decode()], block=600).offsets == [0, -1, 1, -2]
+    assert tracker.read(["F", walk.Decode()], block=601, upper=True).offsets == [0, 1]
+    assert tracker.read(["F", walk.Decode()], block=602).offsets == [0, -1]
+    tracker.retry_limit = 15
+    assert tracker.read(["H01"] * 14 + ["G01"], block=603).offsets == list(range(15))
+    assert tracker.read(["H01"] * 14 + ["G01"], block=603).offsets == list(range(14, 29))
+    assert tracker.read(["H01"] * 4 + ["G01"], block=603).offsets == [28, 29, 30, 31, 31]
+    assert tracker.read(["F"] * 3 + ["G01"], block=603).offsets == [31, 30, 31, 29]
+
+
+@pytest.mark.parametrize("direction", [None, -1, 1])
+@pytest.mark.parametrize("limit", [1, 4, 15])
+def test_every_failed_decode_senses_a_new_offset_once(direction, limit):
+    for first in range(walk.LOWEST, walk.HIGHEST + 1):
+        for lead in ([], ["H10"], ["H01"]):
+            offsets = walk.sensing_offsets(lead + ["F"] * (limit + 1), first=first, direction=direction,
+                                           retry_limit=limit)
+            assert len(offsets) == limit + 1
+            for index in range(len(lead), limit):
+                assert offsets[index + 1] != offsets[index], (first, lead, offsets)
