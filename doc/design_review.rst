@@ -254,3 +254,109 @@ S3). Runs r15 to r17 hold the measurements; r16 is release 1.1.
      - The row counts registers only, and the macro offset has a row of its
        own.
      - the plan's clock tree table (r16)
+
+Release 1.2 walk rule and ECO plan
+----------------------------------
+
+Release 1.2 skips a failed-decode walk entry equal to the offset just sensed
+and makes the change as an ECO on the routed layout of release 1.1. A fresh
+reader with the requirements, the plan and the interface's read-tracking
+rules alone reviewed the rule and the ECO plan (W1 to W9). The review was
+started before the ECO stage, but the stage's first version was written while
+it ran, so each finding was checked against that version afterwards and the
+plan and the stage were brought to the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The routed layout has a filler on every free site, so the new cells,
+       diodes and repair buffers have no site, and removing fillers breaks
+       "no start cell moved" unless they are listed. Rerunning 1.1's filler
+       stage and fill would redraw the whole core.
+     - high
+     - Fillers are taken out only under new cells and listed as ``frozen``
+       exceptions by name; every other cell is locked while the new ones are
+       legalized, and the gaps get fillers again. 1.1's filler stage is not
+       run, and the GDS keeps 1.1's fill outside the changed metal.
+     - frozen (``cells_moved`` 0) and drc of the release 1.2 run
+   * - W2
+     - The nets joined to the new cone (``tag_current`` and the other register
+       outputs) are rerouted over their whole length, through fill that a
+       region around the new cells alone would keep.
+     - high
+     - The changed region of the fill holds the outline of every rerouted
+       net, and the fill step stops unless every Metal1 to Metal5 shape that
+       differs between 1.1's stream and the ECO's lies inside it. Fill is
+       drawn again in the region grown by 5 um, so vacated and new tracks are
+       both refilled.
+     - drc and density of the release 1.2 run
+   * - W3
+     - With the history record's offset replacing the first reread, the rule
+       did not say whether the replaced entry, and one skipped before it,
+       count as used.
+     - medium
+     - The interface states that both count as used, as the replaced entry
+       does in release 1.1, because the skip is decided before the record is
+       read.
+     - ``tests/test_model.py`` (stored offset on the first reread)
+   * - W4
+     - Joined nets gain loads and new wires, so old paths through them can
+       slow down, and resizing a start cell would break the frozen placement.
+     - medium
+     - Repair covers the paths through every net whose pins changed, with new
+       cells only; no start cell is resized.
+     - slack of the release 1.2 run against r16's, by mode and corner
+   * - W5
+     - ``d`` is shared by every sector of a page type, so another sector's
+       decode can reverse it between two failed decodes, and the text's claim
+       that only a copy sensed off the walk can equal the next entry was
+       false. Skips can then follow walk rereads, and the walk position can
+       wrap within retry limit 15.
+     - medium
+     - The text now says that the skip is decided with the ``d`` of the moment,
+       that at most one entry is skipped for each failed decode, and that the
+       position wraps to ``+d``. The reference tracker counts the position
+       modulo 16. ``d`` is not latched for each sector, which would change more
+       than the rule.
+     - ``tests/walk_tb.sv`` (wrap case), ``tests/test_model.py``
+   * - W6
+     - At a saturation edge every other reread repeats the edge offset: from
+       +31 with ``d = +1`` and retry limit 4 the sector is sensed at +31, 30,
+       +31, 29, +31.
+     - medium
+     - None in release 1.2, listed as a weakness. The rule compares with the
+       offset just sensed, as specified. Also skipping every saturated entry
+       would miss the edge where the stored offset replaced the first reread
+       (first sensing at 30, ``d = +1``: the entry at +31 is replaced, and a
+       later saturated one is skipped), and needs up to three skips a decode.
+     - ``tests/walk_tb.sv`` and the bench run ``walk_edge`` state the sequence
+   * - W7
+     - Comparing each register's next state with the layout's netlist fails
+       on every register, because the layout has scan chains and a fresh
+       synthesis has none.
+     - medium
+     - The comparison is between the two synthesized netlists, 1.1's rebuilt
+       by the same script, neither with scan chains.
+     - the ECO stage's list of changed registers
+   * - W8
+     - "Every check that passes on 1.1" would let a check that is pending on
+       1.1 drop out of the ECO, and the hold cell target had no number.
+     - low
+     - The ECO is signed off with 1.1's limits, 1.1's two open checks stay in
+       ``signoff/pending`` for it, and the hold cells are counted by the hold
+       census against 64 plus those on paths through new cells.
+     - the release 1.2 run's pending rows and hold census
+   * - W9
+     - A heavy decode at +31 that steps outward rereads +31 until the retry
+       limit, and gets the same copy each time from the die's page register.
+     - low
+     - None in release 1.2: the rule concerns walk entries, and the sector
+       ends ``FINAL`` with correct data. Listed as a weakness.
+     - ``tests/walk_tb.sv`` (heavy decode at the edge)

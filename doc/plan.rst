@@ -391,3 +391,97 @@ named in its commit. Two have been made since: the reset synchronizers keep
 their test bypass as a kit mux (6262ff7, for the crossing report), and the
 BIST collars compare by the controller's read (f923bf6, for the failing
 stuck-enable test). The outline stayed as frozen.
+
+Release 1.2: functional ECO of the walk
+---------------------------------------
+
+Release 1.2 changes one rule of the tracker and nothing else: a failed-decode
+walk entry equal to the offset just sensed for the sector is skipped (see
+"Skipped walk entries" in :doc:`interface`). The change is made on the routed
+layout of release 1.1, as a functional ECO, and the RTL and testbench of 1.1
+stay as they are.
+
+Change
+^^^^^^
+
+``eco/walk_rtl.patch`` changes ``thr_track`` only: it forms the walk entry
+after the current one beside it, compares the current entry after saturation
+with ``tag_current``, takes the next entry when they are equal, and then
+moves ``decide_walk`` on by two. ``eco/walk_tb.patch`` makes the testbench's
+reference tracker skip the same entries and adds the bench run ``walk``.
+``make walk-sources`` copies ``rtl/`` and ``tb/`` to ``build/walk/`` and applies
+the patches there; a patch that does not apply exactly stops the build.
+
+Only the next state of two register groups changes: ``hold_target[5:0]``
+(the reread's offset) and ``decide_walk[3:0]`` (the walk position returned to
+the tag). No register is added or removed, so the scan chains, their lengths
+and the clock trees stay as they are.
+
+ECO stage
+^^^^^^^^^
+
+The stage reads the routed, filled database of release 1.1 (``final.odb``,
+rebuilt by ``make`` from the unchanged 1.1 scripts) and runs these steps in
+one script:
+
+1. Synthesize the patched RTL with the unchanged synthesis script.
+2. Find the changed registers by name: each register's next-state function
+   and each output port of the new netlist is compared with 1.1's
+   synthesized netlist, rebuilt by the same script, with registers, ports and
+   macro pins of the same name taken as the cut. Neither netlist has scan
+   chains yet, so the layout's scan pins play no part. The stage stops if a
+   register was added or removed, if the comparison gives no answer, or if
+   the changed set differs from the two groups above.
+3. Copy the fan-in cone of each changed register's data input from the new
+   netlist into the database, back to registers, ports and macro outputs,
+   with new instance and net names (prefix ``eco_walk_``). Nets of the cone
+   that the 1.1 layout already drives with the same function (the registers'
+   outputs) are joined to the existing net; the rest is new.
+4. Move each changed register's data pin to the copied cone. The gates of
+   the old cones that then drive nothing are removed, and each removed
+   instance is named in the sign-off configuration's ``frozen`` exceptions
+   with its reason.
+5. Place the new cells beside their loads. The routed layout has a filler
+   cell on every free site, so the fillers under a new cell are removed
+   first, and each removed filler is named in the ``frozen`` exceptions.
+   Every start cell is locked, and only new cells are legalized, so no start
+   cell moves. The sites that removed cells leave and the gaps beside new
+   cells get fillers again.
+6. Global route incrementally, destroy the wires of every net whose pins
+   changed, detailed route, repair antennas, and route again where repair
+   added diodes. Nets joined to the new cone (register outputs such as
+   ``tag_current``) are among them, so rerouted wires can run far from the
+   new cells.
+7. Time each corner on the scaled extraction, as the routed ECO of 1.1
+   does, and repair setup, slew and hold on the paths through the new cells
+   and through every net whose pins changed, with new cells only. No start
+   cell is resized.
+8. Write the change list (cells added, removed and resized; nets rerouted)
+   and a picture of the changed region with the new cells marked.
+
+The final database, DEF and netlist then come from 1.1's final stage, and the
+GDS stream and views from 1.1's scripts. The filler stage of 1.1 is not run
+again. Metal fill is drawn again only in the changed region, which the ECO
+stage writes as the outlines of the new cells and of every rerouted net, so
+it covers each joined net over its whole length. The fill step stops unless
+every Metal1 to Metal5 shape that differs between 1.1's stream and the ECO's
+lies inside that region. On Metal1 to Metal5 it drops 1.1's fill in the
+region, grown by 5 um, and draws it again there on 1.1's grid with 1.1's
+rules; 1.1's fill is kept everywhere else. It also stops unless the instance
+outlines, TopMetal1 and TopMetal2 equal 1.1's, and copies Activ, GatPoly,
+TopMetal1 and TopMetal2 fill from 1.1. The power grid is not touched.
+
+Sign-off
+^^^^^^^^
+
+``signoff/oatmeal_walk.toml`` signs off the ECO's layout against the patched
+RTL and bench (``design_walk.json``) and the resynthesized netlist, with a
+``frozen`` table whose start is the rebuilt 1.1 final database. It keeps
+ports, pins, pin order, outline, clock tree and placement, and the grid
+layers. Its targets: no start cell moved, equivalence and RTL checks against
+the patched RTL, every check that passes on 1.1 with the same limits, setup
+and hold in every mode and corner no more than 20 ps below 1.1's, hold cells
+at most 64 plus those on paths through the new cells (counted by the hold
+census), BIST and scan shift on the ECO'd netlist, and the bench figure and
+BIST cycles unchanged. The two checks that 1.1 leaves open stay in
+``signoff/pending`` for the ECO too.
