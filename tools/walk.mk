@@ -9,6 +9,10 @@ WALK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_i
     $(KIT_DIR)/sg13g2_sram/lef/$(BUFFER_MACRO).lef $(KIT_DIR)/sg13g2_sram/lef/$(HISTORY_MACRO).lef
 WALK_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# The rules below make the ECO's files. The inner make that builds the ECO's views and reports runs
+# with FLOW_DIR set to the ECO's folder, where the 1.1 rules of the same files would clash with them.
+ifneq ($(FLOW_DIR),$(WALK_FLOW))
+
 # Synthesize the patched RTL with the synthesis script of 1.1
 $(eval $(call content_stamp,walk_synth,$(WALK_RTL_FILES) $(FLOW_SDC) tools/synth.tcl))
 $(STAMPS)/walk_synth.sha: $(WALK_DIR)/sources.txt
@@ -86,21 +90,22 @@ $(WALK_FLOW)/final.png: $(WALK_FLOW)/final.def flow/picture.tcl
 # The views' own rules run on the ECO's folders. Its final files are made above, so the inner make is
 # told not to remake them, and the views are cleared first whenever the final database is newer.
 WALK_FINAL := $(WALK_FLOW)/final.odb $(WALK_FLOW)/final.def $(WALK_FLOW)/final.v $(WALK_FLOW)/final.gds
-$(WALK_VIEWS)/views_check.txt: $(WALK_FINAL)
-	@rm -rf $(WALK_VIEWS)
+$(WALK_DIR)/views_check.txt: $(WALK_FINAL)
+	@rm -rf $(WALK_VIEWS) $@
 	+@$(MAKE) --no-print-directory views FLOW_DIR=$(WALK_FLOW) VIEWS_DIR=$(WALK_VIEWS) $(addprefix -o ,$(WALK_FINAL))
+	@cp $(WALK_VIEWS)/views_check.txt $@
 
 # Sign-off of the ECO's layout, then the project's own checks of it
 .PHONY: walk-gds walk-views walk-signoff-run walk-checks walk-signoff
 walk-gds: $(WALK_FLOW)/final.gds $(WALK_FLOW)/final_openroad.odb $(WALK_FLOW)/final.png $(WALK_FLOW)/walk_region.png
-walk-views: $(WALK_VIEWS)/views_check.txt
+walk-views: $(WALK_DIR)/views_check.txt
 
 walk-signoff-run: $(WALK_FLOW)/final.gds $(WALK_FLOW)/final_openroad.odb $(FLOW_DIR)/final_openroad.odb
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run $(WALK_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/oatmeal_walk.log 2>&1; \
 	    status=$$?; tail -5 $(BUILD)/signoff/oatmeal_walk.log; exit $$status
 
-walk-checks: $(WALK_FLOW)/final.gds $(WALK_VIEWS)/views_check.txt
+walk-checks: $(WALK_FLOW)/final.gds $(WALK_DIR)/views_check.txt
 	python3 checks/floorplan_check.py --def $(WALK_FLOW)/final.def
 	python3 checks/scan_shift.py --def $(WALK_FLOW)/final.def --netlist $(WALK_FLOW)/final.v --out $(WALK_CHECKS)/scan_shift_final
 	XPROP_RTL=$(WALK_DIR)/rtl python3 checks/xprop.py --out $(WALK_CHECKS)/xprop/sim.log
@@ -129,3 +134,5 @@ walk-signoff:
 	$(MAKE) walk-signoff-run || status=1; \
 	$(MAKE) -k walk-checks || status=1; \
 	exit $$status
+
+endif
