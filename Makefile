@@ -59,6 +59,13 @@ include tools/backend.mk
 include tools/walk.mk
 include .ci/ci.mk
 
+# Frozen exceptions of the walk ECO, rewritten from its change list
+# The ECO repeats exactly, so the committed list is the one its sign-off needs; the frozen check fails
+# on a removed cell that it leaves out and on a name that matches nothing.
+.PHONY: walk-except
+walk-except: $(WALK_FLOW)/9_fill.odb
+	python3 flow/walk_except.py $(WALK_FLOW)/walk_changes.txt --out signoff/oatmeal_walk_except.toml
+
 # Unit tests
 units: model-test
 	bash tests/run_units.sh 8

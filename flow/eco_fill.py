@@ -178,9 +178,13 @@ for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
 log("TopMetal1 and TopMetal2 match")
 
 # Check that the metals changed only inside the changed region
-# A wire moved outside it could come too close to the release's fill, which is kept there.
+# A wire moved outside it could come too close to the release's fill, which is kept there. The region's
+# wire outlines run through wire ends and via centres, so a changed wire may reach up to 1 um past them;
+# the fill kept outside the grown region is still 4 um away.
+SHAPE_REACH = 1.0
+reach_zone = changed.sized(um(SHAPE_REACH))
 for name, number in METALS:
-    extra = differences(number, (0, 2)) - changed
+    extra = differences(number, (0, 2)) - reach_zone
     if not extra.is_empty():
         stop(f"{name} differs from the release's outside the changed region in {extra.count()} places, "
              f"first at {first_boxes(extra)}")
