@@ -7,12 +7,15 @@ CI_SIGNOFF_JOBS := 8
 # The sign-off checks of the RTL take longest, so they run in a lane of their own on 8 threads. The
 # other steps run one after another in a second lane, none on more than 4 threads, so that CI holds
 # about 12 threads in all.
-ci_lane_signoff := signoff
-ci_lane_main := flow gate equiv early floorplan scan model units xprop strobe selftest
-CI_STEPS := $(ci_lane_signoff) $(ci_lane_main)
+ci_lane_signoff := signoff walk_signoff
+ci_lane_main := flow gate equiv early floorplan scan model units walk xprop strobe selftest
+CI_STEPS := walk_sources $(ci_lane_signoff) $(ci_lane_main)
 
 # Make target of each step, where it has another name
 ci_target_signoff := ci-signoff
+ci_target_walk_sources := walk-sources
+ci_target_walk_signoff := ci-signoff-walk
+ci_target_walk := walk-tests
 ci_target_flow := $(FLOW_DIR)/$(CI_STAGE).odb
 ci_target_floorplan := check-floorplan
 ci_target_scan := check-scan
@@ -21,26 +24,34 @@ ci_target_units := ci-units
 ci_target_xprop := check-xprop
 ci_target_strobe := check-strobe
 
-# Steps that read the layout, and so can't run when the flow fails
+# Steps that need another step's result, and so can't run when it fails
+# The patched sources of release 1.2 are made once, ahead of both lanes, which read them side by side.
 ci_needs_flow := gate equiv early floorplan scan
+ci_needs_walk_sources := walk_signoff walk
+ci_needed = $(if $(filter $(1),$(ci_needs_flow)),flow,$(if $(filter $(1),$(ci_needs_walk_sources)),walk_sources,-))
 
-.PHONY: ci ci-signoff ci-units
+.PHONY: ci ci-signoff ci-signoff-walk ci-units
 
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@echo "ci: $(words $(CI_STEPS)) steps in two lanes, logs in $(CI_LOGS)"
 	+@start=$$(date +%s); \
+	.ci/step $(CI_LOGS) walk_sources - $(MAKE) --no-print-directory walk-sources; \
 	$(MAKE) --no-print-directory -j 2 ci-lane-signoff ci-lane-main; \
 	.ci/summary $(CI_LOGS) $$(($$(date +%s) - start)) $(CI_STEPS)
 
 # Run the steps of a lane in order
 ci-lane-%:
-	+@$(foreach step,$(ci_lane_$*),.ci/step $(CI_LOGS) $(step) $(if $(filter $(step),$(ci_needs_flow)),flow,-) \
+	+@$(foreach step,$(ci_lane_$*),.ci/step $(CI_LOGS) $(step) $(call ci_needed,$(step)) \
 	    $(MAKE) --no-print-directory $(or $(ci_target_$(step)),$(step));)
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# Release 1.2's patched RTL and bench
+ci-signoff-walk:
+	signoff run signoff/oatmeal_walk.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_walk
 
 ci-units:
 	bash tests/run_units.sh 8
