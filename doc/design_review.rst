@@ -305,7 +305,8 @@ plan and the stage were brought to the fixes below.
      - The interface states that both count as used, as the replaced entry
        does in release 1.1, because the skip is decided before the record is
        read.
-     - ``tests/test_model.py`` (stored offset on the first reread)
+     - ``tests/walk_tb.sv`` case h and ``tests/test_model.py`` (stored offset
+       on the first reread after a skip)
    * - W4
      - Joined nets gain loads and new wires, so old paths through them can
        slow down, and resizing a start cell would break the frozen placement.

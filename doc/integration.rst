@@ -11,9 +11,21 @@ group beside them. What the chip does at its pads is specified in
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database into
-``build/views`` (``$(BUILD)/views``) and then checks them. The layout folder is
-``build/flow`` unless you give ``FLOW_DIR``.
+Each release has its own view set, built from that release's final database
+and checked before it is handed off:
+
+=======  =====================  ======================  ==========================================
+release  command                views                   final database
+=======  =====================  ======================  ==========================================
+1.1      ``make views``         ``build/views``         ``build/flow``, release 1.1's layout
+1.2      ``make walk-views``    ``build/walk/views``    ``build/walk/flow``, the walk ECO on 1.1's
+=======  =====================  ======================  ==========================================
+
+Release 1.2 changes only the next-state logic of ten tracker registers and
+the wires near it, so its views have the same pads, pins, outline, clock
+tree and supplies as 1.1's, and the same tables below; its timing models and
+parasitics differ where the new cells are. The layout folder of ``make
+views`` is ``build/flow`` unless you give ``FLOW_DIR``.
 
 =================================  ===============================================================
 file                               contents

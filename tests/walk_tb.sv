@@ -17,6 +17,7 @@ module walk_tb;
     // Tag and counts of the sector in Chien search
     logic [3:0]  retry_limit = 4'd4;
     logic [11:0] tag_index = 12'd40;
+    logic [255:0] hist_word = '0;
     logic [7:0]  tag_page = 8'd2;
     logic [5:0]  tag_first = '0;
     logic [5:0]  tag_current = '0;
@@ -82,7 +83,7 @@ module walk_tb;
         .hist_addr          (),
         .hist_din           (),
         .hist_bm            (),
-        .hist_dout          ('0),
+        .hist_dout          (hist_word),
         .sweep_request      (1'b0),
         .sweep_done         (sweep_done),
         .idle               (),
@@ -301,6 +302,16 @@ module walk_tb;
         reset_tracker();
         retry_limit <= 4'd4;
         read_sector("g heavy at +31 stepping up", 2, 31, '{H01, F, G01}, '{31, 31, 30}, '{KEEP, RETRY, FINAL}, '{0, 2, 2});
+
+        // History record's offset replaces the first reread after a skip, and the skipped entry counts
+        // The record of block 40 sits in bank 0, lower half: offset 5 for lower pages, valid.
+        reset_tracker();
+        retry_limit <= 4'd4;
+        hist_word[5:0] <= 6'd5;
+        hist_word[12]  <= 1'b1;
+        read_sector("h stored offset after a skip at +31", 2, 31, '{F, F, F, G01}, '{31, 5, 31, 29},
+                    '{RETRY, RETRY, RETRY, FINAL}, '{2, 3, 4, 4});
+        hist_word <= '0;
 
         // Verdict on the whole
         $display("FIGURE walk_cases %0d", cases_run);
