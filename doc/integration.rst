@@ -194,8 +194,10 @@ Timing results
 
 Every mode is timed on the extracted layout at the slow corner (1.08 V, 125 C)
 and at the fast corner (1.32 V, -40 C), with 5% on-chip variation, 0.25 ns of
-setup and 50 ps of hold uncertainty. The tables below are from the last
-whole sign-off run, r16, on the database of commit d3e81b0. Total negative
+setup and 50 ps of hold uncertainty. The tables below are from release 1.1's
+sign-off run, r16, on the database of commit d3e81b0. Release 1.2's run, r18,
+gives every slack item within 5.2 ps of them (setup unchanged), so they hold
+for 1.2's views too; ``runs/r18_release.rst`` has 1.2's figures. Total negative
 setup counts every setup, output setup and recovery check. The SRAM slack
 covers every functional path into and out of the eight macros. Scan shift runs
 at 50 ns, so its slack is large.

@@ -27,4 +27,5 @@ run                               commit      stage reached     WNS     TNS    h
 :doc:`r15_hold_recovery`          d3e81b0     routed ECO        +0.27   0      n/a     0         0     4,057 to 64 hold cells
 :doc:`r16_release`                d3e81b0     sign-off          +0.28   0      +0.10   0         0     SIGNOFF OPEN, 52.3% util.
 :doc:`r17_candidate`              e0f2ddb     sign-off          +0.28   0      +0.09   0         0     376 hold cells, 124.32 mW
+:doc:`r18_release`                352ccbd     sign-off (ECO)    +0.28   0      +0.10   0         0     SIGNOFF OPEN, 52.3% util.
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================

@@ -15,3 +15,21 @@ oatmeal,setup_slack_ns,0.282589
 oatmeal,synth_cells,44069
 oatmeal,timed_endpoints,36822
 oatmeal,wire_length_um,4.20692e+06
+oatmeal-walk,bench_bist_cycles,10874
+oatmeal-walk,bench_codeword_cycles,1260
+oatmeal-walk,bench_walk_rereads,5
+oatmeal-walk,bench_walk_sensings,8
+oatmeal-walk,cell_area_um2,966202
+oatmeal-walk,core_area_um2,4.14756e+06
+oatmeal-walk,die_area_um2,7.99246e+06
+oatmeal-walk,excepted_endpoints,11545
+oatmeal-walk,exceptions,40
+oatmeal-walk,hold_slack_ns,0.095761
+oatmeal-walk,max_delays_ns,78.474
+oatmeal-walk,multicycles,1
+oatmeal-walk,period_ns,8.474
+oatmeal-walk,power_mw,124.372
+oatmeal-walk,setup_slack_ns,0.282589
+oatmeal-walk,synth_cells,43961
+oatmeal-walk,timed_endpoints,36822
+oatmeal-walk,wire_length_um,4.21847e+06
