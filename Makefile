@@ -53,6 +53,7 @@ walk-sources: $(WALK_DIR)/sources.txt
 walk-tests: walk-sources
 	bash tests/walk_run.sh
 	bash $(WALK_DIR)/tb/run.sh retry
+	SURVIVOR_RTL=$(WALK_DIR)/rtl BUILD=$(WALK_DIR) bash tests/survivor_run.sh
 
 include tools/tools.mk
 include tools/backend.mk
@@ -70,6 +71,7 @@ walk-except: $(WALK_FLOW)/9_fill.odb
 units: model-test
 	bash tests/run_units.sh 8
 	bash tests/infra_run.sh
+	bash tests/survivor_run.sh
 	bash tests/check_selftest.sh
 
 model-test:

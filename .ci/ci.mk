@@ -55,3 +55,4 @@ ci-signoff-walk:
 
 ci-units:
 	bash tests/run_units.sh 8
+	bash tests/survivor_run.sh
