@@ -156,7 +156,9 @@ come from ``signoff run signoff/oatmeal.toml --only slack`` (its own
 same sign-off version; its headline figures equal r16's record.
 
 Sign-off's mutants are the same draw as r16's, with the same six survivors,
-none of them in the changed logic, which the draw does not reach. The
+none of them in the changed logic, which the draw does not reach. Since
+commit 186aec5 each survivor has a directed unit test that fails on its
+mutated copy of the RTL, 1.1's and the patched one (``tests/survivor_run.sh``). The
 changed logic's saturation branches are the ones that coverage lists as not
 taken in the tracker: the twelve bench runs never walk at an edge, which the
 directed walk cases and the bench run ``walk_edge`` do.
