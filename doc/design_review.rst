@@ -361,3 +361,108 @@ plan and the stage were brought to the fixes below.
      - None in release 1.2: the rule concerns walk entries, and the sector
        ends ``FINAL`` with correct data. Listed as a weakness.
      - ``tests/walk_tb.sv`` (heavy decode at the edge)
+
+Release 1.3 spare-cell plan
+---------------------------
+
+Release 1.3 lays release 1.2's function out again with islands of spare
+cells. A fresh reader with the requirements, the plan and the job statement
+of the spare-cell plan alone reviewed the plan's first version of "Release
+1.3: spare cells" before the spare stage was written (P1 to P10). The plan now
+carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Two extra islands fixed at r18's tracker centroid don't follow a
+       tracker that the fresh placement puts elsewhere, and a target measured
+       from the centroid hides the registers' spread.
+     - high
+     - The lattice is completed to a square one within 450 um of the walk's
+       registers, and the target is measured from each of the ten walk
+       registers, the poorest reported. The centroid figure is reported too.
+       No placement region holds the tracker, so a drift of more than about
+       150 um can still miss the target.
+     - ``checks/spare_check.py`` on the release run's final DEF
+   * - P2
+     - A fix that rebuilds the saturating step of ``hold_target`` needs about
+       six XOR and six XNOR gates, more than four islands hold, and the
+       target counts gates of any kind.
+     - high
+     - None: the mix stays general, since a richer tracker island costs area
+       that the 53% limit doesn't leave. Listed as a weakness in the plan.
+     - the plan's "Islands" section
+   * - P3
+     - Flip-flops with tied clocks could show as unclocked or unconstrained
+       registers, and a constraint naming a spare matches nothing in the
+       synthesized netlist.
+     - high
+     - No constraint names a spare. The spare registers are listed as
+       inserted at layout for equivalence and the RTL check. Sign-off's
+       structure, constrained and crossings checks judge them on the release
+       run.
+     - sign-off of ``oatmeal-spare``
+   * - P4
+     - The island is 71.52 um of sites, not 70.9, and lattice points on macros
+       move rather than vanish, so the plan's count of 62 islands is low and
+       utilization nears 53%.
+     - medium
+     - Widths and count restated (about 94 islands, 0.61% of the core, about
+       52.9%). The margin is read from each run.
+     - ``checks/spare_check.py``, utilization
+   * - P5
+     - The right edge of the core isn't a multiple of the pitch, and a
+       distance to the island's centre hides the farthest cell of a 38 um
+       island.
+     - medium
+     - The stage samples every row and fills in islands until each sample
+       lies within 180 um. The check measures to the farthest corner of the
+       box around the island's cell centres, and islands are three rows of
+       about 25 um.
+     - ``checks/spare_check.py``, reach
+   * - P6
+     - A spare flip-flop's clock adds a ninth sink to a leaf, no delay cell can
+       pad its hold, and islands in the I/O strip lie among other clock
+       domains.
+     - medium
+     - The plan says that a change joins the clock of the domain it serves,
+       is timed at both corners and can't keep the clock tree frozen. No
+       delay cell was added. Hold is padded with inverter pairs or the buffer.
+     - the plan's "Spare cells" section
+   * - P7
+     - The rehearsal's inverter pair proves no function, has no timing, DRC or
+       LVS, and a routing step that repairs antennas with diodes adds cells.
+     - medium
+     - The rehearsal adds no diode, and its frozen check keeps
+       ``base_layers``, so a diode fails it. The plan states what the
+       rehearsal does not prove.
+     - the rehearsal's frozen check
+   * - P8
+     - Nothing checks that the spares survive repair intact, and release 1.2's
+       dead-gate sweep would remove every spare.
+     - medium
+     - The spare check judges each island's exact mix, fixed status, ties and
+       open outputs. The plan bars a sweep beyond the change's own cone.
+     - ``checks/spare_check.py``, ``tests/spare_selftest.sh`` (a rail tie)
+   * - P9
+     - Islands fixed in the NAND PHY's strip and the buffer row's channels
+       take sites that PHY registers and repeaters need.
+     - low
+     - Accepted. The islands take about 1% of those sites. The release run's
+       NAND window slacks and the strobe window check show the cost.
+     - ``checks/strobe_window.py``, sign-off slack
+   * - P10
+     - The utilization rule, the name pattern, the island removed by the
+       self-test and the 0.1 ns and 1% targets were ambiguous.
+     - low
+     - The rule follows the floorplan check, the pattern is
+       ``spare_<island>_<cell>_<index>``, the self-test removes the island
+       nearest the core's centre, and a figure past 0.1 ns or 1% is a miss.
+     - ``tests/spare_selftest.sh``

@@ -485,3 +485,170 @@ at most 64 plus those on paths through the new cells (counted by the hold
 census), BIST and scan shift on the ECO'd netlist, and the bench figure and
 BIST cycles unchanged. The two checks that 1.1 leaves open stay in
 ``signoff/pending`` for the ECO too.
+
+Release 1.3: spare cells
+------------------------
+
+Releases 1.0 to 1.2 carry no spare cells, so any fix to them needs every
+mask. Release 1.3 lays release 1.2's function out anew, from synthesis, with
+islands of spare cells over the whole core. A fault found after 1.3 can then
+be fixed by the metal and via masks alone: the change disconnects spare inputs
+from their tie cells and wires the spares into the logic. The RTL and
+testbench are those of 1.2 (``rtl/`` with ``eco/walk_rtl.patch``, ``tb/``
+with ``eco/walk_tb.patch``), and the spare cells exist in the layout only.
+
+Spare cells
+^^^^^^^^^^^
+
+Every island holds the same mix. It is chosen from the functions of the
+cones that changes to this block have touched. The tracker's saturating
+adders and comparators and the cones of release 1.2's changed registers are
+built mostly from inverters, NAND2, NOR2, AOI21, OAI21, AOI22, XNOR2 and XOR2,
+with some NOR2 with an inverted input and buffers. A metal-only change also
+needs a state bit, a multiplexer and a strong buffer for a long net.
+
+===============================  ====================  =====  ==========
+function                         cell                  count  width, um
+===============================  ====================  =====  ==========
+state bit (scan flop, reset)     ``sg13g2_sdfrbp_1``   1      18.24
+inverter                         ``sg13g2_inv_1``      2      1.44
+NAND2                            ``sg13g2_nand2_1``    2      1.92
+NOR2                             ``sg13g2_nor2_1``     2      1.92
+AND-OR-invert (AOI21)            ``sg13g2_a21oi_1``    2      2.40
+OR-AND-invert (OAI21)            ``sg13g2_o21ai_1``    2      2.40
+AOI22                            ``sg13g2_a22oi_1``    1      2.88
+XOR2                             ``sg13g2_xor2_1``     1      3.84
+XNOR2                            ``sg13g2_xnor2_1``    1      3.84
+NOR2, one input inverted         ``sg13g2_nor2b_1``    1      2.40
+multiplexer                      ``sg13g2_mux2_1``     1      4.80
+buffer for a long net            ``sg13g2_buf_4``      1      3.84
+tie low                          ``sg13g2_tielo``      5      1.92
+tie high                         ``sg13g2_tiehi``      1      1.92
+===============================  ====================  =====  ==========
+
+An island is 16 gates and one flip-flop with six tie cells, 149 sites
+(71.52 um of row, 270 um2), stacked in three rows about 25 um long so that it
+also fits the 29.6 um of rows in each gap of the history row. Every input is
+tied low except the flip-flop's ``RESET_B``, which is tied high, so an unused
+flip-flop keeps its power-up value with its reset released. Each tie cell
+drives at most eight inputs of its own island (Liberty's fanout limit), and
+no input is tied straight to a rail. Outputs are left open. Every spare and
+tie cell is named ``spare_<island>_<cell>_<index>``, with the cell name
+without its library prefix (``spare_12_nand2_1_0`` is the first NAND2 of
+island 12), and each tie net takes the name of its tie cell.
+
+The spare flip-flop's clock pin is tied low, off every clock tree. A tree
+load on every island would add about 90 clock pins to the balanced clk_core
+tree and their clock power to every cycle, for flip-flops that may never be
+used, and islands in the I/O strip stand among the clk_nand and clk_host
+branches. A change that uses one joins its clock pin to a leaf net of the
+clock domain that it serves. A leaf then carries a ninth sink, so the change
+must be timed at both corners with its new wire, and its frozen check can't
+keep the clock tree. The spare flip-flops' ``SCE`` and ``SCD`` are tied low
+and they stand on no scan chain, so the four chains keep their length. A
+change that adds a state bit leaves it off the chains.
+
+Islands
+^^^^^^^
+
+The islands stand on a diamond lattice of 170 um over the whole core, with
+centres at (170 i, 170 j) from the core's lower left corner for i + j even,
+so every point of an open area lies within 170 um of a centre. A lattice
+point that falls on a macro or its keep-out moves to the nearest place where
+all three rows run, which puts islands in the I/O strip (the NAND PHY's region
+included), the channels of the buffer row, the logic band and the gaps of the
+history row. An island that lands within 85 um of one already placed is
+dropped. The stage then samples every row each 10 um and adds an island at
+the farthest sample until every sample lies within 180 um of a centre. The
+20 um left cover the island's own size and the space between samples.
+
+Around the walk's registers the lattice is completed to a square one: within
+450 um of the point where ``hold_target`` and ``decide_walk`` sat in r18
+(1,685, 1,285 um on the die), an island also stands at every point with
+i + j odd, unless it lands within 60 um of another. Every point within
+150 um of that spot then has at least four islands within 300 um, which is
+64 gates and four flip-flops. A W6 or W9 fix that rebuilds the saturating
+step of ``hold_target`` needs more XOR and XNOR gates than four islands hold
+(about six of each), so it must build the rest from NAND2, NOR2 and the
+AND-OR gates, or reach further islands. That is listed as a weakness.
+
+On the layout of r18 the stage gives about 94 islands, 25,400 um2 or 0.61%
+of the core. Utilization then comes to about 52.9%, below the 53% limit with
+little to spare, so the margin is read from every run's utilization figure.
+
+The islands are placed and fixed in a stage of their own after the power
+grid and before global placement, so the logic places around them. Every
+spare cell, tie cell and tie net is marked ``dont_touch``, and scan stitching
+skips every ``spare_`` cell. No repair, resizing, buffering or hold stage then
+uses, moves or removes a spare. No timing path starts or ends at a spare,
+because the flip-flops' clocks are tied and the gates drive nothing. The
+islands take about 1% of the sites of the NAND PHY's strip and of each
+channel of the buffer row.
+
+Targets
+^^^^^^^
+
+The project's spare check (``checks/spare_check.py``) measures these on the
+final layout's DEF:
+
+- Utilization after routing at most 53%, counted as the floorplan check
+  counts it: every standard cell but fill, decap and tap cells, and the
+  macros, over the core area. r18 reached 52.30%.
+- Every standard cell of the core, fill aside, has one island that holds the
+  whole mix, by cell name, within 200 um. The distance runs from the cell's
+  centre to the farthest corner of the box around the island's cell centres
+  (Manhattan), so every function of that island lies within it.
+- Each of the ten walk registers (``hold_target[5:0]`` and
+  ``decide_walk[3:0]``, which release 1.2 changed and a W6 or W9 fix would
+  change again) has whole islands holding at least 40 spare gates and 4 spare
+  flip-flops within 300 um, measured the same way. The check also reports
+  the figure from the centroid of all the tracker's registers.
+
+It also checks that every spare is intact: each island holds exactly the mix,
+every spare is fixed, every input is on a tie cell of its own island (high
+only where the mix says so), no tie drives more than eight inputs or a cell
+outside its island, and no spare output is connected. It reports the islands,
+the count and area by function, the worst distance and where, and the spares
+near the walk. It must fail on the final layout with the island nearest the
+core's centre taken out, and ``make spare-signoff`` runs that case.
+
+Use in a change
+^^^^^^^^^^^^^^^
+
+A metal-only change cuts a spare input's wire to its tie, joins the input to
+the logic, and routes the changed nets on the routed database with every
+cell in place. It must not repair antennas with diodes, which are cells: the
+router's layer changes must clear them. The dead-gate sweep of release 1.2's
+ECO stage would remove every spare, because spares drive nothing, so an ECO
+stage on 1.3 sweeps only its own changed cone.
+
+A rehearsal on a copy of 1.3's final database puts the two inverters of one
+island in series into one non-critical functional net, with metal and vias
+only, routes it, and passes sign-off's ``frozen`` check with ``base_layers``,
+ports, pins, pin order, outline and clock tree kept, and its equivalence
+check. It proves that the islands can be reached and the ties cut without a
+change below Metal1. Since the two inverters keep the net's function, the
+equivalence check proves only that no other net changed. The rehearsal is
+not timed, DRC-checked or compared by LVS, and it ships no layout.
+
+Sign-off of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff/oatmeal_spare.toml`` signs off the new layout against the patched
+RTL and bench and its own synthesis, with a ``frozen`` table whose start is
+release 1.2's final database and which keeps ports, pins, pin order and
+outline, so the package, pads and pin shapes stay those of 1.2. The spare
+flip-flops have no register in the RTL. They are listed as inserted at
+layout, like scan, so that equivalence and the RTL check compare the
+functional mode, in which no spare drives anything. No constraint names a
+spare cell.
+
+The targets: every check that passes in r18 passes, and the mission's targets
+hold. Setup and hold at both corners are no more than 0.1 ns below r18's, and
+power at the typical corner no more than 1% above r18's (124.37 mW). A figure
+outside these is a miss, and the run record names its paths or cells and the
+cause. The hold census counts at most 128 hold cells. The bench figure and
+BIST cycles stay those of 1.2, and the bench runs ``walk``, ``walk_edge`` and
+``retry`` pass on 1.3's synthesized and routed netlists
+(``tools/walk_gatesim.sh``). Only the two rows that 1.2 carries stay in
+``signoff/pending``.
