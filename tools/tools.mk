@@ -35,7 +35,10 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan_swap.odb $(STAMPS)/pdn.sha
 	$(call run_stage,pdn,3_pdn)
 
 $(eval $(call content_stamp,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC)))
-$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_pdn.odb $(STAMPS)/global_place.sha
+# A build with spare cells starts global placement from its spare stage
+PLACE_START ?= 3_pdn
+export PLACE_START
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/$(PLACE_START).odb $(STAMPS)/global_place.sha
 	$(call run_stage,global_place,4_global_place)
 
 $(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_COMMON)))
