@@ -58,6 +58,7 @@ walk-tests: walk-sources
 include tools/tools.mk
 include tools/backend.mk
 include tools/walk.mk
+include tools/spare.mk
 include .ci/ci.mk
 
 # Frozen exceptions of the walk ECO, rewritten from its change list

@@ -7,14 +7,16 @@ CI_SIGNOFF_JOBS := 8
 # The sign-off checks of the RTL take longest, so they run in a lane of their own on 8 threads. The
 # other steps run one after another in a second lane, none on more than 4 threads, so that CI holds
 # about 12 threads in all.
-ci_lane_signoff := signoff walk_signoff
-ci_lane_main := flow gate equiv early floorplan scan model units walk xprop strobe selftest
+ci_lane_signoff := signoff walk_signoff spare_signoff
+ci_lane_main := flow gate equiv early floorplan scan model units walk xprop strobe selftest spare_selftest
 CI_STEPS := walk_sources $(ci_lane_signoff) $(ci_lane_main)
 
 # Make target of each step, where it has another name
 ci_target_signoff := ci-signoff
 ci_target_walk_sources := walk-sources
 ci_target_walk_signoff := ci-signoff-walk
+ci_target_spare_signoff := ci-signoff-spare
+ci_target_spare_selftest := spare-selftest
 ci_target_walk := walk-tests
 ci_target_flow := $(FLOW_DIR)/$(CI_STAGE).odb
 ci_target_floorplan := check-floorplan
@@ -27,10 +29,10 @@ ci_target_strobe := check-strobe
 # Steps that need another step's result, and so can't run when it fails
 # The patched sources of release 1.2 are made once, ahead of both lanes, which read them side by side.
 ci_needs_flow := gate equiv early floorplan scan
-ci_needs_walk_sources := walk_signoff walk
+ci_needs_walk_sources := walk_signoff spare_signoff walk
 ci_needed = $(if $(filter $(1),$(ci_needs_flow)),flow,$(if $(filter $(1),$(ci_needs_walk_sources)),walk_sources,-))
 
-.PHONY: ci ci-signoff ci-signoff-walk ci-units
+.PHONY: ci ci-signoff ci-signoff-walk ci-signoff-spare ci-units
 
 ci:
 	@rm -rf $(CI_LOGS)
@@ -52,6 +54,10 @@ ci-signoff:
 # Release 1.2's patched RTL and bench
 ci-signoff-walk:
 	signoff run signoff/oatmeal_walk.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_walk
+
+# Release 1.3's configuration, on the same patched RTL and bench
+ci-signoff-spare:
+	signoff run signoff/oatmeal_spare.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_spare
 
 ci-units:
 	bash tests/run_units.sh 8

@@ -44,8 +44,8 @@ class Findings:
 
 # Utilization
 
-def check_utilization(design, library, core, settings, tolerance, legal, findings):
-    findings.say("utilization:")
+def utilization_figures(design, library, core):
+    """Placed cells and macros over the core, in percent, with the areas behind it."""
     cell_area = 0.0
     cell_count = 0
     macro_area = 0.0
@@ -65,7 +65,13 @@ def check_utilization(design, library, core, settings, tolerance, legal, finding
             cell_area += area
             cell_count += 1
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    percent = 100.0 * (cell_area + macro_area) / core_area
+    return 100.0 * (cell_area + macro_area) / core_area, cell_area, cell_count, macro_area, left_out
+
+
+def check_utilization(design, library, core, settings, tolerance, legal, findings):
+    findings.say("utilization:")
+    percent, cell_area, cell_count, macro_area, left_out = utilization_figures(design, library, core)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
     findings.say(f"  core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um = {core_area / 1e6:.4f} mm2")
     findings.say(f"  standard cells {cell_count} = {cell_area / 1e6:.4f} mm2 ({left_out} fill, decap or tap "
                  f"cells left out), macros {macro_area / 1e6:.4f} mm2")
@@ -242,9 +248,10 @@ def check_scan(design, library, settings, findings):
     chains = layout.setting(settings, "scan_chains", int)
     findings.judge(chains == scan_chains.SCAN_CHAINS, f"flow setting scan_chains {chains}, "
                    f"target {scan_chains.SCAN_CHAINS}")
-    trace = scan_chains.trace(design, library)
+    spare_prefix = settings.get("spare_prefix", [None])[0]
+    trace = scan_chains.trace(design, library, spare_prefix)
     findings.say(f"  {len(trace.flops)} scan flops, {trace.stitched} with a scan input connected, "
-                 f"{trace.other_registers} other sequential cells")
+                 f"{trace.other_registers} other sequential cells, {len(trace.spares)} spare flops left out")
     for problem in trace.problems:
         findings.fault(problem)
     if not trace.stitched:

@@ -127,6 +127,7 @@ class Trace:
     def __init__(self, netlist):
         self.netlist = netlist
         self.flops = []
+        self.spares = []
         self.stitched = 0
         self.other_registers = 0
         self.chains = []
@@ -134,15 +135,18 @@ class Trace:
         self.problems = []
 
 
-def trace(design, library):
+def trace(design, library, spare_prefix=None):
     """Follow each chain from its scan input pad, flop by flop, to its scan output pad."""
     netlist = Netlist(design, library)
     result = Trace(netlist)
-    result.flops = sorted(name for name, component in design.components.items()
-                          if library.macros.get(component.master) is not None
-                          and {"SCD", "SCE"} <= set(library.macros[component.master].pins))
+    scan_flops = sorted(name for name, component in design.components.items()
+                        if library.macros.get(component.master) is not None
+                        and {"SCD", "SCE"} <= set(library.macros[component.master].pins))
+    # Spare flops stay off the chains, with their scan pins tied
+    result.spares = [name for name in scan_flops if spare_prefix and name.startswith(spare_prefix)]
+    result.flops = [name for name in scan_flops if name not in set(result.spares)]
     result.stitched = sum(1 for name in result.flops if netlist.pins_of.get(name, {}).get("SCD"))
-    flop_set = set(result.flops)
+    flop_set = set(scan_flops)
     result.other_registers = sum(1 for name in design.components
                                  if netlist.is_core(name) and netlist.is_sequential(name) and name not in flop_set)
     if not result.stitched:

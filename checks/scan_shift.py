@@ -171,7 +171,7 @@ def main():
             settings = layout.read_settings(arguments.config)
             library = layout.read_lefs(settings.get("lefs", []))
             design = layout.read_def(arguments.def_path)
-            trace = scan_chains.trace(design, library)
+            trace = scan_chains.trace(design, library, settings.get("spare_prefix", [None])[0])
             for problem in trace.problems:
                 print(f"  FAULT: {problem}")
             if trace.problems or any(record is None for record in trace.chains):

@@ -180,3 +180,26 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The kit's extraction rules are nominal only, so one SPEF serves every corner.
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set views $build/views
+
+# Spare cells (release 1.3)
+# Each island holds this mix in three rows, narrow enough for the gaps of the history row, and its own
+# tie cells. Only the flip-flop's reset is tied high.
+set spare_prefix spare_
+set spare_mix {
+    sg13g2_sdfrbp_1 1 sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2
+    sg13g2_a22oi_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_nor2b_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 1
+}
+set spare_tie_high {sg13g2_sdfrbp_1/RESET_B}
+set spare_tie_fanout 8
+set spare_rows 3
+# Lattice pitch, the fill-in aim that leaves 20 um of the 200 um reach for the island's own size, and the
+# closest two lattice islands may stand
+set spare_pitch 170.0
+set spare_reach 180.0
+set spare_min_gap 85.0
+set spare_sample 10.0
+# The lattice is completed to a square one within this reach of the walk's registers (hold_target and
+# decide_walk, about 1,685 by 1,285 um on the die in r18), where islands may stand closer
+set spare_tracker_point {1685.0 1285.0}
+set spare_tracker_zone 450.0
+set spare_tracker_gap 60.0

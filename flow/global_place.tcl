@@ -1,6 +1,10 @@
 # Global placement
 
+# Start from the spare islands where the build places them first
 set stage_input 3_pdn
+if {[info exists ::env(PLACE_START)]} {
+    set stage_input $::env(PLACE_START)
+}
 source flow/load.tcl
 set_layout_rules
 read_sdc constraints/func.sdc

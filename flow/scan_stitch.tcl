@@ -30,13 +30,16 @@ proc net_of {iterm name} {
 set scan_enable [net_of [pad_pin scan_en p2c] scan_enable]
 set test_mode [net_of [pad_pin test_mode p2c] test_mode_core]
 
-# Collect the scan flops with their places
+# Collect the scan flops with their places, spares left off the chains
 set masters {}
 foreach {plain scan} $scan_cells {
     lappend masters $scan
 }
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} {
+        continue
+    }
     if {[[$inst getMaster] getName] in $masters} {
         lassign [$inst getLocation] x y
         lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]

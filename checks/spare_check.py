@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+# Spare cell islands of a layout
+
+import argparse
+import collections
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import floorplan_check  # noqa: E402
+import layout_reader as layout  # noqa: E402
+
+# Targets of the specification
+UTILIZATION_PCT = 53.0
+REACH_UM = 200.0
+TRACKER_REACH_UM = 300.0
+TRACKER_GATES = 40
+TRACKER_FLOPS = 4
+TRACKER_PREFIX = "u_core.u_track."
+WALK_REGISTERS = ("u_core.u_track.hold_target", "u_core.u_track.decide_walk")
+WALK_COUNT = 10
+
+# Functions that any metal-only change must be able to build, by cell name prefix
+NEEDED = {"state bit": "sg13g2_sdfrbp_", "multiplexer": "sg13g2_mux2_", "XOR": "sg13g2_xor2_",
+          "inverter": "sg13g2_inv_", "buffer": "sg13g2_buf_"}
+TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+
+
+class Findings:
+    def __init__(self):
+        self.faults = 0
+
+    def say(self, text):
+        print(text)
+
+    def judge(self, ok, text):
+        print(f"  {text}: {'ok' if ok else 'FAULT'}")
+        if not ok:
+            self.faults += 1
+
+
+def is_flop(master):
+    return master.startswith(("sg13g2_sdf", "sg13g2_df"))
+
+
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def reach(point, box):
+    """Manhattan distance from a point to the farthest corner of an island's box of cell centres."""
+    return max(abs(point[0] - box[0]), abs(point[0] - box[2])) + max(abs(point[1] - box[1]), abs(point[1] - box[3]))
+
+
+def spares_within(point, islands, limit):
+    near = [row for row in islands if reach(point, row["box"]) <= limit]
+    return near, sum(row["gates"] for row in near), sum(row["flops"] for row in near)
+
+
+def parse_mix(words):
+    if len(words) % 2:
+        raise layout.CheckError("spare_mix must pair each cell with a count")
+    return {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
+
+
+# Spare cells by island
+
+def collect_islands(design, prefix, mix, findings):
+    islands = collections.defaultdict(list)
+    unknown = []
+    for component in design.components.values():
+        if not component.name.startswith(prefix):
+            continue
+        island = component.name[len(prefix):].split("_", 1)[0]
+        if component.master not in mix and component.master not in TIE_OUTPUTS:
+            unknown.append(component.name)
+        islands[island].append(component)
+    findings.judge(not unknown, f"{len(unknown)} spare cells outside the mix"
+                                + (f" ({', '.join(unknown[:3])})" if unknown else ""))
+    loose = [c.name for cells in islands.values() for c in cells if c.status != "FIXED"]
+    findings.judge(not loose, f"{len(loose)} spare cells not FIXED" + (f" ({', '.join(loose[:3])})" if loose else ""))
+    return islands
+
+
+def describe_islands(islands, mix):
+    table = []
+    for island, cells in sorted(islands.items(), key=lambda item: int(item[0]) if item[0].isdigit() else 0):
+        counts = collections.Counter(c.master for c in cells)
+        missing = [f"{master} ({counts[master]} of {count})" for master, count in mix.items() if counts[master] != count]
+        points = [centre(c.box) for c in cells if c.box]
+        box = (min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points),
+               max(p[1] for p in points))
+        gates = sum(count for master, count in counts.items() if master in mix and not is_flop(master))
+        flops = sum(count for master, count in counts.items() if is_flop(master))
+        table.append({"island": island, "centre": centre(box), "box": box, "gates": gates, "flops": flops,
+                      "cells": len(cells), "complete": not missing, "missing": missing})
+    return table
+
+
+# Ties and open outputs
+
+def check_ties(design, library, islands, tie_high, fanout, findings):
+    pins_of_net = collections.defaultdict(list)
+    net_of_pin = {}
+    for net, pins in design.nets.items():
+        for pin in pins:
+            pins_of_net[net].append(pin)
+            net_of_pin[pin] = net
+    inputs = 0
+    bad_inputs = []
+    bad_outputs = []
+    bad_fanout = []
+    for island, cells in islands.items():
+        names = {c.name for c in cells}
+        for cell in cells:
+            macro = library.macro(cell.master)
+            if cell.master in TIE_OUTPUTS:
+                net = net_of_pin.get((cell.name, TIE_OUTPUTS[cell.master]))
+                loads = [pin for pin in pins_of_net.get(net, []) if pin[0] != cell.name]
+                if len(loads) > fanout:
+                    bad_fanout.append(f"{cell.name} drives {len(loads)}")
+                if any(pin[0] not in names for pin in loads):
+                    bad_fanout.append(f"{cell.name} drives a cell outside its island")
+                continue
+            for pin in macro.signal_pins("INPUT"):
+                inputs += 1
+                wanted = "sg13g2_tiehi" if f"{cell.master}/{pin.name}" in tie_high else "sg13g2_tielo"
+                net = net_of_pin.get((cell.name, pin.name))
+                drivers = [p for p in pins_of_net.get(net, []) if p[0] in names
+                           and design.components[p[0]].master == wanted and p[1] == TIE_OUTPUTS[wanted]]
+                if len(drivers) != 1:
+                    bad_inputs.append(f"{cell.name}/{pin.name} on {net or 'no net'}")
+            for pin in macro.signal_pins("OUTPUT"):
+                net = net_of_pin.get((cell.name, pin.name))
+                if net is not None and len(pins_of_net[net]) > 1:
+                    bad_outputs.append(f"{cell.name}/{pin.name} drives {net}")
+    findings.judge(inputs and not bad_inputs, f"{inputs - len(bad_inputs)} of {inputs} spare inputs on a tie cell "
+                   f"of their island (low, or high for {' '.join(sorted(tie_high))})"
+                   + (f", not {', '.join(bad_inputs[:3])}" if bad_inputs else ""))
+    findings.judge(not bad_outputs, f"{len(bad_outputs)} spare outputs connected"
+                   + (f" ({', '.join(bad_outputs[:3])})" if bad_outputs else ""))
+    findings.judge(not bad_fanout, f"every tie cell drives at most {fanout} inputs of its own island"
+                   + (f", not {', '.join(bad_fanout[:3])}" if bad_fanout else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Measure the spare cell islands of a layout against the "
+                                                 "spare targets.")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", default="flow/config.tcl")
+    parser.add_argument("--out", help="write the island table here")
+    arguments = parser.parse_args()
+
+    findings = Findings()
+    try:
+        print(f"spares: settings {arguments.config}")
+        settings = layout.read_settings(arguments.config)
+        prefix = layout.setting(settings, "spare_prefix")
+        mix = parse_mix(settings.get("spare_mix", []))
+        tie_high = set(settings.get("spare_tie_high", []))
+        fanout = layout.setting(settings, "spare_tie_fanout", int)
+        library = layout.read_lefs(settings.get("lefs", []))
+        print(f"spares: reading {arguments.def_path}")
+        design = layout.read_def(arguments.def_path)
+        layout.place_boxes(design, library)
+        core = layout.core_box(design, library)
+
+        findings.say("mix:")
+        for function, cell in NEEDED.items():
+            found = [master for master in mix if master.startswith(cell)]
+            findings.judge(bool(found), f"{function}: {', '.join(found) or 'none'}")
+
+        findings.say("islands:")
+        islands = collect_islands(design, prefix, mix, findings)
+        table = describe_islands(islands, mix)
+        complete = [row for row in table if row["complete"]]
+        findings.judge(complete and len(complete) == len(table),
+                       f"{len(complete)} of {len(table)} islands hold exactly the mix")
+        for row in table:
+            if not row["complete"]:
+                print(f"  island {row['island']} differs from the mix: {', '.join(row['missing'])}")
+
+        findings.say("count and area by cell:")
+        counts = collections.Counter(c.master for cells in islands.values() for c in cells)
+        total = 0.0
+        for master, count in sorted(counts.items()):
+            macro = library.macro(master)
+            area = count * macro.width * macro.height
+            total += area
+            print(f"  {master:18s} {count:5d} {area:10.1f} um2")
+        print(f"  {'all':18s} {sum(counts.values()):5d} {total:10.1f} um2")
+
+        findings.say("ties:")
+        check_ties(design, library, islands, tie_high, fanout, findings)
+
+        findings.say("reach:")
+        worst = (0.0, None)
+        cells = 0
+        for component in design.components.values():
+            macro = library.macro(component.master)
+            kind = macro.kind.split()
+            if kind[:1] != ["CORE"] or "SPACER" in kind or "WELLTAP" in kind or component.box is None:
+                continue
+            cells += 1
+            x, y = centre(component.box)
+            distance = min((reach((x, y), row["box"]) for row in complete), default=float("inf"))
+            if distance > worst[0]:
+                worst = (distance, component.name, x, y)
+        if worst[1] is None:
+            findings.judge(False, f"no standard cell measured among {cells}")
+        else:
+            findings.judge(worst[0] <= REACH_UM, f"{cells} standard cells, the farthest from a whole island "
+                           f"{worst[0]:.1f} um (at most {REACH_UM:.0f}): {worst[1]} at "
+                           f"({worst[2]:.1f}, {worst[3]:.1f})")
+
+        findings.say("tracker:")
+        walk = sorted((c for c in design.components.values()
+                       if c.name.startswith(WALK_REGISTERS) and is_flop(c.master) and c.box), key=lambda c: c.name)
+        findings.judge(len(walk) == WALK_COUNT, f"{len(walk)} walk registers (hold_target, decide_walk), "
+                                                f"{WALK_COUNT} expected")
+        poorest = None
+        for register in walk:
+            near, gates, flops = spares_within(centre(register.box), complete, TRACKER_REACH_UM)
+            if poorest is None or (min(gates / TRACKER_GATES, flops / TRACKER_FLOPS)
+                                   < min(poorest[1] / TRACKER_GATES, poorest[2] / TRACKER_FLOPS)):
+                poorest = (register.name, gates, flops, near)
+        if poorest:
+            name, gates, flops, near = poorest
+            findings.judge(gates >= TRACKER_GATES and flops >= TRACKER_FLOPS,
+                           f"poorest walk register {name}: {gates} gates and {flops} flip-flops within "
+                           f"{TRACKER_REACH_UM:.0f} um (at least {TRACKER_GATES} and {TRACKER_FLOPS}), islands "
+                           f"{', '.join(row['island'] for row in near) or 'none'}")
+        registers = [c for c in design.components.values()
+                     if c.name.startswith(TRACKER_PREFIX) and is_flop(c.master) and c.box]
+        if registers:
+            points = [centre(c.box) for c in registers]
+            point = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            near, gates, flops = spares_within(point, complete, TRACKER_REACH_UM)
+            print(f"  {len(registers)} tracker registers, centroid ({point[0]:.1f}, {point[1]:.1f}): {gates} gates "
+                  f"and {flops} flip-flops within {TRACKER_REACH_UM:.0f} um")
+
+        findings.say("utilization:")
+        percent = floorplan_check.utilization_figures(design, library, core)[0]
+        findings.judge(percent <= UTILIZATION_PCT, f"{percent:.2f}% (at most {UTILIZATION_PCT:.0f}%)")
+
+        if arguments.out:
+            os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
+            with open(arguments.out, "w") as handle:
+                handle.write("island\tx_um\ty_um\tgates\tflops\tcells\twhole\n")
+                for row in table:
+                    handle.write(f"{row['island']}\t{row['centre'][0]:.1f}\t{row['centre'][1]:.1f}\t{row['gates']}\t"
+                                 f"{row['flops']}\t{row['cells']}\t{'yes' if row['complete'] else 'no'}\n")
+            print(f"spares: island table in {arguments.out}")
+    except layout.CheckError as error:
+        print(f"spares: {error}")
+        print("SPARE FAIL")
+        return 1
+    if findings.faults:
+        print(f"spares: {findings.faults} faults")
+        print("SPARE FAIL")
+        return 1
+    print("SPARE PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
