@@ -143,12 +143,44 @@ def check_ties(design, library, islands, tie_high, fanout, findings):
                    + (f", not {', '.join(bad_fanout[:3])}" if bad_fanout else ""))
 
 
+# Island table of the integration notes
+
+def band_of(point, design, library):
+    """Name the floorplan band that a point lies in: the macro rows are the buffers' and the banks'."""
+    rows = collections.defaultdict(list)
+    for component in design.components.values():
+        if component.box and library.macro(component.master).kind.split()[:1] == ["BLOCK"]:
+            rows[component.master].append(component.box)
+    spans = sorted((min(box[1] for box in boxes), max(box[3] for box in boxes)) for boxes in rows.values())
+    if not spans or point[1] < spans[0][0]:
+        return "I/O strip"
+    if point[1] <= spans[0][1]:
+        return "buffer row channel"
+    if len(spans) > 1 and point[1] >= spans[-1][0]:
+        return "history row gap"
+    return "logic band"
+
+
+def write_rst(path, run, table, design, library):
+    with open(path, "w") as handle:
+        handle.write(f".. Written by checks/spare_check.py --rst from the final layout of {run or 'a run'}; "
+                     "do not edit.\n\n")
+        handle.write(".. list-table::\n   :header-rows: 1\n   :widths: 10 15 15 25 10 10\n\n")
+        handle.write("   * - island\n     - x, um\n     - y, um\n     - band\n     - gates\n     - flip-flops\n")
+        for row in table:
+            band = band_of(row["centre"], design, library)
+            handle.write(f"   * - {row['island']}\n     - {row['centre'][0]:,.1f}\n     - {row['centre'][1]:,.1f}\n"
+                         f"     - {band}\n     - {row['gates']}\n     - {row['flops']}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure the spare cell islands of a layout against the "
                                                  "spare targets.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", default="flow/config.tcl")
     parser.add_argument("--out", help="write the island table here")
+    parser.add_argument("--rst", help="write the island table for the integration notes here")
+    parser.add_argument("--run", default="", help="the run that the table comes from, for its caption")
     arguments = parser.parse_args()
 
     findings = Findings()
@@ -251,6 +283,9 @@ def main():
                     handle.write(f"{row['island']}\t{row['centre'][0]:.1f}\t{row['centre'][1]:.1f}\t{row['gates']}\t"
                                  f"{row['flops']}\t{row['cells']}\t{'yes' if row['complete'] else 'no'}\n")
             print(f"spares: island table in {arguments.out}")
+        if arguments.rst:
+            write_rst(arguments.rst, arguments.run, table, design, library)
+            print(f"spares: island table for the integration notes in {arguments.rst}")
     except layout.CheckError as error:
         print(f"spares: {error}")
         print("SPARE FAIL")

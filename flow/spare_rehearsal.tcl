@@ -1,8 +1,8 @@
 # Rehearsal of a metal-only change with spare cells
 
 source flow/load.tcl
-set_layout_rules
 read_db $::env(REHEARSAL_START)
+set_layout_rules
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set start [clock seconds]
