@@ -34,6 +34,13 @@ set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image {*}$options -width 2400 $build/spare_islands.png
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+file delete -force $build/spare_islands.png
+save_image -area $area {*}$options -width 2400 $build/spare_islands.png
+if {![file exists $build/spare_islands.png]} {
+    error "spare_picture: no picture written"
+}
 puts "spare_picture: drew $build/spare_islands.png"
 exit
