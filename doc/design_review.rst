@@ -414,9 +414,10 @@ carries the fixes below.
        move rather than vanish, so the plan's count of 62 islands is low and
        utilization nears 53%.
      - medium
-     - Widths and count restated (about 94 islands, 0.61% of the core, about
-       52.9%). The margin is read from each run.
-     - ``checks/spare_check.py``, utilization
+     - Widths and count restated. The stage came to 101 islands (0.66% of
+       the core) with the channels kept free, and r19 reached 52.80%. The
+       margin is read from each run.
+     - ``checks/spare_check.py``, utilization (r19)
    * - P5
      - The right edge of the core isn't a multiple of the pitch, and a
        distance to the island's centre hides the farthest cell of a 38 um
@@ -455,9 +456,14 @@ carries the fixes below.
      - Islands fixed in the NAND PHY's strip and the buffer row's channels
        take sites that PHY registers and repeaters need.
      - low
-     - Accepted. The islands take about 1% of those sites. The release run's
-       NAND window slacks and the strobe window check show the cost.
-     - ``checks/strobe_window.py``, sign-off slack
+     - The buffer row's channels hold no island, because their partial
+       blockages keep fixed cells out. The islands take about 2% of the I/O
+       strip's sites. In r19 the write strobe reaches the DQS pad 0.20 ns
+       sooner than in r18, because the write delay line's last multiplexer
+       drives a shorter wire, and the write data lose 0.15 ns of setup at
+       the slow corner. Whether the islands moved that wire was not found.
+       The strobe window check passes.
+     - ``checks/strobe_window.py``, sign-off slack (r19)
    * - P10
      - The utilization rule, the name pattern, the island removed by the
        self-test and the 0.1 ns and 1% targets were ambiguous.

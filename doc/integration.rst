@@ -19,6 +19,8 @@ release  command                views                   final database
 =======  =====================  ======================  ==========================================
 1.1      ``make views``         ``build/views``         ``build/flow``, release 1.1's layout
 1.2      ``make walk-views``    ``build/walk/views``    ``build/walk/flow``, the walk ECO on 1.1's
+1.3      ``make spare-views``   ``build/spare/views``   ``build/spare/flow``, 1.2's function laid
+                                                        out again with spare cells
 =======  =====================  ======================  ==========================================
 
 Release 1.2 changes only the next-state logic of ten tracker registers and
@@ -26,6 +28,13 @@ the wires near it, so its views have the same pads, pins, outline, clock
 tree and supplies as 1.1's, and the same tables below; its timing models and
 parasitics differ where the new cells are. The layout folder of ``make
 views`` is ``build/flow`` unless you give ``FLOW_DIR``.
+
+Release 1.3 has the function of 1.2 in a new layout from synthesis, with
+the same pads, pin shapes, pin order and outline (sign-off's ``frozen`` check
+against 1.2's final database). Everything inside the pad ring differs from
+1.2: placement, clock trees, routing and the timing models and parasitics
+that follow from them. Its netlist also holds the spare cells, whose outputs
+are open.
 
 =================================  ===============================================================
 file                               contents
@@ -78,6 +87,31 @@ pad of the DEF, the LEF and every timing model have exactly the netlist's top
 ports with the netlist's directions, each model states the supply and
 temperature of its corner, each SPEF states its corner and the wire
 capacitance falls from slow to fast, and no SDC still sources another file.
+
+Spare islands
+-------------
+
+Release 1.3 carries 101 islands of spare cells for changes that use the
+metal and via masks alone. Each holds one scan flip-flop with reset, 16 gates
+(two inverters, two NAND2, two NOR2, two AOI21, two OAI21, one AOI22, one XOR2,
+one XNOR2, one NOR2 with an inverted input, one 2:1 multiplexer and one
+``buf_4``) and six tie cells, in three rows of about 24.5 um. Every input is
+tied low but the flip-flop's ``RESET_B``, which is tied high, and the
+flip-flop's clock is tied, so it stands on no clock tree and no scan chain.
+Every cell is named ``spare_<island>_<cell>_<index>`` and is fixed and marked
+``dont_touch`` in the database. To use a spare, cut its input from the tie
+net (``spare_<island>_tielo_<k>``) and route it to your logic with metal and
+vias. The rules and targets are in the plan's "Release 1.3: spare cells".
+
+.. image:: spare_islands.png
+   :width: 100%
+   :alt: the final layout of release 1.3 with every spare island marked
+
+The final layout of release 1.3 (run r19, ``flow/spare_picture.tcl``), with
+every spare and tie cell marked. The table gives each island's centre on the
+die, from ``checks/spare_check.py`` on the same layout.
+
+.. include:: spare_islands.inc
 
 Bonding order
 -------------
@@ -187,7 +221,10 @@ The write DQS passes a delay line whose tap is ``wr_dly_tap`` (ring bits
 tap 8 fails write hold on a slow part, so you must train the tap after every
 ``rst_n`` and before the first program. The procedure is given under "Write tap
 training" in :doc:`interface`, and the taps that pass at each corner on the
-routed layout are in :doc:`nand`.
+routed layout are in :doc:`nand`. On release 1.3's layout the write strobe
+reaches the DQS pad about 0.2 ns sooner, so the slow corner passes at taps 2
+and 3 where 1.1 and 1.2 pass at taps 1 and 2 (r19); the fast corner passes at
+taps 8 to 15 on all three. Tap 2 passes at the slow corner on every release.
 
 Timing results
 --------------

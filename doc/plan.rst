@@ -58,13 +58,13 @@ the NAND bus for page commands and turnarounds.
 Memories
 --------
 
-=================  ================================  =====  =========================================
-instance           macro                             count  use
-=================  ================================  =====  =========================================
-``u_buf[0..3]``    ``RM_IHPSG13_2P_512x32_c2_bm_bist``  4   one codeword each (264 words), port A on
-                                                            the buffer clock, port B on clk_core
-``u_hist[0..3]``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``  4   history records, two 32-bit records a word
-=================  ================================  =====  =========================================
+=================  ====================================  =====  =========================================
+instance           macro                                 count  use
+=================  ====================================  =====  =========================================
+``u_buf[0..3]``    ``RM_IHPSG13_2P_512x32_c2_bm_bist``   4      one codeword each (264 words), port A on
+                                                                the buffer clock, port B on clk_core
+``u_hist[0..3]``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   4      history records, two 32-bit records a word
+=================  ====================================  =====  =========================================
 
 A record's index is ``{die, block[10:0]}``. Bank is index bits 11:10, word
 index bits 9:1 and half index bit 0; a record is written with the bit mask of
@@ -108,15 +108,15 @@ each domain. Three ring bits reset the core, NAND and host domains alone, and
 each also resets the partner ends of the crossings into that domain.
 :doc:`interface` gives what each reset does at the ports.
 
-============  =============================  ==========================================================
-mode          constraints                    what runs
-============  =============================  ==========================================================
-func          ``constraints/func.sdc``       every clock at its own period
-bist          ``constraints/bist.sdc``       as func, with the BIST inputs of the macros selected and
-                                             port A on clk_core
+============  ==============================  ==========================================================
+mode          constraints                     what runs
+============  ==============================  ==========================================================
+func          ``constraints/func.sdc``        every clock at its own period
+bist          ``constraints/bist.sdc``        as func, with the BIST inputs of the macros selected and
+                                              port A on clk_core
 scan_shift    ``constraints/scan_shift.sdc``  ``test_mode`` and ``scan_en`` high, every domain on the
-                                             clk_core pad at 50 ns
-============  =============================  ==========================================================
+                                              clk_core pad at 50 ns
+============  ==============================  ==========================================================
 
 Pad ring
 --------
@@ -240,20 +240,20 @@ The plan and the measured trees (run r11, placement and tree of commit
 d833c7e, unless a row names another run; slow corner, functional mode unless
 named):
 
-===========================================  =============  ======================================
-figure                                       plan           measured
-===========================================  =============  ======================================
-levels of the clk_core tree                  about 20       19
-clk_core latency at the registers            3.0 to 3.5 ns  3.16 to 3.39 ns
-spread within clk_core, registers            0.3 ns         0.23 ns
-SRAM clock pins ahead of their pin flops     1.2 ns slow,   1.52 to 1.83 ns slow, 0.60 to 0.72 ns
-                                             0.6 ns fast    fast, every port and mode (r16)
-clk_host, clk_ring latency                   under clk_core 1.61 to 1.70 ns, 1.94 to 2.09 ns
-clk_nand rising / falling edge               within 0.6 ns  2.85 to 3.43 ns / 3.84 to 3.87 ns
-read strobe rising / falling edge            within 0.6 ns  7.00 to 7.03 ns / 8.44 to 8.49 ns
-every domain in scan shift                   within 0.5 ns  3.05 to 3.57 ns (falling edge aside)
-clock slew at a register, typical corner     150 ps         57 ps in a trial on the placed design
-===========================================  =============  ======================================
+===========================================  ==============  ======================================
+figure                                       plan            measured
+===========================================  ==============  ======================================
+levels of the clk_core tree                  about 20        19
+clk_core latency at the registers            3.0 to 3.5 ns   3.16 to 3.39 ns
+spread within clk_core, registers            0.3 ns          0.23 ns
+SRAM clock pins ahead of their pin flops     1.2 ns slow,    1.52 to 1.83 ns slow, 0.60 to 0.72 ns
+                                             0.6 ns fast     fast, every port and mode (r16)
+clk_host, clk_ring latency                   under clk_core  1.61 to 1.70 ns, 1.94 to 2.09 ns
+clk_nand rising / falling edge               within 0.6 ns   2.85 to 3.43 ns / 3.84 to 3.87 ns
+read strobe rising / falling edge            within 0.6 ns   7.00 to 7.03 ns / 8.44 to 8.49 ns
+every domain in scan shift                   within 0.5 ns   3.05 to 3.57 ns (falling edge aside)
+clock slew at a register, typical corner     150 ps          57 ps in a trial on the placed design
+===========================================  ==============  ======================================
 
 SRAM clock offset
 ^^^^^^^^^^^^^^^^^
@@ -555,9 +555,9 @@ The islands stand on a diamond lattice of 170 um over the whole core, with
 centres at (170 i, 170 j) from the core's lower left corner for i + j even,
 so every point of an open area lies within 170 um of a centre. A lattice
 point that falls on a macro or its keep-out moves to the nearest place where
-all three rows run, which puts islands in the I/O strip (the NAND PHY's region
-included), the channels of the buffer row, the logic band and the gaps of the
-history row. An island that lands within 85 um of one already placed is
+all three rows run outside the placement blockages, which puts islands in
+the I/O strip (the NAND PHY's region included), the logic band and the gaps
+of the history row. An island that lands within 85 um of one already placed is
 dropped. The stage then samples every row each 10 um and adds an island at
 the farthest sample until every sample lies within 180 um of a centre. The
 20 um left cover the island's own size and the space between samples.
@@ -572,9 +572,13 @@ step of ``hold_target`` needs more XOR and XNOR gates than four islands hold
 (about six of each), so it must build the rest from NAND2, NOR2 and the
 AND-OR gates, or reach further islands. That is listed as a weakness.
 
-On the layout of r18 the stage gives about 94 islands, 25,400 um2 or 0.61%
-of the core. Utilization then comes to about 52.9%, below the 53% limit with
-little to spare, so the margin is read from every run's utilization figure.
+The plan's first count on r18's rows was about 94 islands. The channels of
+the buffer row carry partial placement blockages, under which the placement
+check takes a fixed cell for a fault, so the stage keeps islands out of them.
+Their lattice points then move to the I/O strip, and the fill-in adds ten
+more. r19 has 101 islands, 27,305 um2 or 0.66% of the core, and a
+utilization of 52.80%, below the 53% limit with little to spare, so the
+margin is read from every run's utilization figure.
 
 The islands are placed and fixed in a stage of their own after the power
 grid and before global placement, so the logic places around them. Every
@@ -582,8 +586,8 @@ spare cell, tie cell and tie net is marked ``dont_touch``, and scan stitching
 skips every ``spare_`` cell. No repair, resizing, buffering or hold stage then
 uses, moves or removes a spare. No timing path starts or ends at a spare,
 because the flip-flops' clocks are tied and the gates drive nothing. The
-islands take about 1% of the sites of the NAND PHY's strip and of each
-channel of the buffer row.
+islands take about 2% of the sites of the I/O strip and none of the buffer
+row's channels.
 
 Targets
 ^^^^^^^

@@ -33,3 +33,21 @@ oatmeal-walk,setup_slack_ns,0.282589
 oatmeal-walk,synth_cells,43961
 oatmeal-walk,timed_endpoints,36822
 oatmeal-walk,wire_length_um,4.21847e+06
+oatmeal-spare,bench_bist_cycles,10874
+oatmeal-spare,bench_codeword_cycles,1260
+oatmeal-spare,bench_walk_rereads,5
+oatmeal-spare,bench_walk_sensings,8
+oatmeal-spare,cell_area_um2,986767
+oatmeal-spare,core_area_um2,4.14756e+06
+oatmeal-spare,die_area_um2,7.99246e+06
+oatmeal-spare,excepted_endpoints,11551
+oatmeal-spare,exceptions,40
+oatmeal-spare,hold_slack_ns,0.093862
+oatmeal-spare,max_delays_ns,78.474
+oatmeal-spare,multicycles,1
+oatmeal-spare,period_ns,8.474
+oatmeal-spare,power_mw,124.175
+oatmeal-spare,setup_slack_ns,0.372802
+oatmeal-spare,synth_cells,43961
+oatmeal-spare,timed_endpoints,36825
+oatmeal-spare,wire_length_um,4.18503e+06
