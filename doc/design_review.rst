@@ -407,8 +407,8 @@ carries the fixes below.
      - No constraint names a spare. The spare registers are listed as
        inserted at layout for equivalence and the RTL check. Sign-off's
        structure, constrained and crossings checks judge them on the release
-       run.
-     - sign-off of ``oatmeal-spare``
+       run, and passed in r19.
+     - sign-off of ``oatmeal-spare`` (r19)
    * - P4
      - The island is 71.52 um of sites, not 70.9, and lattice points on macros
        move rather than vanish, so the plan's count of 62 islands is low and

@@ -107,7 +107,8 @@ vias. The rules and targets are in the plan's "Release 1.3: spare cells".
    :width: 100%
    :alt: the final layout of release 1.3 with every spare island marked
 
-The final layout of release 1.3 (run r19, ``flow/spare_picture.tcl``), with
+The final layout of release 1.3 (run r19, ``flow/spare_picture.tcl``,
+reduced to 64 colours for the repository), with
 every spare and tie cell marked. The table gives each island's centre on the
 die, from ``checks/spare_check.py`` on the same layout.
 
