@@ -28,26 +28,40 @@ $(STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# Release 1.2: the walk ECO's sources
+# Patched sources of a release
 # The patches of eco/ are applied to copies of rtl/ and tb/ under the build folder, never to the
 # sources of 1.1, and a patch that does not apply exactly stops the build.
+define patched_sources
+$(eval $(call content_stamp,$(1)_sources,$(wildcard rtl/*.sv tb/*.sv tb/*.sh) $(3) design.json))
+$(2)/sources.txt: $(STAMPS)/$(1)_sources.sha
+	@echo "$(1): applying $(3)"
+	@rm -rf $(2)/rtl $(2)/tb $$@
+	@mkdir -p $(2)
+	@cp -r rtl tb design.json $(2)/
+	@for patch in $(3); do \
+	    patch -d $(2) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - < $$$$patch \
+	        || { echo "$(1): $$$$patch does not apply"; rm -rf $(2)/rtl $(2)/tb; exit 1; }; \
+	done
+	@cd $(2) && sha1sum rtl/*.sv tb/*.sv > sources.txt
+endef
+
+# Release 1.2: the walk ECO's sources
 WALK_DIR := $(BUILD)/walk
 WALK_PATCHES := eco/walk_rtl.patch eco/walk_tb.patch
 WALK_RTL_FILES := $(patsubst rtl/%,$(WALK_DIR)/rtl/%,$(RTL_FILES))
-$(eval $(call content_stamp,walk_sources,$(wildcard rtl/*.sv tb/*.sv tb/*.sh) $(WALK_PATCHES) design.json))
-$(WALK_DIR)/sources.txt: $(STAMPS)/walk_sources.sha
-	@echo "walk: applying $(WALK_PATCHES)"
-	@rm -rf $(WALK_DIR)/rtl $(WALK_DIR)/tb $@
-	@mkdir -p $(WALK_DIR)
-	@cp -r rtl tb design.json $(WALK_DIR)/
-	@for patch in $(WALK_PATCHES); do \
-	    patch -d $(WALK_DIR) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - < $$patch \
-	        || { echo "walk: $$patch does not apply"; rm -rf $(WALK_DIR)/rtl $(WALK_DIR)/tb; exit 1; }; \
-	done
-	@cd $(WALK_DIR) && sha1sum rtl/*.sv tb/*.sv > sources.txt
+$(eval $(call patched_sources,walk,$(WALK_DIR),$(WALK_PATCHES)))
 
 .PHONY: walk-sources walk-tests
 walk-sources: $(WALK_DIR)/sources.txt
+
+# Release 1.4: the edge rule's sources, two more patches applied after the walk's
+EDGE_DIR := $(BUILD)/edge
+EDGE_PATCHES := $(WALK_PATCHES) eco/edge_rtl.patch eco/edge_tb.patch
+EDGE_RTL_FILES := $(patsubst rtl/%,$(EDGE_DIR)/rtl/%,$(RTL_FILES))
+$(eval $(call patched_sources,edge,$(EDGE_DIR),$(EDGE_PATCHES)))
+
+.PHONY: edge-sources
+edge-sources: $(EDGE_DIR)/sources.txt
 
 # Directed walk tests on the patched RTL, then the patched bench's retry run, which holds the walk cases
 walk-tests: walk-sources
@@ -59,6 +73,7 @@ include tools/tools.mk
 include tools/backend.mk
 include tools/walk.mk
 include tools/spare.mk
+include tools/edge.mk
 include .ci/ci.mk
 
 # Frozen exceptions of the walk ECO, rewritten from its change list

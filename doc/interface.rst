@@ -8,34 +8,34 @@ pads, in enough detail to build a testbench from it. Times are at the pads.
 Pads
 ----
 
-==================  =====  =============  ====================================================
-port                dir    clock          function
-==================  =====  =============  ====================================================
-``clk_core``        in                    core clock, 118 MHz (8.474 ns)
-``clk_nand``        in                    NAND clock, 50 MHz
-``clk_host``        in                    host bus clock, 50 MHz
-``clk_ring``        in                    register ring clock, 10 MHz
-``rst_n``           in     async          chip reset, active low
-``test_mode``       in     static         test mode (scan)
-``scan_en``         in     clk_core       scan shift enable, used only with ``test_mode``
-``host_data[15:0]`` inout  clk_host       host data bus
-``host_wvalid``     in     clk_host       host offers a write word
-``host_wready``     out    clk_host       chip takes a write word
-``host_rvalid``     out    clk_host       chip has a read word
-``host_rready``     in     clk_host       host hands the bus to the chip and takes read words
-``nand_io[7:0]``    inout  nand_*         NAND DQ
-``nand_dqs``        inout  nand_*         NAND DQS
-``nand_we_n``       out    clk_nand       SDR WE_n, NV-DDR CLK
-``nand_re_n``       out    clk_nand       SDR RE_n, NV-DDR W/R_n
-``nand_cle``        out    clk_nand       command latch enable
-``nand_ale``        out    clk_nand       address latch enable
-``nand_wp_n``       out    clk_nand       write protect, low while in reset
-``nand_ce_n[1:0]``  out    clk_nand       chip enable of die 0 and die 1
-``nand_rb_n[1:0]``  in     async          ready/busy of die 0 and die 1
-``ring_sdi``        in     clk_ring       ring serial data in
-``ring_upd``        in     clk_ring       ring update strobe
-``ring_sdo``        out    clk_ring       ring serial data out
-==================  =====  =============  ====================================================
+====================  =====  =============  ====================================================
+port                  dir    clock          function
+====================  =====  =============  ====================================================
+``clk_core``          in                    core clock, 118 MHz (8.474 ns)
+``clk_nand``          in                    NAND clock, 50 MHz
+``clk_host``          in                    host bus clock, 50 MHz
+``clk_ring``          in                    register ring clock, 10 MHz
+``rst_n``             in     async          chip reset, active low
+``test_mode``         in     static         test mode (scan)
+``scan_en``           in     clk_core       scan shift enable, used only with ``test_mode``
+``host_data[15:0]``   inout  clk_host       host data bus
+``host_wvalid``       in     clk_host       host offers a write word
+``host_wready``       out    clk_host       chip takes a write word
+``host_rvalid``       out    clk_host       chip has a read word
+``host_rready``       in     clk_host       host hands the bus to the chip and takes read words
+``nand_io[7:0]``      inout  nand_*         NAND DQ
+``nand_dqs``          inout  nand_*         NAND DQS
+``nand_we_n``         out    clk_nand       SDR WE_n, NV-DDR CLK
+``nand_re_n``         out    clk_nand       SDR RE_n, NV-DDR W/R_n
+``nand_cle``          out    clk_nand       command latch enable
+``nand_ale``          out    clk_nand       address latch enable
+``nand_wp_n``         out    clk_nand       write protect, low while in reset
+``nand_ce_n[1:0]``    out    clk_nand       chip enable of die 0 and die 1
+``nand_rb_n[1:0]``    in     async          ready/busy of die 0 and die 1
+``ring_sdi``          in     clk_ring       ring serial data in
+``ring_upd``          in     clk_ring       ring update strobe
+``ring_sdo``          out    clk_ring       ring serial data out
+====================  =====  =============  ====================================================
 
 All inputs are sampled and all outputs launched on rising clock edges, except
 ``nand_io`` and ``nand_dqs`` in NV-DDR, which use both edges.
@@ -206,23 +206,84 @@ the entry that the stored offset replaces, and the one skipped before it,
 count as used all the same, as in release 1.1, where the replaced entry
 counts.
 
-At the saturation edges the entries beyond -32 or +31 all become the edge
-offset, so where the first sensing offset lies within eight steps of an edge,
-several entries on that side are equal. The rule compares each entry with the
-offset just sensed only, not with older sensings of the sector. For a first
-sensing at +31 with ``d = +1``, the first entry (+32, saturated to +31) equals
-the first sensing and is skipped, so the walk senses 30 next; the third entry
-(+33, saturated) then follows the sensing at 30 and senses +31 again, and so on:
-+31, 30, +31, 29, +31, 28, ... At -32 with ``d = -1`` the same happens mirrored:
--32, -31, -32, -30, ... Such a repeat of an older sensing is a listed
-weakness of the rule, not a fault: each repeat is one more page read at an
-offset that already failed for this sector.
+In releases 1.2 and 1.3 the entries beyond -32 or +31 all become the edge
+offset, and the rule compares each entry with the offset just sensed only. For
+a first sensing at +31 with ``d = +1`` the sector is then sensed at +31, 30,
++31, 29, +31, ... (every other reread repeats the edge). A heavy decode at an
+edge whose step points outward saturates to the same offset, the die's page
+register returns the same heavy copy, and the sector is reread there until the
+retry limit and ends ``FINAL``.
 
-A heavy decode at an edge whose step points outward saturates to the same
-offset. The die's page register still holds the page at that offset, so the
-reread returns the same heavy copy, and the sector ends ``FINAL`` at the retry
-limit with correct data. The skip rule concerns walk entries only and leaves
-this as in release 1.1.
+Saturation edges
+^^^^^^^^^^^^^^^^
+
+From release 1.4 two more rules apply at the edges. Both are decided when the
+decode ends, from the sector's tag and the page type's ``d``, like the skip.
+
+A walk entry is also skipped when its offset lies beyond -32 or +31 before
+saturation. Entries on one side grow by one step, so the first entry that
+reaches an edge lands on it exactly and is sensed, and every later entry on
+that side is skipped. When the entry after a skipped one must be skipped too
+(it lies beyond the edge, or it equals the offset just sensed), the sector is
+reread one step away from that edge instead, at the offset just sensed minus
+1 at +31 and plus 1 at -32. In every case the walk position moves on by two
+after a skip, so at most two entries are passed for each failed decode.
+
+A heavy decode whose step points outward from the edge that it already sits
+on (a step of +1 at +31, or -1 at -32) ends without a reread. Its copy is sent
+as ``FINAL`` with its corrections (13 to 16), and the reread count in the
+status word is that of the copy, not incremented. As for any heavy decode, the
+history record is not written. An earlier ``KEEP`` copy of the sector is
+replaced by this one.
+
+The table gives the offsets at which one sector is sensed in release 1.2 and
+from release 1.4, with the retry limit at 4 unless stated, for a direction
+``d`` known before the first sensing. F is a failed decode, H- and H+ heavy
+decodes that step down and up, G a good decode.
+
+=======  ======  ==========================  =======================  =======================
+first    ``d``   decodes                     release 1.2              release 1.4
+=======  ======  ==========================  =======================  =======================
++31      +1      F F F F F                   +31 30 +31 29 +31        +31 30 29 28 27
++31      -1      F F F F F                   +31 30 +31 29 +31        +31 30 29 28 27
+-32      +1      F F F F F                   -32 -31 -32 -30 -32      -32 -31 -30 -29 -28
+-32      -1      F F F F F                   -32 -31 -32 -30 -32      -32 -31 -30 -29 -28
+30       +1      F F F F F                   30 +31 29 +31 28         30 +31 29 28 27
+30       -1      F F F F F                   30 29 +31 28 +31         30 29 +31 28 27
++31      either  H- F G                      +31 30 +31               +31 30 29
+-32      either  H+ F G                      -32 -31 -32              -32 -31 -30
+30       +1      F F H- F G                  30 +31 29 28 +31         30 +31 29 28 27
++31      either  H+ G                        +31 +31 +31 ... (limit)  +31 (``FINAL``)
+30       +1      H+ H+                       30 +31 +31 ...           30 +31 (``FINAL``)
+=======  ======  ==========================  =======================  =======================
+
+In the row ``+31, H- F G``, the heavy decode at +31 steps down to 30 and sets
+``d = -1``. The first entry (30) equals the offset just sensed and the second
+(+32) lies beyond the edge, so the sector steps away from the edge to 29. In
+the row ``30, H+ H+`` the copy at +31 is sent as ``FINAL`` with reread count 1,
+after the ``KEEP`` copy at 30.
+
+The history record's offset still replaces the walk entry of the first
+reread, and the entries skipped before it count as used. With a first sensing
+at +31, ``d = +1`` and a record of +5, release 1.4 senses +31, 5, 29, 28, 27:
++32 is skipped, 30 is replaced by the record, +33 is skipped. Where the
+replaced entry is the one that lands on the edge, the edge is not sensed at
+all: first sensing at 30, ``d = +1`` and a record of +10 give 30, 10, 29, 28,
+27 (release 1.2 sensed 30, 10, 29, +31, 28). A heavy decode at the edge that
+steps outward ends without a reread even where the record would have given the
+first reread another offset.
+
+The walk position still wraps after the sixteenth entry, and with two entries
+used for each failed decode it wraps within retry limit 15. From +31 with
+``d = +1`` and every decode failed, the sector is sensed at +31, 30, 29, ...,
+24, 23, then the position wraps and the walk senses 30, 29, ... again. Those
+offsets are not at an edge, and the repeat after a wrap is as in release 1.2.
+
+The rules know only the tag and ``d``, not every offset that the sector has
+sensed. An edge offset that a heavy step reached is sensed again by the walk
+entry that lands on it: first sensing at 28, ``d = +1``, retry limit 8, three
+heavy decodes that step up and then failures give 28, 29, 30, +31, 29, 27, 30,
+26, +31.
 
 History records
 ^^^^^^^^^^^^^^^

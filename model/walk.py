@@ -87,10 +87,19 @@ class Read:
 
 
 class Tracker:
-    def __init__(self, retry_limit=4, skip=True):
+    """Settings: skip=False is release 1.1's rule; skip=True is 1.2's; skip=True with edge=True is 1.4's."""
+
+    def __init__(self, retry_limit=4, skip=True, edge=False):
+        if edge and not skip:
+            raise ValueError("the edge rule of release 1.4 extends the skip of release 1.2")
         self.retry_limit = retry_limit
         self.skip = skip
+        self.edge = edge
         self.reset()
+
+    def passed(self, entry, current):
+        """A walk entry that is skipped: the offset just sensed, or from release 1.4 beyond an edge."""
+        return saturate(entry) == current or (self.edge and saturate(entry) != entry)
 
     def reset(self):
         self.direction = {False: None, True: None}
@@ -112,6 +121,10 @@ class Tracker:
             under_limit = rereads < self.retry_limit
             skipped = False
 
+            # From release 1.4 a heavy step that saturates back to the offset just sensed leaves no room
+            if self.edge and decode.heavy and saturate(current + decode.step) == current:
+                under_limit = False
+
             # Name the status
             if decode.good:
                 kind = FINAL
@@ -129,11 +142,16 @@ class Tracker:
                 target = saturate(current + decode.step)
             elif reread:
                 direction = self.direction[upper] or 1
-                target = saturate(first + walk_delta(walk, direction))
-                if self.skip and target == current:
+                entry = first + walk_delta(walk, direction)
+                target = saturate(entry)
+                if self.skip and self.passed(entry, current):
                     skipped = True
+                    following = first + walk_delta(walk + 1, direction)
+                    target = saturate(following)
+                    # From release 1.4, where the next entry is skipped too, step away from the edge
+                    if self.edge and self.passed(following, current):
+                        target = current - 1 if max(entry, following) > HIGHEST else current + 1
                     walk = (walk + 1) % WALK_ENTRIES
-                    target = saturate(first + walk_delta(walk, direction))
                 walk = (walk + 1) % WALK_ENTRIES
             if reread and rereads == 0:
                 stored = self.history.get((block, upper)) if record is None else record
@@ -157,9 +175,10 @@ class Tracker:
         raise ValueError("no decodes given")
 
 
-def sensing_offsets(outcomes, first=0, direction=None, upper=False, retry_limit=4, skip=True, record=None):
+def sensing_offsets(outcomes, first=0, direction=None, upper=False, retry_limit=4, skip=True, record=None,
+                    edge=False):
     """Offsets at which a sector is sensed for a list of decode outcomes, from a fresh tracker."""
-    tracker = Tracker(retry_limit, skip)
+    tracker = Tracker(retry_limit, skip, edge)
     tracker.direction[upper] = direction
     if first:
         tracker.history[(0, upper)] = first
