@@ -223,11 +223,11 @@ decode ends, from the sector's tag and the page type's ``d``, like the skip.
 A walk entry is also skipped when its offset lies beyond -32 or +31 before
 saturation. Entries on one side grow by one step, so the first entry that
 reaches an edge lands on it exactly and is sensed, and every later entry on
-that side is skipped. When the entry after a skipped one must be skipped too
-(it lies beyond the edge, or it equals the offset just sensed), the sector is
-reread one step away from that edge instead, at the offset just sensed minus
-1 at +31 and plus 1 at -32. In every case the walk position moves on by two
-after a skip, so at most two entries are passed for each failed decode.
+that side is skipped. When the entry is skipped because it equals the offset
+just sensed and the next entry lies beyond an edge, the sector is reread one
+step away from that edge instead, at the offset just sensed minus 1 for +31
+and plus 1 for -32. In every case the walk position moves on by two after a
+skip, so at most two entries are passed for each failed decode.
 
 A heavy decode whose step points outward from the edge that it already sits
 on (a step of +1 at +31, or -1 at -32) ends without a reread. Its copy is sent
@@ -278,6 +278,13 @@ used for each failed decode it wraps within retry limit 15. From +31 with
 ``d = +1`` and every decode failed, the sector is sensed at +31, 30, 29, ...,
 24, 23, then the position wraps and the walk senses 30, 29, ... again. Those
 offsets are not at an edge, and the repeat after a wrap is as in release 1.2.
+
+The entry that follows an entry skipped beyond an edge is taken even when it
+equals the offset just sensed. This happens where a heavy decode stepped the
+sector onto it: first sensing at +31 with ``d = -1``, a failure, a heavy
+decode at 30 that steps down and another failure give +31, 30, 29, 29
+(release 1.2 sensed +31, 30, 29, +31). The repeat is not at an edge, and
+release 1.4 has no more sensings than release 1.2 for the same decodes.
 
 The rules know only the tag and ``d``, not every offset that the sector has
 sensed. An edge offset that a heavy step reached is sensed again by the walk

@@ -22,40 +22,22 @@ gate skip_n       sg13g2_nor2_1   A=eco_edge_skip_low B=_08917_ Y=eco_edge_skip_
 move _44296_ B eco_edge_skip_n
 move _44317_ B_N eco_edge_skip_n
 
-# Next entry skipped too: the entry equals tag_current and the next lies beyond an edge
+# A failed decode's reread with the entry equal to tag_current and the next one beyond an edge
+gate light        sg13g2_nor2b_1  A=_08887_ B_N=net36915 Y=eco_edge_light
 gate next_inside  sg13g2_nor2b_1  A=_08958_ B_N=_08961_ Y=eco_edge_next_inside
 gate case_equal   sg13g2_nor2_1   A=_08938_ B=eco_edge_next_inside Y=eco_edge_case_equal
+gate keep_data    sg13g2_nand2_1  A=eco_edge_case_equal B=eco_edge_light Y=eco_edge_keep_data
+gate keep_wide    sg13g2_buf_4    A=eco_edge_keep_data X=eco_edge_keep_wide
 
-# Or the entry lies beyond an edge and the next, now in hold_target's data, equals tag_current
-gate diff0        sg13g2_xor2_1   A=_09518_ B=u_core.u_dec.tag_current[0] X=eco_edge_diff0
-gate diff1        sg13g2_xor2_1   A=_09530_ B=u_core.u_dec.tag_current[1] X=eco_edge_diff1
-gate same01       sg13g2_nor2_1   A=eco_edge_diff0 B=eco_edge_diff1 Y=eco_edge_same01
-gate same2        sg13g2_xnor2_1  A=_09539_ B=u_core.u_dec.tag_current[2] Y=eco_edge_same2
-gate same3        sg13g2_xnor2_1  A=_09543_ B=u_core.u_dec.tag_current[3] Y=eco_edge_same3
-gate differ23     sg13g2_nand2_1  A=eco_edge_same2 B=eco_edge_same3 Y=eco_edge_differ23
-gate diff4        sg13g2_xor2_1   A=_09551_ B=u_core.u_dec.tag_current[4] X=eco_edge_diff4
-gate same5        sg13g2_xnor2_1  A=_09556_ B=u_core.u_dec.tag_current[5] Y=eco_edge_same5
-gate same45       sg13g2_nor2b_1  A=eco_edge_diff4 B_N=eco_edge_same5 Y=eco_edge_same45
-gate same0123     sg13g2_nor2b_1  A=eco_edge_differ23 B_N=eco_edge_same01 Y=eco_edge_same0123
-gate differ       sg13g2_nand2_1  A=eco_edge_same0123 B=eco_edge_same45 Y=eco_edge_differ
-gate inside       sg13g2_nor2b_1  A=_08917_ B_N=_08920_ Y=eco_edge_inside
-gate case_beyond  sg13g2_nor2_1   A=eco_edge_differ B=eco_edge_inside Y=eco_edge_case_beyond
-
-# Step away from the edge on a failed decode's reread
-gate away_n       sg13g2_nor2_1   A=eco_edge_case_beyond B=eco_edge_case_equal Y=eco_edge_away_n
-gate away_failed  sg13g2_nor2_1   A=_08887_ B=eco_edge_away_n Y=eco_edge_away_failed
-gate hold_walk    sg13g2_nand2_1  A=eco_edge_away_failed B=net36915 Y=eco_edge_hold_walk
-
-# tag_current minus 1 at +31, plus 1 at -32
-gate up           sg13g2_nor2b_1  A=_08917_ B_N=_08961_ Y=eco_edge_up
-gate carry0       sg13g2_xnor2_1  A=u_core.u_dec.tag_current[0] B=eco_edge_up Y=eco_edge_carry0
-gate carry1       sg13g2_xnor2_1  A=u_core.u_dec.tag_current[1] B=eco_edge_up Y=eco_edge_carry1
+# tag_current minus 1 where the next entry lies above +31, else plus 1
+gate carry0       sg13g2_xnor2_1  A=u_core.u_dec.tag_current[0] B=_08961_ Y=eco_edge_carry0
+gate carry1       sg13g2_xnor2_1  A=u_core.u_dec.tag_current[1] B=_08961_ Y=eco_edge_carry1
 gate chain2_n     sg13g2_nand2_1  A=eco_edge_carry0 B=eco_edge_carry1 Y=eco_edge_chain2_n
-gate carry2_n     sg13g2_xor2_1   A=u_core.u_dec.tag_current[2] B=eco_edge_up X=eco_edge_carry2_n
+gate carry2_n     sg13g2_xor2_1   A=u_core.u_dec.tag_current[2] B=_08961_ X=eco_edge_carry2_n
 gate chain3       sg13g2_nor2_1   A=eco_edge_chain2_n B=eco_edge_carry2_n Y=eco_edge_chain3
-gate carry3       sg13g2_xnor2_1  A=u_core.u_dec.tag_current[3] B=eco_edge_up Y=eco_edge_carry3
+gate carry3       sg13g2_xnor2_1  A=u_core.u_dec.tag_current[3] B=_08961_ Y=eco_edge_carry3
 gate chain4_n     sg13g2_nand2_1  A=eco_edge_chain3 B=eco_edge_carry3 Y=eco_edge_chain4_n
-gate carry4_n     sg13g2_xor2_1   A=u_core.u_dec.tag_current[4] B=eco_edge_up X=eco_edge_carry4_n
+gate carry4_n     sg13g2_xor2_1   A=u_core.u_dec.tag_current[4] B=_08961_ X=eco_edge_carry4_n
 gate chain5       sg13g2_nor2_1   A=eco_edge_chain4_n B=eco_edge_carry4_n Y=eco_edge_chain5
 gate away1        sg13g2_xor2_1   A=u_core.u_dec.tag_current[1] B=eco_edge_carry0 X=eco_edge_away1
 gate away2        sg13g2_xnor2_1  A=u_core.u_dec.tag_current[2] B=eco_edge_chain2_n Y=eco_edge_away2
@@ -64,12 +46,12 @@ gate away4        sg13g2_xnor2_1  A=u_core.u_dec.tag_current[4] B=eco_edge_chain
 gate away5        sg13g2_xor2_1   A=u_core.u_dec.tag_current[5] B=eco_edge_chain5 X=eco_edge_away5
 
 # hold_target takes the step away in place of its data
-gate target0      sg13g2_mux2_1   A0=_09455_ A1=_09518_ S=eco_edge_hold_walk X=eco_edge_target0
-gate target1      sg13g2_mux2_1   A0=eco_edge_away1 A1=_09530_ S=eco_edge_hold_walk X=eco_edge_target1
-gate target2      sg13g2_mux2_1   A0=eco_edge_away2 A1=_09539_ S=eco_edge_hold_walk X=eco_edge_target2
-gate target3      sg13g2_mux2_1   A0=eco_edge_away3 A1=_09543_ S=eco_edge_hold_walk X=eco_edge_target3
-gate target4      sg13g2_mux2_1   A0=eco_edge_away4 A1=_09551_ S=eco_edge_hold_walk X=eco_edge_target4
-gate target5      sg13g2_mux2_1   A0=eco_edge_away5 A1=_09556_ S=eco_edge_hold_walk X=eco_edge_target5
+gate target0      sg13g2_mux2_1   A0=_09455_ A1=_09518_ S=eco_edge_keep_wide X=eco_edge_target0
+gate target1      sg13g2_mux2_1   A0=eco_edge_away1 A1=_09530_ S=eco_edge_keep_wide X=eco_edge_target1
+gate target2      sg13g2_mux2_1   A0=eco_edge_away2 A1=_09539_ S=eco_edge_keep_wide X=eco_edge_target2
+gate target3      sg13g2_mux2_1   A0=eco_edge_away3 A1=_09543_ S=eco_edge_keep_wide X=eco_edge_target3
+gate target4      sg13g2_mux2_1   A0=eco_edge_away4 A1=_09551_ S=eco_edge_keep_wide X=eco_edge_target4
+gate target5      sg13g2_mux2_1   A0=eco_edge_away5 A1=_09556_ S=eco_edge_keep_wide X=eco_edge_target5
 move u_core.u_track.hold_target[0]$_DFFE_PP_ D eco_edge_target0
 move u_core.u_track.hold_target[1]$_DFFE_PP_ D eco_edge_target1
 move u_core.u_track.hold_target[2]$_DFFE_PP_ D eco_edge_target2

@@ -200,8 +200,8 @@ def decide(x):
     s["walk_skip"] = s["walk_eq"]
     s["walk_skip_edge"] = s["walk_eq"] or s["walk_beyond"]
     s["next_skip_edge"] = s["next_eq"] or s["next_beyond"]
-    s["walk_away"] = s["walk_skip_edge"] and s["next_skip_edge"]
-    s["away_down"] = s["walk_over"] or s["next_over"]
+    s["walk_away"] = s["walk_eq"] and s["next_beyond"]
+    s["away_down"] = s["next_over"]
     s["reread_room"] = under and not (heavy and s["heavy_edge"])
     s["heavy_outward"] = heavy and s["heavy_edge"]
     for bit in range(6):

@@ -148,9 +148,10 @@ class Tracker:
                     skipped = True
                     following = first + walk_delta(walk + 1, direction)
                     target = saturate(following)
-                    # From release 1.4, where the next entry is skipped too, step away from the edge
-                    if self.edge and self.passed(following, current):
-                        target = current - 1 if max(entry, following) > HIGHEST else current + 1
+                    # From release 1.4, where the entry equals the offset just sensed and the next lies
+                    # beyond an edge, step away from that edge
+                    if self.edge and saturate(entry) == current and saturate(following) != following:
+                        target = current - 1 if following > HIGHEST else current + 1
                     walk = (walk + 1) % WALK_ENTRIES
                 walk = (walk + 1) % WALK_ENTRIES
             if reread and rereads == 0:
