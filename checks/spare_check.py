@@ -29,11 +29,15 @@ TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 class Findings:
     def __init__(self):
         self.faults = 0
+        self.reporting = False
 
     def say(self, text):
         print(text)
 
     def judge(self, ok, text):
+        if self.reporting:
+            print(f"  {text}: reported")
+            return
         print(f"  {text}: {'ok' if ok else 'FAULT'}")
         if not ok:
             self.faults += 1
@@ -82,11 +86,12 @@ def collect_islands(design, prefix, mix, findings):
     return islands
 
 
-def describe_islands(islands, mix):
+def describe_islands(islands, mix, used=frozenset()):
     table = []
     for island, cells in sorted(islands.items(), key=lambda item: int(item[0]) if item[0].isdigit() else 0):
         counts = collections.Counter(c.master for c in cells)
         missing = [f"{master} ({counts[master]} of {count})" for master, count in mix.items() if counts[master] != count]
+        missing += [f"{c.name} used" for c in cells if c.name in used]
         points = [centre(c.box) for c in cells if c.box]
         box = (min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points),
                max(p[1] for p in points))
@@ -99,7 +104,7 @@ def describe_islands(islands, mix):
 
 # Ties and open outputs
 
-def check_ties(design, library, islands, tie_high, fanout, findings):
+def check_ties(design, library, islands, tie_high, fanout, findings, used=frozenset()):
     pins_of_net = collections.defaultdict(list)
     net_of_pin = {}
     for net, pins in design.nets.items():
@@ -114,9 +119,12 @@ def check_ties(design, library, islands, tie_high, fanout, findings):
         names = {c.name for c in cells}
         for cell in cells:
             macro = library.macro(cell.master)
+            if cell.name in used:
+                continue
             if cell.master in TIE_OUTPUTS:
                 net = net_of_pin.get((cell.name, TIE_OUTPUTS[cell.master]))
                 loads = [pin for pin in pins_of_net.get(net, []) if pin[0] != cell.name]
+                loads = [pin for pin in loads if pin[0] not in used]
                 if len(loads) > fanout:
                     bad_fanout.append(f"{cell.name} drives {len(loads)}")
                 if any(pin[0] not in names for pin in loads):
@@ -144,6 +152,37 @@ def check_ties(design, library, islands, tie_high, fanout, findings):
 
 
 # Island table of the integration notes
+
+def check_used(design, library, used, findings):
+    """Every input of a used spare on a net that a gate outside the ties drives, and its output loaded."""
+    pins_of_net = collections.defaultdict(list)
+    net_of_pin = {}
+    for net, pins in design.nets.items():
+        for pin in pins:
+            pins_of_net[net].append(pin)
+            net_of_pin[pin] = net
+    faults = []
+    for name in sorted(used):
+        cell = design.components.get(name)
+        if cell is None:
+            faults.append(f"{name} is not in the layout")
+            continue
+        macro = library.macro(cell.master)
+        for pin in macro.signal_pins("INPUT"):
+            net = net_of_pin.get((name, pin.name))
+            drivers = [p for p in pins_of_net.get(net, []) if p[0] != name and p[0] in design.components
+                       and design.components[p[0]].master not in TIE_OUTPUTS
+                       and p[1] in {out.name for out in library.macro(design.components[p[0]].master)
+                                    .signal_pins("OUTPUT")}]
+            if net is None or not drivers:
+                faults.append(f"{name}/{pin.name} on {net or 'no net'}, with no driver but a tie cell")
+        for pin in macro.signal_pins("OUTPUT"):
+            net = net_of_pin.get((name, pin.name))
+            if net is None or len(pins_of_net[net]) < 2:
+                faults.append(f"{name}/{pin.name} drives nothing")
+    findings.judge(not faults, f"{len(used)} used spares, every input driven by the logic and every output "
+                   f"loaded" + (f", not {'; '.join(faults[:3])}" if faults else ""))
+
 
 def band_of(point, design, library):
     """Name the floorplan band that a point lies in: the macro rows are the buffers' and the banks'."""
@@ -181,6 +220,8 @@ def main():
     parser.add_argument("--out", help="write the island table here")
     parser.add_argument("--rst", help="write the island table for the integration notes here")
     parser.add_argument("--run", default="", help="the run that the table comes from, for its caption")
+    parser.add_argument("--used", help="a change list whose 'bound GATE SPARE' lines name the spares in use; "
+                                       "the reach figures are then reported, not judged")
     arguments = parser.parse_args()
 
     findings = Findings()
@@ -202,15 +243,34 @@ def main():
             found = [master for master in mix if master.startswith(cell)]
             findings.judge(bool(found), f"{function}: {', '.join(found) or 'none'}")
 
+        used = set()
+        if arguments.used:
+            with open(arguments.used) as handle:
+                for line in handle:
+                    words = line.split()
+                    if words[:1] == ["bound"]:
+                        if len(words) < 3:
+                            raise layout.CheckError(f"{arguments.used}: can't read '{line.strip()}'")
+                        used.add(words[2])
+            if not used:
+                raise layout.CheckError(f"{arguments.used} names no spare in use")
+            print(f"spares: {len(used)} spares in use, from {arguments.used}")
+
         findings.say("islands:")
         islands = collect_islands(design, prefix, mix, findings)
-        table = describe_islands(islands, mix)
+        table = describe_islands(islands, mix, used)
         complete = [row for row in table if row["complete"]]
-        findings.judge(complete and len(complete) == len(table),
-                       f"{len(complete)} of {len(table)} islands hold exactly the mix")
-        for row in table:
-            if not row["complete"]:
-                print(f"  island {row['island']} differs from the mix: {', '.join(row['missing'])}")
+        if used:
+            print(f"  {len(complete)} of {len(table)} islands hold the whole mix unused")
+            for row in table:
+                if not row["complete"]:
+                    print(f"  island {row['island']}: {', '.join(row['missing'])}")
+        else:
+            findings.judge(complete and len(complete) == len(table),
+                           f"{len(complete)} of {len(table)} islands hold exactly the mix")
+            for row in table:
+                if not row["complete"]:
+                    print(f"  island {row['island']} differs from the mix: {', '.join(row['missing'])}")
 
         findings.say("count and area by cell:")
         counts = collections.Counter(c.master for cells in islands.values() for c in cells)
@@ -223,7 +283,11 @@ def main():
         print(f"  {'all':18s} {sum(counts.values()):5d} {total:10.1f} um2")
 
         findings.say("ties:")
-        check_ties(design, library, islands, tie_high, fanout, findings)
+        check_ties(design, library, islands, tie_high, fanout, findings, used)
+        if used:
+            findings.say("used spares:")
+            check_used(design, library, used, findings)
+            findings.reporting = True
 
         findings.say("reach:")
         worst = (0.0, None)
@@ -271,6 +335,7 @@ def main():
             print(f"  {len(registers)} tracker registers, centroid ({point[0]:.1f}, {point[1]:.1f}): {gates} gates "
                   f"and {flops} flip-flops within {TRACKER_REACH_UM:.0f} um")
 
+        findings.reporting = False
         findings.say("utilization:")
         percent = floorplan_check.utilization_figures(design, library, core)[0]
         findings.judge(percent <= UTILIZATION_PCT, f"{percent:.2f}% (at most {UTILIZATION_PCT:.0f}%)")

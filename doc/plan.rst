@@ -656,3 +656,201 @@ BIST cycles stay those of 1.2, and the bench runs ``walk``, ``walk_edge`` and
 ``retry`` pass on 1.3's synthesized and routed netlists
 (``tools/walk_gatesim.sh``). Only the two rows that 1.2 carries stay in
 ``signoff/pending``.
+
+Release 1.4: metal-only ECO of the walk at the edges
+----------------------------------------------------
+
+Release 1.4 fixes the two walk faults nearest a change after tape-out, W6 and
+W9 (the walk at a saturation edge), by the rules of "Saturation edges" in the
+interface chapter. It changes only the metal and via layers of release 1.3's
+routed layout, with its spare cells. The RTL is 1.1's with four patches:
+``eco/walk_rtl.patch`` and ``eco/walk_tb.patch`` of 1.2, then
+``eco/edge_rtl.patch`` (the tracker) and ``eco/edge_tb.patch`` (the reference
+tracker and the directed cases).
+
+Rule
+^^^^
+
+Three conditions are decided from the tag and the tracker alone, so no
+sector needs a new bit:
+
+- a heavy step that saturates back to the offset just sensed clears the
+  room for a reread (``reread_room`` in place of ``under_limit``), so the
+  copy ends ``FINAL`` (W9);
+- a walk entry beyond an edge before saturation is skipped like one equal
+  to the offset just sensed (W6);
+- where the entry equals the offset just sensed and the next lies beyond an
+  edge, ``hold_target`` takes the offset just sensed stepped one away from the
+  edge instead of the next entry (W6).
+
+The path from the final counts to the queued reread keeps its seven cycles,
+because every change sits in the cycle that already decides and loads
+``hold_target``.
+
+The full W6 rule, under which no walk entry ever senses an edge offset twice,
+can't be built from these spares with timing met:
+
+- An edge offset reached by a heavy step is known only from a per-sector bit.
+  It would ride with the tag through the decoder's four buffers, sixteen
+  slots, the tag register and the 33-bit reread word. That is about 24
+  flip-flops on the clk_core tree, against four spare flip-flops within
+  300 um of the tracker, and a change of the reread word's width that no
+  metal change can make.
+- The entry that follows an entry skipped beyond an edge can equal the
+  offset just sensed. Skipping it too needs that entry compared with
+  ``tag_current``. The 1.3 netlist holds the next entry only inside
+  ``hold_target``'s data mux, which settles 2.3 ns before the clock edge at
+  the slow corner (r19). Three mappings were estimated. The compare after
+  the mux (17 gates, four levels and a mux, 10 islands) reaches the edge
+  with about 0.25 ns left, below the 0.40 ns that keeps 1.3's worst slack
+  within 0.1 ns. Building the next entry anew from ``tag_first`` (an adder and
+  saturation, about 35 gates) needs twelve XOR and XNOR gates more. The
+  nearest islands alone (56 and 77, 85 to 90 um away) hold two XOR and two
+  XNOR gates, too few for the compare. That case stays a listed repeat of
+  the offset just sensed (interface, "Saturation edges").
+
+Patch points
+^^^^^^^^^^^^
+
+``flow/edge_points.py`` simulates the fan-in of the tracker's 322 registers
+in 1.3's routed netlist on 4,096 random vectors, biased toward the edges and
+the skip, and names the nets that carry each signal of the RTL's decision or
+its inverse. It also compares every tracker register's next state between two
+netlists. 61 registers differ between 1.3's netlist and the synthesized 1.4
+RTL. With the change of ``eco/edge_gates.txt`` applied, none differ. The
+equivalence check of the ECO's final netlist against the synthesized 1.4 RTL
+is the proof.
+
+===========  =====================================  ===========================
+net of 1.3   signal                                 change
+===========  =====================================  ===========================
+``_02686_``  ``!under_limit``                       its three loads take
+                                                    ``!reread_room``
+``_08938_``  ``!(walk_offset == tag_current)``      its two loads, the select
+                                                    of ``hold_target``'s data
+                                                    and of the walk step, take
+                                                    ``!walk_skip``
+``_09518_``  ``hold_target[0]`` data, to            the register takes a mux
+to           ``_09556_`` for bit 5                  of it and the step away
+``_09556_``
+===========  =====================================  ===========================
+
+The new logic reads ten more nets of 1.3 (``heavy``, the walk and next
+entries' saturation flags, the heavy step's saturation terms, ``reread_now``
+and ``tag_current``). No start cell loses its last load, so no logic is left
+unused, no cell's output is cut and no input floats.
+
+Mapping and binding
+^^^^^^^^^^^^^^^^^^^
+
+The change is 32 spare gates: the heavy step out of the edge (five gates),
+the skip beyond an edge (two), the case for the step away (four and a
+``buf_4`` that drives the six mux selects), tag_current plus or minus one
+(14), and six muxes ahead of ``hold_target``. ``flow/edge_bind.py`` aims each
+gate at the mean of its fixed pins (a start net's driver, a moved pin) and of
+its bound neighbours, and binds it to the nearest free spare of its kind, the
+gates with most fixed pins first, in 20 rounds. The table gives the free
+spares within 300 um of the gates, island by island, with used/free where a
+gate is bound, and the gates by function.
+
+.. include:: edge_spares.inc
+
+The ECO stage binds by the same rule from the routed database and writes the
+binding into its change list. Each bound spare's inputs are taken off its tie
+net, which keeps its other loads. No spare flip-flop is used, so no clock pin
+joins a tree, and the frozen check keeps ``clock_tree``.
+
+Estimated timing
+^^^^^^^^^^^^^^^^
+
+At the slow corner in r19, ``hold_target``'s data settle at 8.6 to 8.9 ns
+against a required time of 11.1 ns (slack +2.25 to +2.52), the skip select
+(``_08938_``) at 7.8 ns, ``heavy`` at 6.4 ns and ``!under_limit`` at 5.4 ns.
+With 0.2 to 0.3 ns a gate and about 0.1 ns for each 100 um of a spare's
+wire:
+
+===============================================  ==========  =============
+path                                             added, ns   slack, ns
+===============================================  ==========  =============
+skip select to ``hold_target`` (two gates, mux)  about 1.0   about +1.2
+step-away select, ``buf_4``, mux select          about 1.6   about +1.5
+``reread_room`` to ``decide_walk`` and kind      about 1.5   about +0.7
+===============================================  ==========  =============
+
+The last path runs from ``heavy`` through three gates to the loads of
+``_02686_``, whose worst slack in r19 is +2.19 ns. No path falls within
+0.1 ns of r19's worst slack (+0.502 ns). Hold is not at risk, because every
+new path adds gates behind a register. The stage times both corners before
+and after the change, and any setup or hold repair uses spares only
+(``buf_4`` and inverter pairs), bound the same way.
+
+ECO stage
+^^^^^^^^^
+
+``flow/edge_eco.tcl`` works on a copy of 1.3's final database. It binds the
+gates, cuts their inputs from the tie nets, connects them, destroys the wires
+of every net whose pins changed and routes them again incrementally, by metal
+and vias. Antennas are cleared by layer changes only, since a diode is a new
+cell. The stage stops if any cell is added, removed, moved, turned or
+changed. Fill is drawn again on the metal layers of the changed region only,
+with 1.3's fill kept elsewhere, and every layer below Metal1 (fill included)
+stays 1.3's. Then 1.3's export, stream and views run on 1.4's database.
+
+Sign-off and checks
+^^^^^^^^^^^^^^^^^^^
+
+``signoff/oatmeal_edge.toml`` (``oatmeal-edge``) takes the locked limits,
+``design_edge.json`` (the twice-patched RTL and bench) and the synthesized
+twice-patched RTL as ``files.synth``. Its frozen check starts from 1.3's
+final database rebuilt by make and keeps ``base_layers``, ports, pins,
+pin_order, outline and ``clock_tree``. The spare check reports the spares
+used (from the change list), checks every other spare intact, and reports the
+reach after the change. The mask list (``checks/mask_list.py``) compares 1.3's
+and 1.4's final GDS layer by layer and fails if a layer below Metal1 or the
+seal ring changed.
+
+Targets: every check that passes in r19 passes on ``oatmeal-edge``; setup
+and hold at every corner no more than 0.1 ns below r19's, typical power no
+more than 1% above 124.17 mW, 60 hold cells by the census; equivalence and
+the RTL check against the twice-patched RTL; ``walk``, ``walk_edge``, ``retry``
+and the directed edge cases on the patched RTL, its synthesized netlist and
+1.4's routed netlist; gate-level simulation 24 of 24; bench figure and BIST
+cycles unchanged; only 1.3's two rows in ``signoff/pending``.
+
+Write strobe of r19
+^^^^^^^^^^^^^^^^^^^
+
+r19's write strobe reached the DQS pad 0.20 ns earlier than r18's. The
+reading of both final databases (``checks/strobe_route.tcl``) found the
+cause in global placement, not in the islands:
+
+=================================  ========================  ========================
+figure                             1.2 (r18)                 1.3 (r19)
+=================================  ========================  ========================
+last mux net (``_00642_``)         417.4 um, 416.6 on        31.0 um, 28.3 on Metal5,
+                                   Metal5, 8 vias            8 vias
+its load                           56.9 fF                   9.6 fF
+delay line's 24 cells, centre      (1,612.8, 429.0) um       (1,178.9, 408.2) um
+mux to clock gate                  416.8 um                  32.1 um
+delay line to the output driver    683.9 um                  319.2 um
+nearest island                     none within 30 um         ``spare_13``, 44 um
+=================================  ========================  ========================
+
+The netlist is the same byte for byte, and the DQS pad stands at
+(960, 140) um in both. In 1.3 the placer put every cell of the line 450 to
+486 um further west, beside the strobe's clock gate, so the mux's wire to the
+gate became short. No island stands where 1.2 had the line or its wire. The
+islands changed only the placer's starting point, and nothing holds the line
+in place: its nets are few and short-lived in placement, and the NAND PHY's
+region spans 1.9 mm of the I/O strip. The strobe's delay therefore depends on
+the placer.
+
+The next base layout must place the strobe's cells as one fixed group before
+global placement, beside the DQS pad's input pin: the 24 cells of the delay
+line in tap order, the four ``write_tap`` registers, ``dqs_en_q``, the clock
+gate with the last mux against it, and the pad's output gate. Each DQ bit's
+output gate is fixed beside its own pad, with no repair buffer on those nets.
+The spare stage then runs after the group and keeps its islands off it. A
+limit on the last mux's wire and on the wire from the mux to the pad in the
+placement gate would catch the next drift. No base layout is laid out anew in
+release 1.4.

@@ -12,7 +12,8 @@ expect() {
     verdict=$1
     name=$2
     def=$3
-    python3 checks/spare_check.py --def "$def" > "$out/$name.log" 2>&1
+    shift 3
+    python3 checks/spare_check.py --def "$def" "$@" > "$out/$name.log" 2>&1
     status=$?
     if [ "$verdict" = pass ] && [ $status -eq 0 ] && grep -q "^SPARE PASS" "$out/$name.log"; then
         echo "spare selftest: $name passes, as it must"
@@ -32,6 +33,17 @@ python3 tests/cases/spare_layout.py --out "$out/rail_tie.def" --rail || failed=$
 expect pass whole "$out/whole.def"
 expect fail one_removed "$out/one_removed.def"
 expect fail rail_tie "$out/rail_tie.def"
+
+# Name a spare as used that still sits on its tie cells
+python3 - "$out/whole.def" > "$out/used_tied.txt" <<'PY'
+import sys
+for line in open(sys.argv[1]):
+    words = line.split()
+    if len(words) > 2 and words[0] == "-" and words[1].startswith("spare_") and words[2] == "sg13g2_nand2_1":
+        print(f"bound nand {words[1]}")
+        break
+PY
+expect fail used_tied "$out/whole.def" --used "$out/used_tied.txt"
 
 # Take one island out of a real layout, the one nearest the core's centre
 if [ $# -gt 0 ]; then
