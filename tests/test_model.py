@@ -203,3 +203,156 @@ def test_every_failed_decode_senses_a_new_offset_once(direction, limit):
             assert len(offsets) == limit + 1
             for index in range(len(lead), limit):
                 assert offsets[index + 1] != offsets[index], (first, lead, offsets)
+
+
+# Saturation edges of release 1.4, with the release 1.2 column of the same table
+# Outcomes: F failed, H- heavy stepping down (H10), H+ heavy stepping up (H01), G good
+EDGE_TABLE = [
+    (31, 1, "F F F F F", [31, 30, 31, 29, 31], [31, 30, 29, 28, 27]),
+    (31, -1, "F F F F F", [31, 30, 31, 29, 31], [31, 30, 29, 28, 27]),
+    (-32, 1, "F F F F F", [-32, -31, -32, -30, -32], [-32, -31, -30, -29, -28]),
+    (-32, -1, "F F F F F", [-32, -31, -32, -30, -32], [-32, -31, -30, -29, -28]),
+    (30, 1, "F F F F F", [30, 31, 29, 31, 28], [30, 31, 29, 28, 27]),
+    (30, -1, "F F F F F", [30, 29, 31, 28, 31], [30, 29, 31, 28, 27]),
+    (31, None, "H- F G", [31, 30, 31], [31, 30, 29]),
+    (31, 1, "H- F G", [31, 30, 31], [31, 30, 29]),
+    (31, -1, "H- F G", [31, 30, 31], [31, 30, 29]),
+    (-32, None, "H+ F G", [-32, -31, -32], [-32, -31, -30]),
+    (-32, 1, "H+ F G", [-32, -31, -32], [-32, -31, -30]),
+    (-32, -1, "H+ F G", [-32, -31, -32], [-32, -31, -30]),
+    (30, 1, "F F H- F G", [30, 31, 29, 28, 31], [30, 31, 29, 28, 27]),
+]
+
+SHORT = {"F": "F", "H-": "H10", "H+": "H01", "G": "G10"}
+
+
+def outcomes(text):
+    return [SHORT[name] for name in text.split()]
+
+
+def edge_read(first, direction, decodes, retry_limit=4, record=None, edge=True):
+    tracker = walk.Tracker(retry_limit, skip=True, edge=edge)
+    tracker.direction[False] = direction
+    tracker.history[(0, False)] = first
+    return tracker.read(decodes, record=record)
+
+
+@pytest.mark.parametrize("first, direction, decodes, release_12, release_14", EDGE_TABLE)
+def test_edge_table(first, direction, decodes, release_12, release_14):
+    assert edge_read(first, direction, outcomes(decodes), edge=False).offsets == release_12
+    read = edge_read(first, direction, outcomes(decodes))
+    assert read.offsets == release_14
+    expected_kind = walk.FINAL if decodes.endswith("G") else walk.UNCORR
+    assert read.kind == expected_kind
+    assert read.rereads == len(release_14) - 1
+
+
+@pytest.mark.parametrize("direction", [None, 1, -1])
+def test_heavy_step_outward_at_plus_31_ends_final(direction):
+    read = edge_read(31, direction, ["H01", "G01"])
+    assert read.offsets == [31]
+    assert read.kind == walk.FINAL
+    assert read.rereads == 0
+    assert edge_read(31, direction, ["H01"] * 5, edge=False).offsets == [31] * 5
+
+
+@pytest.mark.parametrize("direction", [None, 1, -1])
+def test_heavy_step_outward_at_minus_32_ends_final(direction):
+    read = edge_read(-32, direction, ["H10", "G10"])
+    assert read.offsets == [-32]
+    assert read.kind == walk.FINAL
+    assert read.rereads == 0
+
+
+def test_heavy_step_outward_after_a_keep_copy():
+    read = edge_read(30, 1, ["H01", "H01"])
+    assert read.offsets == [30, 31]
+    assert read.kinds == [walk.KEEP, walk.FINAL]
+    assert read.rereads == 1
+    assert edge_read(30, 1, ["H01"] * 5, edge=False).offsets == [30, 31, 31, 31, 31]
+
+
+def test_heavy_step_outward_writes_no_record():
+    tracker = walk.Tracker(4, skip=True, edge=True)
+    tracker.history[(0, False)] = 31
+    tracker.read(["H01"])
+    assert tracker.history[(0, False)] == 31
+    assert tracker.direction[False] == 1
+    tracker = walk.Tracker(4, skip=True, edge=True)
+    tracker.history[(0, False)] = 30
+    tracker.read(["H01", "H01"])
+    assert tracker.history[(0, False)] == 30
+
+
+def test_heavy_step_outward_ignores_the_record():
+    read = edge_read(31, 1, ["H01"], record=5)
+    assert read.offsets == [31]
+    assert read.kind == walk.FINAL
+
+
+def test_heavy_step_inward_at_the_edge_rereads():
+    read = edge_read(31, 1, ["H10", "G10"])
+    assert read.offsets == [31, 30]
+    assert read.kinds == [walk.KEEP, walk.FINAL]
+
+
+def test_record_replaces_the_first_reread_at_the_edge():
+    assert edge_read(31, 1, ["F"] * 5, record=5).offsets == [31, 5, 29, 28, 27]
+    assert edge_read(30, 1, ["F"] * 5, record=10).offsets == [30, 10, 29, 28, 27]
+    assert edge_read(30, 1, ["F"] * 5, record=10, edge=False).offsets == [30, 10, 29, 31, 28]
+
+
+def test_walk_position_wraps_within_limit_15_at_the_edge():
+    read = edge_read(31, 1, ["F"] * 16, retry_limit=15)
+    assert read.offsets == [31, 30, 29, 28, 27, 26, 25, 24, 23, 30, 29, 28, 27, 26, 25, 24]
+    assert [decision.walk for decision in read.decisions][:9] == [2, 4, 6, 8, 10, 12, 14, 0, 2]
+    assert read.kind == walk.UNCORR
+    assert read.rereads == 15
+
+
+def test_entry_after_a_skip_beyond_the_edge_is_taken_when_it_repeats():
+    read = edge_read(31, -1, ["F", "H10", "F", "G10"])
+    assert read.offsets == [31, 30, 29, 29]
+    assert read.kinds == [walk.RETRY, walk.KEEP, walk.RETRY, walk.FINAL]
+    assert edge_read(31, -1, ["F", "H10", "F", "G10"], edge=False).offsets == [31, 30, 29, 31]
+
+
+def test_edge_reached_by_heavy_steps_is_sensed_again():
+    read = edge_read(28, 1, ["H01"] * 3 + ["F"] * 6, retry_limit=8)
+    assert read.offsets == [28, 29, 30, 31, 29, 27, 30, 26, 31]
+    assert read.kind == walk.KEPT
+
+
+# Sequences of the chip testbench's walk_edge run from release 1.4
+def test_chip_walk_edge_run():
+    tracker = walk.Tracker(retry_limit=15, skip=True, edge=True)
+    assert tracker.read(["H01"] * 14 + ["G01"], block=603).offsets == list(range(15))
+    assert tracker.read(["H01"] * 14 + ["G01"], block=603).offsets == list(range(14, 29))
+    assert tracker.read(["H01"] * 3 + ["G01"], block=603).offsets == [28, 29, 30, 31]
+    tracker.retry_limit = 2
+    read = tracker.read(["H10", "F", "F"], block=603)
+    assert (read.offsets, read.kind, read.rereads) == ([31, 30, 29], walk.KEPT, 2)
+    tracker.retry_limit = 3
+    read = tracker.read(["F", "H10", "F", "F"], block=603)
+    assert (read.offsets, read.kind, read.rereads) == ([31, 30, 29, 29], walk.KEPT, 3)
+    tracker.retry_limit = 15
+    read = tracker.read(["H01"], block=603)
+    assert (read.offsets, read.kind, read.rereads) == ([31], walk.FINAL, 0)
+    assert tracker.direction[False] == 1
+    read = tracker.read(["F"] * 3 + ["G01"], block=603)
+    assert (read.offsets, read.kind) == ([31, 30, 29, 28], walk.FINAL)
+
+
+@pytest.mark.parametrize("direction", [None, -1, 1])
+@pytest.mark.parametrize("limit", [1, 4, 15])
+def test_edge_rule_stays_in_range_with_no_more_sensings(direction, limit):
+    for first in range(walk.LOWEST, walk.HIGHEST + 1):
+        for lead in ([], ["H10"], ["H01"]):
+            decodes = lead + ["F"] * (limit + 1)
+            offsets = edge_read(first, direction, decodes, retry_limit=limit).offsets
+            assert all(walk.LOWEST <= offset <= walk.HIGHEST for offset in offsets)
+            assert len(offsets) <= len(edge_read(first, direction, decodes, retry_limit=limit, edge=False).offsets)
+
+            # Failures alone with a fixed direction never repeat the offset just sensed
+            if not lead:
+                assert all(offsets[index] != offsets[index - 1] for index in range(1, len(offsets))), (first, offsets)

@@ -12,16 +12,32 @@ case "$out" in
 esac
 mkdir -p "$out"
 
+# Choose the rule: skip (release 1.2, the default) or edge (release 1.4)
+rule=${WALK_RULE:-skip}
+case "$rule" in
+    skip) defines="" ;;
+    edge) defines="-DEDGE_RULE" ;;
+    *)
+        echo "walk: unknown WALK_RULE $rule (skip or edge)"
+        echo "WALK FAIL"
+        exit 1
+        ;;
+esac
+echo "walk: rule $rule"
+
 # Build the bench against the chosen tracker
 if [ ! -f "$source" ]; then
-    echo "walk: $source not found (run make walk-sources for the release 1.2 copy)"
+    echo "walk: $source not found (run make walk-sources for the release 1.2 copy, make edge-sources for 1.4)"
     echo "WALK FAIL"
     exit 1
 fi
 name=$(echo "$source" | sed 's|^\./||; s|[/.]|_|g')
+if [ "$rule" = edge ]; then
+    name=${name}_edge
+fi
 echo "walk: building tests/walk_tb.sv with $source"
 start=$(date +%s)
-if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style $defines \
     --top-module walk_tb --Mdir "$out/$name" -o walk_tb tests/walk_tb.sv "$source" \
     > "$out/$name.build.log" 2>&1; then
     echo "walk: build failed, see $out/$name.build.log"
@@ -34,11 +50,11 @@ echo "walk: built in $(($(date +%s) - start)) s"
 start=$(date +%s)
 "$out/$name/walk_tb" > "$out/$name.log" 2>&1
 echo "walk: ran in $(($(date +%s) - start)) s, log $out/$name.log"
-grep "^case \|^offsets \|^FIGURE" "$out/$name.log"
+grep "^rule: \|^case \|^offsets \|^FIGURE" "$out/$name.log"
 if grep -q "^WALK PASS" "$out/$name.log"; then
-    echo "WALK PASS ($source)"
+    echo "WALK PASS (rule $rule, $source)"
     exit 0
 fi
 grep "^WALK FAIL" "$out/$name.log" || echo "walk: no verdict in $out/$name.log"
-echo "WALK FAIL ($source)"
+echo "WALK FAIL (rule $rule, $source)"
 exit 1

@@ -39,6 +39,7 @@ module walk_tb;
     logic        requeue_valid;
     logic [5:0]  requeue_offset;
     logic        sweep_done;
+    logic        hist_wen;
 
     thr_track u_track (
         .clk                (clk),
@@ -78,7 +79,7 @@ module walk_tb;
         .reread_ready       (1'b1),
         .reread_data        (),
         .hist_men           (),
-        .hist_wen           (),
+        .hist_wen           (hist_wen),
         .hist_ren           (),
         .hist_addr          (),
         .hist_din           (),
@@ -97,6 +98,19 @@ module walk_tb;
     int cases_run = 0;
     int cases_failed = 0;
     int sensings_total = 0;
+
+    // Record writes and requeues of the case in progress
+    int writes_seen = 0;
+    int requeues_seen = 0;
+
+    always @(posedge clk) begin
+        if (hist_wen) begin
+            writes_seen++;
+        end
+        if (requeue_valid) begin
+            requeues_seen++;
+        end
+    end
 
     function automatic string offsets_text(int values[$]);
         string line = "";
@@ -175,6 +189,8 @@ module walk_tb;
         tag_walk    <= '0;
         tag_keep    <= 1'b0;
         sensed.push_back(first);
+        writes_seen = 0;
+        requeues_seen = 0;
         cases_run++;
         $display("case %s: page type %s, first offset %0d, retry_limit %0d", label, page[0] ? "upper" : "lower", first,
                  retry_limit);
@@ -251,8 +267,44 @@ module walk_tb;
         repeat (10) @(posedge clk);
     endtask
 
+`ifdef EDGE_RULE
+    // Check that the last copy ended FINAL with no reread, its reread count not incremented and no record written
+    task automatic check_edge_final(string label, int rereads);
+        int problems = 0;
+        if (decide_kind != FINAL || decide_reread) begin
+            $display("  last decision: %s, decide_reread %0d, expected FINAL and 0", kind_name(decide_kind), decide_reread);
+            problems++;
+        end
+        if (decide_rereads != 4'(rereads)) begin
+            $display("  last decision: decide_rereads %0d, expected %0d", decide_rereads, rereads);
+            problems++;
+        end
+        if (requeues_seen != rereads) begin
+            $display("  %0d requeues, expected %0d", requeues_seen, rereads);
+            problems++;
+        end
+        if (writes_seen != 0) begin
+            $display("  %0d history record writes, expected none", writes_seen);
+            problems++;
+        end
+        if (problems == 0) begin
+            $display("case %s, heavy copy at the edge: pass", label);
+        end else begin
+            $display("case %s, heavy copy at the edge: FAIL (%0d problems)", label, problems);
+            cases_failed++;
+        end
+    endtask
+`endif
+
     initial begin
+`ifdef EDGE_RULE
+        $display("rule: release 1.4, saturation edges");
+`else
+        $display("rule: release 1.2, skipped walk entries");
+`endif
+
         // Heavy at 0, then the copy at -1 fails and the first entry is skipped
+        // Edge rule: unchanged, no entry reaches an edge
         reset_tracker();
         retry_limit <= 4'd4;
         read_sector("a heavy step then failures", 2, 0, '{H10, F, F, G10}, '{0, -1, 1, -2},
@@ -261,17 +313,30 @@ module walk_tb;
         // Saturation edge at +31 with no direction known
         reset_tracker();
         retry_limit <= 4'd5;
+`ifdef EDGE_RULE
+        // Edge rule: changed, every entry beyond +31 is skipped, so the walk no longer returns to the edge
+        read_sector("b edge at +31", 2, 31, '{F, F, F, F, F, F}, '{31, 30, 29, 28, 27, 26},
+                    '{RETRY, RETRY, RETRY, RETRY, RETRY, UNCORR}, '{2, 4, 6, 8, 10, 10});
+`else
         read_sector("b edge at +31", 2, 31, '{F, F, F, F, F, F}, '{31, 30, 31, 29, 31, 28},
                     '{RETRY, RETRY, RETRY, RETRY, RETRY, UNCORR}, '{2, 3, 4, 5, 6, 6});
+`endif
 
         // Edge at -32 after a good decode of the page type sets the direction down
         reset_tracker();
         retry_limit <= 4'd4;
         read_sector("c direction down", 4, 0, '{G10}, '{0}, '{FINAL}, '{0});
+`ifdef EDGE_RULE
+        // Edge rule: changed, every entry beyond -32 is skipped, so the walk no longer returns to the edge
+        read_sector("c edge at -32", 6, -32, '{F, F, F, F, F}, '{-32, -31, -30, -29, -28},
+                    '{RETRY, RETRY, RETRY, RETRY, UNCORR}, '{2, 4, 6, 8, 8});
+`else
         read_sector("c edge at -32", 6, -32, '{F, F, F, F, F}, '{-32, -31, -32, -30, -32},
                     '{RETRY, RETRY, RETRY, RETRY, UNCORR}, '{2, 3, 4, 5, 5});
+`endif
 
         // First sensing fails, so the first entry is sensed, in each page type
+        // Edge rule: unchanged, no entry reaches an edge
         reset_tracker();
         retry_limit <= 4'd4;
         read_sector("d direction down", 8, 0, '{G10}, '{0}, '{FINAL}, '{0});
@@ -279,29 +344,49 @@ module walk_tb;
         read_sector("d lower page, direction down", 10, 0, '{F, G10}, '{0, -1}, '{RETRY, FINAL}, '{1, 1});
 
         // Retry limit, where a skip costs no reread
+        // Edge rule: the limit 3 and limit 1 cases are unchanged, the limit 2 case at +31 changes as case b
         reset_tracker();
         retry_limit <= 4'd3;
         read_sector("e limit 3 after a KEEP copy", 2, 0, '{H10, F, F, F}, '{0, -1, 1, -2},
                     '{KEEP, RETRY, RETRY, KEPT}, '{0, 2, 3, 3});
         reset_tracker();
         retry_limit <= 4'd2;
+`ifdef EDGE_RULE
+        read_sector("e limit 2 at +31", 3, 31, '{F, F, F}, '{31, 30, 29}, '{RETRY, RETRY, UNCORR}, '{2, 4, 4});
+`else
         read_sector("e limit 2 at +31", 3, 31, '{F, F, F}, '{31, 30, 31}, '{RETRY, RETRY, UNCORR}, '{2, 3, 3});
+`endif
         retry_limit <= 4'd1;
         read_sector("e limit 1 heavy twice", 4, 0, '{H10, H10}, '{0, -1}, '{KEEP, FINAL}, '{0, 0});
 
         // Walk position wraps after the sixteenth entry
         reset_tracker();
         retry_limit <= 4'd15;
+`ifdef EDGE_RULE
+        // Edge rule: changed, two entries are used for each failure, so the position wraps after the sensing at 23
+        read_sector("f wrap at +31", 2, 31, '{F, F, F, F, F, F, F, F, F, F, F, F, F, F, F, F},
+                    '{31, 30, 29, 28, 27, 26, 25, 24, 23, 30, 29, 28, 27, 26, 25, 24},
+                    '{RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY,
+                      RETRY, UNCORR},
+                    '{2, 4, 6, 8, 10, 12, 14, 0, 2, 4, 6, 8, 10, 12, 14, 14});
+`else
         read_sector("f wrap at +31", 2, 31, '{F, F, F, F, F, F, F, F, F, F, F, F, F, F, F, F},
                     '{31, 30, 31, 29, 31, 28, 31, 27, 31, 26, 31, 25, 31, 24, 31, 23},
                     '{RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY, RETRY,
                       RETRY, UNCORR},
                     '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 0, 0});
+`endif
 
         // Heavy step outward at the edge rereads the same offset, then the first entry is skipped
         reset_tracker();
         retry_limit <= 4'd4;
+`ifdef EDGE_RULE
+        // Edge rule: changed, the heavy copy at +31 stepping up ends FINAL without a reread
+        read_sector("g heavy at +31 stepping up", 2, 31, '{H01}, '{31}, '{FINAL}, '{0});
+        check_edge_final("g heavy at +31 stepping up", 0);
+`else
         read_sector("g heavy at +31 stepping up", 2, 31, '{H01, F, G01}, '{31, 31, 30}, '{KEEP, RETRY, FINAL}, '{0, 2, 2});
+`endif
 
         // History record's offset replaces the first reread after a skip, and the skipped entry counts
         // The record of block 40 sits in bank 0, lower half: offset 5 for lower pages, valid.
@@ -309,9 +394,85 @@ module walk_tb;
         retry_limit <= 4'd4;
         hist_word[5:0] <= 6'd5;
         hist_word[12]  <= 1'b1;
+`ifdef EDGE_RULE
+        // Edge rule: changed, +33 is skipped after the sensing at 5, so the walk goes on to 29 and 28
+        read_sector("h stored offset after a skip at +31", 2, 31, '{F, F, F, G01}, '{31, 5, 29, 28},
+                    '{RETRY, RETRY, RETRY, FINAL}, '{2, 4, 6, 6});
+`else
         read_sector("h stored offset after a skip at +31", 2, 31, '{F, F, F, G01}, '{31, 5, 31, 29},
                     '{RETRY, RETRY, RETRY, FINAL}, '{2, 3, 4, 4});
+`endif
         hist_word <= '0;
+
+`ifdef EDGE_RULE
+        // Failures at both edges with each direction
+        reset_tracker();
+        retry_limit <= 4'd4;
+        read_sector("i direction up", 4, 0, '{G01}, '{0}, '{FINAL}, '{0});
+        read_sector("i +31, d = +1", 2, 31, '{F, F, F, F, F}, '{31, 30, 29, 28, 27},
+                    '{RETRY, RETRY, RETRY, RETRY, UNCORR}, '{2, 4, 6, 8, 8});
+        read_sector("i -32, d = +1", 6, -32, '{F, F, F, F, F}, '{-32, -31, -30, -29, -28},
+                    '{RETRY, RETRY, RETRY, RETRY, UNCORR}, '{1, 3, 5, 7, 7});
+        read_sector("i 30, d = +1", 8, 30, '{F, F, F, F, F}, '{30, 31, 29, 28, 27},
+                    '{RETRY, RETRY, RETRY, RETRY, UNCORR}, '{1, 2, 4, 6, 6});
+        read_sector("i direction down", 4, 0, '{G10}, '{0}, '{FINAL}, '{0});
+        read_sector("i +31, d = -1", 2, 31, '{F, F, F, F, F}, '{31, 30, 29, 28, 27},
+                    '{RETRY, RETRY, RETRY, RETRY, UNCORR}, '{1, 3, 5, 7, 7});
+        read_sector("i -32, d = -1", 6, -32, '{F, F, F, F, F}, '{-32, -31, -30, -29, -28},
+                    '{RETRY, RETRY, RETRY, RETRY, UNCORR}, '{2, 4, 6, 8, 8});
+        read_sector("i 30, d = -1", 8, 30, '{F, F, F, F, F}, '{30, 29, 31, 28, 27},
+                    '{RETRY, RETRY, RETRY, RETRY, UNCORR}, '{1, 2, 3, 5, 5});
+
+        // History record at the first reread near the edge, d = +1
+        // Block 40's record gives 5, then 10, for lower pages.
+        reset_tracker();
+        retry_limit <= 4'd4;
+        read_sector("j direction up", 4, 0, '{G01}, '{0}, '{FINAL}, '{0});
+        hist_word[5:0] <= 6'd5;
+        hist_word[12]  <= 1'b1;
+        read_sector("j +31, record 5", 2, 31, '{F, F, F, F, F}, '{31, 5, 29, 28, 27},
+                    '{RETRY, RETRY, RETRY, RETRY, UNCORR}, '{2, 4, 6, 8, 8});
+        hist_word[5:0] <= 6'd10;
+        read_sector("j 30, record 10", 2, 30, '{F, F, F, F, F}, '{30, 10, 29, 28, 27},
+                    '{RETRY, RETRY, RETRY, RETRY, UNCORR}, '{1, 2, 4, 6, 6});
+
+        // Heavy step outward at the edge, also where the record would give the first reread
+        reset_tracker();
+        retry_limit <= 4'd4;
+        read_sector("k heavy at +31 stepping up, record 10", 2, 31, '{H01}, '{31}, '{FINAL}, '{0});
+        check_edge_final("k heavy at +31 stepping up, record 10", 0);
+        hist_word <= '0;
+        read_sector("k heavy at -32 stepping down", 4, -32, '{H10}, '{-32}, '{FINAL}, '{0});
+        check_edge_final("k heavy at -32 stepping down", 0);
+        read_sector("k heavy at -32 stepping down, upper page", 3, -32, '{H10}, '{-32}, '{FINAL}, '{0});
+        check_edge_final("k heavy at -32 stepping down, upper page", 0);
+        read_sector("k KEEP at 30, then heavy at +31 stepping up", 6, 30, '{H01, H01}, '{30, 31}, '{KEEP, FINAL}, '{0, 0});
+        check_edge_final("k KEEP at 30, then heavy at +31 stepping up", 1);
+
+        // Step away from the edge where both entries must be skipped
+        reset_tracker();
+        retry_limit <= 4'd4;
+        read_sector("l +31, heavy step down, failure", 2, 31, '{H10, F, G10}, '{31, 30, 29}, '{KEEP, RETRY, FINAL},
+                    '{0, 2, 2});
+        read_sector("l -32, heavy step up, failure", 4, -32, '{H01, F, G01}, '{-32, -31, -30}, '{KEEP, RETRY, FINAL},
+                    '{0, 2, 2});
+        read_sector("l 30, d = +1, heavy step down after two failures", 6, 30, '{F, F, H10, F, G10},
+                    '{30, 31, 29, 28, 27}, '{RETRY, RETRY, KEEP, RETRY, FINAL}, '{1, 2, 2, 4, 4});
+
+        // Entry after one skipped beyond the edge is taken although it repeats the offset just sensed
+        reset_tracker();
+        retry_limit <= 4'd4;
+        read_sector("m direction down", 4, 0, '{G10}, '{0}, '{FINAL}, '{0});
+        read_sector("m +31, d = -1, heavy step down to the next entry", 2, 31, '{F, H10, F, G10}, '{31, 30, 29, 29},
+                    '{RETRY, KEEP, RETRY, FINAL}, '{1, 1, 3, 3});
+
+        // Edge reached by heavy steps is sensed again by the walk entry that lands on it
+        reset_tracker();
+        retry_limit <= 4'd8;
+        read_sector("n heavy steps up to +31, then failures", 2, 28, '{H01, H01, H01, F, F, F, F, F, F},
+                    '{28, 29, 30, 31, 29, 27, 30, 26, 31}, '{KEEP, KEEP, KEEP, RETRY, RETRY, RETRY, RETRY, RETRY, KEPT},
+                    '{0, 0, 0, 1, 2, 3, 4, 5, 5});
+`endif
 
         // Verdict on the whole
         $display("FIGURE walk_cases %0d", cases_run);
