@@ -17,7 +17,8 @@ cd "$(dirname "$0")/.."
 mkdir -p "$out"
 
 # Check the inputs
-tb=${BUILD:-build}/walk/tb
+# The bench of release 1.2 unless WALK_SOURCES names another patched copy
+tb=${WALK_SOURCES:-${BUILD:-build}/walk}/tb
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 bench=($tb/bch_ref.sv $tb/bench_pkg.sv $tb/scoreboard_pkg.sv $tb/nand_model.sv $tb/host_model.sv $tb/ring_model.sv
   $tb/oatmeal_tb.sv)
