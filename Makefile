@@ -60,8 +60,17 @@ EDGE_PATCHES := $(WALK_PATCHES) eco/edge_rtl.patch eco/edge_tb.patch
 EDGE_RTL_FILES := $(patsubst rtl/%,$(EDGE_DIR)/rtl/%,$(RTL_FILES))
 $(eval $(call patched_sources,edge,$(EDGE_DIR),$(EDGE_PATCHES)))
 
-.PHONY: edge-sources
+.PHONY: edge-sources edge-tests mask-selftest
 edge-sources: $(EDGE_DIR)/sources.txt
+
+# Directed edge cases on the twice-patched tracker, then its bench's edge, walk and retry runs
+edge-tests: edge-sources
+	WALK_RULE=edge bash tests/walk_run.sh $(EDGE_DIR)/rtl/thr_track.sv
+	bash $(EDGE_DIR)/tb/run.sh walk_edge walk retry
+
+# Self-test of the mask list on its own small layouts
+mask-selftest:
+	bash tests/mask_list_selftest.sh
 
 # Directed walk tests on the patched RTL, then the patched bench's retry run, which holds the walk cases
 walk-tests: walk-sources

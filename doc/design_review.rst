@@ -472,3 +472,108 @@ carries the fixes below.
        ``spare_<island>_<cell>_<index>``, the self-test removes the island
        nearest the core's centre, and a figure past 0.1 ns or 1% is a miss.
      - ``tests/spare_selftest.sh``
+
+Release 1.4 edge rule and ECO plan
+----------------------------------
+
+Release 1.4 adds rules at the saturation edges and makes the change as a
+metal-only ECO of release 1.3's layout with its spare cells. A fresh reader
+with the requirements, the interface's read-tracking text and the plan's
+section "Release 1.4: metal-only ECO of the walk at the edges" alone reviewed
+them before the ECO stage was written (E1 to E10). The reader worked every
+row and example of the interface's table by hand and found them to follow
+the rule. The text and the plan carry the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The room's edge term took ``heavy``, which settles 1.0 ns after
+       ``!under_limit``, through three gates, so its estimate of +0.7 ns was
+       about +0.25 ns, below the plan's own 0.40 ns.
+     - high
+     - The term is built from ``tag_current`` and the failed flag, which
+       settle early, and the step's direction chooses it last through a mux.
+       A good decode ends ``FINAL`` without a reread with or without room, so
+       no ``heavy`` is needed. The estimate was replaced by the ECO stage's
+       timing.
+     - ``edge_timing.rpt`` of the ECO stage, and equivalence
+   * - E2
+     - The net names of the change hold only for a 1.3 rebuilt exactly as
+       released.
+     - high
+     - The release run records the rebuilt final DEF's checksum against
+       r19's, and ``flow/edge_points.py`` stops the build unless the change
+       makes every tracker register of the rebuilt netlist match the
+       synthesized 1.4 RTL. Stored hashes of 1.3's masks were not added: the
+       mask list compares with the rebuilt GDS.
+     - the release run's checksums and ``edge_points.txt``
+   * - E3
+     - A ``d`` reversed by another sector can make the walk step away from
+       an edge that it never sensed (first sensing at 30, ``d = -1`` then
+       +1: 30, 29, 28, ...).
+     - medium
+     - Listed in the interface with its example. Not measured with
+       interleaved traffic.
+     - ``tests/test_model.py``
+   * - E4
+     - The step away must not act on a heavy decode, and the ``d`` that it
+       uses was not defined.
+     - medium
+     - The interface states that the rules apply to failed decodes only and
+       use the ``d`` of the moment. In the netlist the heavy branch keeps
+       priority.
+     - ``tests/walk_tb.sv`` under ``EDGE_RULE`` and equivalence
+   * - E5
+     - "Gates behind a register" is no hold argument, and hold repair by
+       spares would not show in the census.
+     - medium
+     - The stage times hold at both corners before and after the change
+       (+0.103 ns at the fast corner in both). A repair would use spare
+       inverter pairs, counted beside the census.
+     - ``edge_timing.rpt`` and sign-off's slack items
+   * - E6
+     - Rerouting every touched net, tie nets included, and an undefined
+       changed region for fill.
+     - medium
+     - The region is the box of every bound spare and rerouted wire, grown
+       by 5 um, and the fill step stops if a metal differs from 1.3's
+       outside it. The spares used lie near the tracker, far from the
+       strobe.
+     - fill step and DRC of the release run
+   * - E7
+     - The frozen keep list and the mask list did not name every mask that
+       must stay.
+     - medium
+     - ``base_layers`` holds every cell, orientation and fill; the mask list
+       prints each changed layer and fails on any layer below Metal1 and on
+       the seal ring, and the fill step fails on a changed TopMetal1 or
+       TopMetal2.
+     - the mask list and frozen check of the release run
+   * - E8
+     - Antenna repair adds diodes by default.
+     - low
+     - The router cures antennas with metal bridges only, and repair uses
+       jumpers alone; the stage stops on any added cell.
+     - ``edge_eco.log`` (antenna count) and sign-off's antenna check
+   * - E9
+     - The patch table named two of ``_02686_``'s three loads and miscounted
+       the nets read.
+     - low
+     - The table names every moved pin and its function, and the nets read.
+     - equivalence and ``tests/walk_tb.sv`` (W9 cases check the walk step and
+       the reread count)
+   * - E10
+     - Wording: "one step away" read as 30; the row ``+31 H+ G`` has no G;
+       the wrap's edge repeat from 30 at retry limit 10 and more was not
+       listed.
+     - low
+     - Reworded, the row shows H+ on every copy, and the wrap's edge repeat
+       is listed.
+     - ``tests/test_model.py`` (wrap cases)

@@ -179,8 +179,8 @@ offset just sensed again.
 
 The skip is decided when the failed decode ends, from the entry at the walk
 position and the page type's ``d`` at that moment. Two successive entries
-with the same ``d`` always differ, even when saturated, so at most one entry
-is skipped for each failed decode. A walk entry mostly equals the offset just
+with the same ``d`` always differ, even when saturated, so in release 1.2 at
+most one entry is skipped for each failed decode. A walk entry mostly equals the offset just
 sensed after a heavy step, at a first sensing on a saturation edge, and after
 a first reread taken from the history record. Because ``d`` is shared by every
 sector of the page type, a decode of another sector can also reverse ``d``
@@ -196,7 +196,8 @@ the offset just sensed. Examples with ``d = -1``:
 A skip senses nothing, so it costs no reread: the reread count in the status
 word and the retry limit count sensings only, and a sector gets as many
 sensings as in release 1.1 for the same retry limit, each at a walk entry one
-further on where an entry was skipped. With skips the walk position can pass
+further on where an entry was skipped. From release 1.4 a heavy copy at an
+edge can end a sector earlier (see below). With skips the walk position can pass
 the sixteenth entry within the largest retry limit, and it then starts again
 at ``+d``.
 
@@ -225,9 +226,12 @@ saturation. Entries on one side grow by one step, so the first entry that
 reaches an edge lands on it exactly and is sensed, and every later entry on
 that side is skipped. When the entry is skipped because it equals the offset
 just sensed and the next entry lies beyond an edge, the sector is reread one
-step away from that edge instead, at the offset just sensed minus 1 for +31
-and plus 1 for -32. In every case the walk position moves on by two after a
-skip, so at most two entries are passed for each failed decode.
+step further from that edge than the offset just sensed instead: the offset
+just sensed minus 1 for +31, plus 1 for -32. In every case the walk position
+moves on by two after a skip, so at most two entries are passed for each
+failed decode. These rules apply to failed decodes only, and like the skip
+they use the ``d`` of the moment, before the failed decode (which never
+changes ``d``).
 
 A heavy decode whose step points outward from the edge that it already sits
 on (a step of +1 at +31, or -1 at -32) ends without a reread. Its copy is sent
@@ -253,7 +257,7 @@ first    ``d``   decodes                     release 1.2              release 1.
 +31      either  H- F G                      +31 30 +31               +31 30 29
 -32      either  H+ F G                      -32 -31 -32              -32 -31 -30
 30       +1      F F H- F G                  30 +31 29 28 +31         30 +31 29 28 27
-+31      either  H+ G                        +31 +31 +31 ... (limit)  +31 (``FINAL``)
++31      either  H+ on every copy            +31 +31 +31 +31 +31      +31 (``FINAL``)
 30       +1      H+ H+                       30 +31 +31 ...           30 +31 (``FINAL``)
 =======  ======  ==========================  =======================  =======================
 
@@ -274,10 +278,12 @@ steps outward ends without a reread even where the record would have given the
 first reread another offset.
 
 The walk position still wraps after the sixteenth entry, and with two entries
-used for each failed decode it wraps within retry limit 15. From +31 with
-``d = +1`` and every decode failed, the sector is sensed at +31, 30, 29, ...,
-24, 23, then the position wraps and the walk senses 30, 29, ... again. Those
-offsets are not at an edge, and the repeat after a wrap is as in release 1.2.
+used for each failed decode it wraps sooner. From +31 with ``d = +1`` and
+every decode failed, retry limit 15, the sector is sensed at +31, 30, 29,
+..., 24, 23, then the position wraps and the walk senses 30, 29, ... again.
+A wrap can also sense an edge offset again: from 30 with ``d = +1`` and every
+decode failed, the tenth reread senses +31 a second time, so the edge repeat
+remains for retry limits of 10 and more.
 
 The entry that follows an entry skipped beyond an edge is taken even when it
 equals the offset just sensed. This happens where a heavy decode stepped the
@@ -285,6 +291,14 @@ sector onto it: first sensing at +31 with ``d = -1``, a failure, a heavy
 decode at 30 that steps down and another failure give +31, 30, 29, 29
 (release 1.2 sensed +31, 30, 29, +31). The repeat is not at an edge, and
 release 1.4 has no more sensings than release 1.2 for the same decodes.
+
+Because ``d`` is shared by the page type, a decode of another sector can
+reverse it between two failed decodes of this one, and the walk can then step
+away from an edge that it never sensed. With a first sensing at 30 and
+``d = -1`` the sector senses 29; if ``d`` then turns to +1, the next entry
+(29) equals the offset just sensed and the one after (+32) lies beyond the
+edge, so the sector steps to 28, and so on, while release 1.2 would have
+sensed +31.
 
 The rules know only the tag and ``d``, not every offset that the sector has
 sensed. An edge offset that a heavy step reached is sensed again by the walk

@@ -680,8 +680,9 @@ sector needs a new bit:
 - a walk entry beyond an edge before saturation is skipped like one equal
   to the offset just sensed (W6);
 - where the entry equals the offset just sensed and the next lies beyond an
-  edge, ``hold_target`` takes the offset just sensed stepped one away from the
-  edge instead of the next entry (W6).
+  edge, ``hold_target`` takes the offset just sensed stepped one further from
+  that edge instead of the next entry (W6). Only a failed decode with room
+  for a reread loads ``hold_target`` this way.
 
 The path from the final counts to the queued reread keeps its seven cycles,
 because every change sits in the cycle that already decides and loads
@@ -721,42 +722,64 @@ RTL. With the change of ``eco/edge_gates.txt`` applied, none differ. The
 equivalence check of the ECO's final netlist against the synthesized 1.4 RTL
 is the proof.
 
-===========  =====================================  ===========================
-net of 1.3   signal                                 change
-===========  =====================================  ===========================
-``_02686_``  ``!under_limit``                       its three loads take
-                                                    ``!reread_room``
-``_08938_``  ``!(walk_offset == tag_current)``      its two loads, the select
-                                                    of ``hold_target``'s data
-                                                    and of the walk step, take
-                                                    ``!walk_skip``
-``_09518_``  ``hold_target[0]`` data, to            the register takes a mux
-to           ``_09556_`` for bit 5                  of it and the step away
-``_09556_``
-===========  =====================================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
 
-The new logic reads ten more nets of 1.3 (``heavy``, the walk and next
-entries' saturation flags, the heavy step's saturation terms, ``reread_now``
-and ``tag_current``). No start cell loses its last load, so no logic is left
-unused, no cell's output is cut and no input floats.
+   * - pins of 1.3
+     - net and signal
+     - new net
+   * - ``_38049_/A`` (reread_now), ``_42975_/B`` (status kind),
+       ``_48227_/A_N`` (keep)
+     - ``_02686_``, ``!under_limit``
+     - ``!reread_room``: ``!under_limit``, or a decode that did not fail at
+       +31 stepping up or at -32 stepping down
+   * - ``_44296_/B``, ``_44317_/B_N`` (selects of the next and the walk
+       entry, and the walk step)
+     - ``_08938_``, ``!(walk_offset == tag_current)``
+     - ``!walk_skip``, also false beyond an edge
+   * - ``_44235_/C``, ``_44240_/A``, ``_44880_/A`` (heavy step of
+       ``hold_target``)
+     - ``_08877_``, ``!step_down``
+     - for a failed decode, ``!(next entry above +31)``
+   * - ``_44316_/A2``, ``_44323_/B1``, ``_44325_/A2`` (heavy branch of
+       ``hold_target``)
+     - ``_08887_``, ``heavy``
+     - ``heavy``, or the step away
+   * - ``_44316_/B1``, ``_44319_/A``, ``_44911_/A1`` (next entry of
+       ``hold_target``)
+     - ``_08939_``, the next entry's select
+     - the select without the step away
+
+The moved pins of the last three rows reach ``hold_target`` alone, so
+``decide_walk`` still counts the skip and ``direction_down`` still takes the
+real step. A good decode has no reread and a ``FINAL`` kind with or without
+room, so the room's edge term needs no ``heavy``, only the failed flag. The
+new logic also reads ``tag_current``, the failed flag, ``_08917_`` and
+``_08920_`` (the walk entry beyond +31 or -32), and ``_08958_`` and ``_08961_``
+(the next entry beyond -32 or +31). Every start net keeps at least one load,
+so no logic is left unused, no cell's output is cut and no input floats.
 
 Mapping and binding
 ^^^^^^^^^^^^^^^^^^^
 
-The change is 32 spare gates: the heavy step out of the edge (five gates),
-the skip beyond an edge (two), the case for the step away (four and a
-``buf_4`` that drives the six mux selects), tag_current plus or minus one
-(14), and six muxes ahead of ``hold_target``. ``flow/edge_bind.py`` aims each
-gate at the mean of its fixed pins (a start net's driver, a moved pin) and of
-its bound neighbours, and binds it to the nearest free spare of its kind, the
-gates with most fixed pins first, in 20 rounds. The table gives the free
-spares within 300 um of the gates, island by island, with used/free where a
-gate is bound, and the gates by function.
+The change is 23 spare gates and 14 moved pins: the edge term of the room
+(15 gates, tag_current at +31 or -32 from early AND trees, chosen last by the
+step's direction through a mux), the skip beyond an edge (two), and the step
+away (six). The step away reuses ``hold_target``'s heavy branch, which already
+adds or takes one from ``tag_current``: for a failed decode its direction is
+the next entry's edge, and the branch is chosen in place of the next entry.
+``flow/edge_bind.py`` aims each gate at the mean of its fixed pins (a start
+net's driver, and three times each register or start pin that it drives) and
+of its bound neighbours (twice), and binds it to the nearest free spare of
+its kind, the gates with most fixed pins first, in 20 rounds. The table gives
+the free spares within 300 um of the gates, island by island, with used/free
+where a gate is bound, and the gates by function.
 
 .. include:: edge_spares.inc
 
-The ECO stage binds by the same rule from the routed database and writes the
-binding into its change list. Each bound spare's inputs are taken off its tie
+The ECO stage reads this binding, made from 1.3's final DEF, and writes it
+into its change list. Each bound spare's inputs are taken off its tie
 net, which keeps its other loads. No spare flip-flop is used, so no clock pin
 joins a tree, and the frozen check keeps ``clock_tree``.
 
@@ -764,25 +787,30 @@ Estimated timing
 ^^^^^^^^^^^^^^^^
 
 At the slow corner in r19, ``hold_target``'s data settle at 8.6 to 8.9 ns
-against a required time of 11.1 ns (slack +2.25 to +2.52), the skip select
-(``_08938_``) at 7.8 ns, ``heavy`` at 6.4 ns and ``!under_limit`` at 5.4 ns.
-With 0.2 to 0.3 ns a gate and about 0.1 ns for each 100 um of a spare's
-wire:
+against a required time of about 11.1 ns (slack +2.2 to +2.5), the skip
+select (``_08938_``) at 7.8 ns, ``heavy`` at 6.4 ns and ``!under_limit`` at
+5.4 ns. Two earlier mappings were tried on the routed layout with the stage
+below, and both failed setup at the slow corner: a separate tag_current plus
+or minus one with six muxes ahead of ``hold_target`` (42 gates on 10 islands,
+-1.15 ns, then -1.52 ns with a ``buf_4`` on the direction), because its chain
+of eight gates hopped between islands 170 to 340 um apart with 0.4 to 1.0 ns
+a hop. The mapping above puts three gates on the skip's path, all in island
+77, 85 um from the tracker, and the ECO stage's timing of it reads:
 
-===============================================  ==========  =============
-path                                             added, ns   slack, ns
-===============================================  ==========  =============
-skip select to ``hold_target`` (two gates, mux)  about 1.0   about +1.2
-step-away select, ``buf_4``, mux select          about 1.6   about +1.5
-``reread_room`` to ``decide_walk`` and kind      about 1.5   about +0.7
-===============================================  ==========  =============
+===============================================  ==============  ===============
+path at the slow corner                          before, ns      after, ns
+===============================================  ==============  ===============
+worst of func, flow's extraction, NAND windows   +1.248          +0.503
+excluded
+worst at ``hold_target`` and ``decide_*``        +2.188          +0.364 to +0.50
+===============================================  ==============  ===============
 
-The last path runs from ``heavy`` through three gates to the loads of
-``_02686_``, whose worst slack in r19 is +2.19 ns. No path falls within
-0.1 ns of r19's worst slack (+0.502 ns). Hold is not at risk, because every
-new path adds gates behind a register. The stage times both corners before
-and after the change, and any setup or hold repair uses spares only
-(``buf_4`` and inverter pairs), bound the same way.
+The tracker's paths become the flow's worst, about 0.14 ns above the 0.40 ns
+that sign-off's +0.502 ns (r19) less 0.1 ns allows, so sign-off decides the
+target. Hold: ``tag_current`` reaches ``hold_target`` through at least the
+existing heavy-step gates, and the stage reads +0.103 ns at the fast corner,
+unchanged. A hold miss would be repaired with spare inverter pairs, counted
+beside the census's 60, never by new cells.
 
 ECO stage
 ^^^^^^^^^
@@ -790,11 +818,20 @@ ECO stage
 ``flow/edge_eco.tcl`` works on a copy of 1.3's final database. It binds the
 gates, cuts their inputs from the tie nets, connects them, destroys the wires
 of every net whose pins changed and routes them again incrementally, by metal
-and vias. Antennas are cleared by layer changes only, since a diode is a new
-cell. The stage stops if any cell is added, removed, moved, turned or
+and vias. Antennas are cleared by metal bridges only (the router's bridge
+mode, and repair by jumpers alone), since a diode or repeater is a new cell;
+the target is none left. The changed region for fill is the box of every
+bound spare and of every rerouted net's wire, grown by 5 um, and the fill
+step stops if a metal shape differs from 1.3's outside it. The stage stops if any cell is added, removed, moved, turned or
 changed. Fill is drawn again on the metal layers of the changed region only,
 with 1.3's fill kept elsewhere, and every layer below Metal1 (fill included)
 stays 1.3's. Then 1.3's export, stream and views run on 1.4's database.
+
+The stage runs on 1.3's final database rebuilt by make, whose final DEF's
+checksum is recorded against r19's. Before it, ``flow/edge_points.py`` checks
+the change against the rebuilt netlist, and stops the build if any tracker
+register differs from the synthesized 1.4 RTL, so a net name that no longer
+carries its signal is caught.
 
 Sign-off and checks
 ^^^^^^^^^^^^^^^^^^^

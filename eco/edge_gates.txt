@@ -1,16 +1,28 @@
 # Netlist change of release 1.4 on release 1.3's layout, in spare cells only
 # gate NAME CELL PIN=NET ...: a spare of that cell, bound by the ECO stage, with its pins joined to the nets
 # move INSTANCE PIN NET: a pin of the start netlist moved to another net
-# Start nets: _02686_ !under_limit, _08884_ !(tag_current[3:0] all ones and a step up), _08886_ heavy step
-# below -32, _08887_ heavy, _08917_ walk entry above +31, _08920_ !(walk entry below -32), _08938_ !(walk
-# entry equal to tag_current), _08958_ next entry below -32, _08961_ !(next entry above +31), _09455_
-# !tag_current[0], _09518_ to _09556_ hold_target's data pins, net36915 reread_now.
+# Start nets: _02686_ !under_limit, _08877_ !step_down, _08887_ heavy, _08917_ walk entry above +31,
+# _08920_ !(walk entry below -32), _08938_ !(walk entry equal to tag_current), _08939_ the next entry's
+# select (!heavy and the skip), _08958_ next entry below -32, _08961_ !(next entry above +31).
 
-# Heavy step out of the edge: no room for a reread
-gate out_high     sg13g2_nor2_1   A=_08884_ B=u_core.u_dec.tag_current[5] Y=eco_edge_out_high
-gate out_any      sg13g2_a21oi_1  A1=eco_edge_out_high A2=u_core.u_dec.tag_current[4] B1=_08886_ Y=eco_edge_inward
-gate out_heavy    sg13g2_nor2b_1  A=eco_edge_inward B_N=_08887_ Y=eco_edge_heavy_out
-gate room         sg13g2_nor2_1   A=_02686_ B=eco_edge_heavy_out Y=eco_edge_room
+# A decode that did not fail at +31 stepping up or at -32 stepping down: no room for a reread
+# The sum is built from tag_current and the failed flag, which settle early, and the step direction
+# selects it last, so that the room follows under_limit by a mux and two gates. A good decode has no
+# reread and a FINAL kind with or without room, so the term needs no heavy.
+gate low_ones_n   sg13g2_nand2_1  A=u_core.u_dec.tag_current[0] B=u_core.u_dec.tag_current[1] Y=eco_edge_low_ones_n
+gate mid_ones_n   sg13g2_nand2_1  A=u_core.u_dec.tag_current[2] B=u_core.u_dec.tag_current[3] Y=eco_edge_mid_ones_n
+gate ones4        sg13g2_nor2_1   A=eco_edge_low_ones_n B=eco_edge_mid_ones_n Y=eco_edge_ones4
+gate top_ok       sg13g2_nor2_1   A=u_core.u_dec.tag_current[5] B=u_core.u_chien.failed Y=eco_edge_top_ok
+gate top_n        sg13g2_nand2_1  A=eco_edge_top_ok B=u_core.u_dec.tag_current[4] Y=eco_edge_top_n
+gate at_top       sg13g2_nor2b_1  A=eco_edge_top_n B_N=eco_edge_ones4 Y=eco_edge_at_top
+gate low_zeros    sg13g2_nor2_1   A=u_core.u_dec.tag_current[0] B=u_core.u_dec.tag_current[1] Y=eco_edge_low_zeros
+gate mid_zeros    sg13g2_nor2_1   A=u_core.u_dec.tag_current[2] B=u_core.u_dec.tag_current[3] Y=eco_edge_mid_zeros
+gate zeros4_n     sg13g2_nand2_1  A=eco_edge_low_zeros B=eco_edge_mid_zeros Y=eco_edge_zeros4_n
+gate sign_only    sg13g2_nor2b_1  A=u_core.u_dec.tag_current[4] B_N=u_core.u_dec.tag_current[5] Y=eco_edge_sign_only
+gate bottom_ok    sg13g2_nor2b_1  A=u_core.u_chien.failed B_N=eco_edge_sign_only Y=eco_edge_bottom_ok
+gate at_bottom    sg13g2_nor2b_1  A=eco_edge_zeros4_n B_N=eco_edge_bottom_ok Y=eco_edge_at_bottom
+gate at_edge      sg13g2_mux2_1   A0=eco_edge_at_bottom A1=eco_edge_at_top S=_08877_ X=eco_edge_at_edge
+gate room         sg13g2_nor2_1   A=_02686_ B=eco_edge_at_edge Y=eco_edge_room
 gate room_n       sg13g2_inv_1    A=eco_edge_room Y=eco_edge_room_n
 move _38049_ A eco_edge_room_n
 move _42975_ B eco_edge_room_n
@@ -22,39 +34,24 @@ gate skip_n       sg13g2_nor2_1   A=eco_edge_skip_low B=_08917_ Y=eco_edge_skip_
 move _44296_ B eco_edge_skip_n
 move _44317_ B_N eco_edge_skip_n
 
-# A failed decode's reread with the entry equal to tag_current and the next one beyond an edge
-gate light        sg13g2_nor2b_1  A=_08887_ B_N=net36915 Y=eco_edge_light
+# A failed decode whose entry equals tag_current and whose next entry lies beyond an edge takes the
+# heavy step's offset, with the step turned away from that edge
+# The heavy branch of hold_target's data already adds or takes one from tag_current and saturates. For a
+# failed decode its direction follows the next entry's edge, and the branch is chosen; the next entry's
+# select is dropped there. Every net moved here reaches hold_target alone, so decide_walk still counts
+# the skip, and the direction register takes no step from a failed decode.
 gate next_inside  sg13g2_nor2b_1  A=_08958_ B_N=_08961_ Y=eco_edge_next_inside
 gate case_equal   sg13g2_nor2_1   A=_08938_ B=eco_edge_next_inside Y=eco_edge_case_equal
-gate keep_data    sg13g2_nand2_1  A=eco_edge_case_equal B=eco_edge_light Y=eco_edge_keep_data
-gate keep_wide    sg13g2_buf_4    A=eco_edge_keep_data X=eco_edge_keep_wide
-
-# tag_current minus 1 where the next entry lies above +31, else plus 1
-gate carry0       sg13g2_xnor2_1  A=u_core.u_dec.tag_current[0] B=_08961_ Y=eco_edge_carry0
-gate carry1       sg13g2_xnor2_1  A=u_core.u_dec.tag_current[1] B=_08961_ Y=eco_edge_carry1
-gate chain2_n     sg13g2_nand2_1  A=eco_edge_carry0 B=eco_edge_carry1 Y=eco_edge_chain2_n
-gate carry2_n     sg13g2_xor2_1   A=u_core.u_dec.tag_current[2] B=_08961_ X=eco_edge_carry2_n
-gate chain3       sg13g2_nor2_1   A=eco_edge_chain2_n B=eco_edge_carry2_n Y=eco_edge_chain3
-gate carry3       sg13g2_xnor2_1  A=u_core.u_dec.tag_current[3] B=_08961_ Y=eco_edge_carry3
-gate chain4_n     sg13g2_nand2_1  A=eco_edge_chain3 B=eco_edge_carry3 Y=eco_edge_chain4_n
-gate carry4_n     sg13g2_xor2_1   A=u_core.u_dec.tag_current[4] B=_08961_ X=eco_edge_carry4_n
-gate chain5       sg13g2_nor2_1   A=eco_edge_chain4_n B=eco_edge_carry4_n Y=eco_edge_chain5
-gate away1        sg13g2_xor2_1   A=u_core.u_dec.tag_current[1] B=eco_edge_carry0 X=eco_edge_away1
-gate away2        sg13g2_xnor2_1  A=u_core.u_dec.tag_current[2] B=eco_edge_chain2_n Y=eco_edge_away2
-gate away3        sg13g2_xor2_1   A=u_core.u_dec.tag_current[3] B=eco_edge_chain3 X=eco_edge_away3
-gate away4        sg13g2_xnor2_1  A=u_core.u_dec.tag_current[4] B=eco_edge_chain4_n Y=eco_edge_away4
-gate away5        sg13g2_xor2_1   A=u_core.u_dec.tag_current[5] B=eco_edge_chain5 X=eco_edge_away5
-
-# hold_target takes the step away in place of its data
-gate target0      sg13g2_mux2_1   A0=_09455_ A1=_09518_ S=eco_edge_keep_wide X=eco_edge_target0
-gate target1      sg13g2_mux2_1   A0=eco_edge_away1 A1=_09530_ S=eco_edge_keep_wide X=eco_edge_target1
-gate target2      sg13g2_mux2_1   A0=eco_edge_away2 A1=_09539_ S=eco_edge_keep_wide X=eco_edge_target2
-gate target3      sg13g2_mux2_1   A0=eco_edge_away3 A1=_09543_ S=eco_edge_keep_wide X=eco_edge_target3
-gate target4      sg13g2_mux2_1   A0=eco_edge_away4 A1=_09551_ S=eco_edge_keep_wide X=eco_edge_target4
-gate target5      sg13g2_mux2_1   A0=eco_edge_away5 A1=_09556_ S=eco_edge_keep_wide X=eco_edge_target5
-move u_core.u_track.hold_target[0]$_DFFE_PP_ D eco_edge_target0
-move u_core.u_track.hold_target[1]$_DFFE_PP_ D eco_edge_target1
-move u_core.u_track.hold_target[2]$_DFFE_PP_ D eco_edge_target2
-move u_core.u_track.hold_target[3]$_DFFE_PP_ D eco_edge_target3
-move u_core.u_track.hold_target[4]$_DFFE_PP_ D eco_edge_target4
-move u_core.u_track.hold_target[5]$_DFFE_PP_ D eco_edge_target5
+gate step_up      sg13g2_mux2_1   A0=_08877_ A1=_08961_ S=u_core.u_chien.failed X=eco_edge_step_up
+move _44235_ C eco_edge_step_up
+move _44240_ A eco_edge_step_up
+move _44880_ A eco_edge_step_up
+gate light        sg13g2_inv_1    A=_08887_ Y=eco_edge_light
+gate step_away    sg13g2_o21ai_1  A1=_08938_ A2=eco_edge_next_inside B1=eco_edge_light Y=eco_edge_step_away
+move _44316_ A2 eco_edge_step_away
+move _44323_ B1 eco_edge_step_away
+move _44325_ A2 eco_edge_step_away
+gate next_taken   sg13g2_nor2b_1  A=eco_edge_case_equal B_N=_08939_ Y=eco_edge_next_taken
+move _44316_ B1 eco_edge_next_taken
+move _44319_ A eco_edge_next_taken
+move _44911_ A1 eco_edge_next_taken

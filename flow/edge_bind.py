@@ -119,9 +119,11 @@ def main():
                 driver = [inst for inst, p in nets[net] if inst in instances and p in ("Y", "X", "Q", "Q_N")]
                 anchors[gate].append(centre(driver[0]) if driver else centre(nets[net][0][0]))
             else:
-                anchors[gate].extend(new_loads.get(net, []))
-                links[gate].extend(other for other, _, other_pins in gates
-                                   if other != gate and net in other_pins.values())
+                # Pull a gate harder toward the registers it feeds and the gates it joins than toward
+                # the start nets it reads, so that a chain of new gates stays together
+                anchors[gate].extend(new_loads.get(net, []) * 3)
+                links[gate].extend(2 * [other for other, _, other_pins in gates
+                                        if other != gate and net in other_pins.values()])
 
     # Collect the free spares of each master
     spares = {}
