@@ -134,6 +134,16 @@ edge-checks: edge-gds edge-views
 	    || { tail -20 $(EDGE_CHECKS)/hold_census/census.log; exit 1; }
 	@head -30 $(EDGE_CHECKS)/hold_census/hold_census.summary.txt
 
+# Read the write strobe's route in 1.2's and 1.3's final databases
+.PHONY: strobe-route
+strobe-route: $(WALK_FLOW)/final.odb $(SPARE_FLOW)/final.odb
+	@mkdir -p $(EDGE_CHECKS)
+	FLOW_DIR=$(WALK_FLOW) COMPARE_DEF=$(SPARE_FLOW)/final.def $(LAYOUT) -exit checks/strobe_route.tcl \
+	    > $(EDGE_CHECKS)/strobe_route_1_2.txt 2>&1 || { tail -20 $(EDGE_CHECKS)/strobe_route_1_2.txt; exit 1; }
+	FLOW_DIR=$(SPARE_FLOW) COMPARE_DEF=$(WALK_FLOW)/final.def $(LAYOUT) -exit checks/strobe_route.tcl \
+	    > $(EDGE_CHECKS)/strobe_route_1_3.txt 2>&1 || { tail -20 $(EDGE_CHECKS)/strobe_route_1_3.txt; exit 1; }
+	@grep "^strobe_route:" $(EDGE_CHECKS)/strobe_route_1_2.txt $(EDGE_CHECKS)/strobe_route_1_3.txt | head -40
+
 # Release 1.4 from a clean checkout: 1.3's layout, the ECO, its views, the mask list, sign-off of 1.4 and
 # the own checks
 edge-signoff:
