@@ -37,11 +37,10 @@ move _44317_ B_N eco_edge_skip_n
 # A failed decode whose entry equals tag_current and whose next entry lies beyond an edge takes the
 # heavy step's offset, with the step turned away from that edge
 # The heavy branch of hold_target's data already adds or takes one from tag_current and saturates. For a
-# failed decode its direction follows the next entry's edge, and the branch is chosen; the next entry's
-# select is dropped there. Every net moved here reaches hold_target alone, so decide_walk still counts
-# the skip, and the direction register takes no step from a failed decode.
+# failed decode its direction follows the next entry's edge, and the branch is chosen in place of the
+# next entry. The next entry's select reaches hold_target alone once decide_walk takes its own copy, so
+# decide_walk still counts the skip, and the direction register takes no step from a failed decode.
 gate next_inside  sg13g2_nor2b_1  A=_08958_ B_N=_08961_ Y=eco_edge_next_inside
-gate case_equal   sg13g2_nor2_1   A=_08938_ B=eco_edge_next_inside Y=eco_edge_case_equal
 gate step_up      sg13g2_mux2_1   A0=_08877_ A1=_08961_ S=u_core.u_chien.failed X=eco_edge_step_up
 move _44235_ C eco_edge_step_up
 move _44240_ A eco_edge_step_up
@@ -51,7 +50,6 @@ gate step_away    sg13g2_o21ai_1  A1=_08938_ A2=eco_edge_next_inside B1=eco_edge
 move _44316_ A2 eco_edge_step_away
 move _44323_ B1 eco_edge_step_away
 move _44325_ A2 eco_edge_step_away
-gate next_taken   sg13g2_nor2b_1  A=eco_edge_case_equal B_N=_08939_ Y=eco_edge_next_taken
-move _44316_ B1 eco_edge_next_taken
-move _44319_ A eco_edge_next_taken
-move _44911_ A1 eco_edge_next_taken
+move _44296_ A eco_edge_step_away
+gate walk_next    sg13g2_nor2_1   A=_08887_ B=eco_edge_skip_n Y=eco_edge_walk_next
+move _46551_ A2 eco_edge_walk_next

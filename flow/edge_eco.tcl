@@ -63,6 +63,28 @@ proc time_corners {name} {
     exclude_nand_windows
 }
 
+# Find the worst slack at the given pins in one scene
+# A pin's own slack property spans every scene defined so far, the start's too, so the scene's report is
+# read instead.
+proc pins_slack {pins scene delay} {
+    global build
+    report_checks -to $pins -path_delay $delay -scenes $scene -format end > $build/edge_slack.txt
+    set worst {}
+    set in [open $build/edge_slack.txt]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^(\S+)\s.*\s(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} {
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack $pin]
+            }
+        }
+    }
+    close $in
+    if {$worst eq ""} {
+        return {none -}
+    }
+    return $worst
+}
+
 # Write each scene's worst slacks and those at the tracker's decision registers
 proc report_edge_timing {title} {
     global build modes
@@ -75,16 +97,11 @@ proc report_edge_timing {title} {
             set scene ${mode}_$corner
             set setup [worst_slack -max -scene $scene]
             set hold [worst_slack -min -scene $scene]
-            set tracker_setup [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
-            foreach pin $pins {
-                if {[get_property $pin slack_max] == $tracker_setup} {
-                    set tracker_pin [get_full_name $pin]
-                }
-            }
-            set tracker_hold [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
-            puts $out [format "%-16s %9.3f %9.3f %13.3f %12.3f" $scene $setup $hold $tracker_setup $tracker_hold]
+            lassign [pins_slack $pins $scene max] tracker_setup tracker_pin
+            lassign [pins_slack $pins $scene min] tracker_hold
+            puts $out [format "%-16s %9.3f %9.3f %13s %12s" $scene $setup $hold $tracker_setup $tracker_hold]
             puts "edge_eco: $title: $scene setup [format %.3f $setup] hold [format %.3f $hold],\
-                tracker setup [format %.3f $tracker_setup] ($tracker_pin) hold [format %.3f $tracker_hold]"
+                tracker setup $tracker_setup ($tracker_pin) hold $tracker_hold"
         }
     }
     close $out
