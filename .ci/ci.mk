@@ -7,9 +7,10 @@ CI_SIGNOFF_JOBS := 8
 # The sign-off checks of the RTL take longest, so they run in a lane of their own on 8 threads. The
 # other steps run one after another in a second lane, none on more than 4 threads, so that CI holds
 # about 12 threads in all.
-ci_lane_signoff := signoff walk_signoff spare_signoff
-ci_lane_main := flow gate equiv early floorplan scan model units walk xprop strobe selftest spare_selftest
-CI_STEPS := walk_sources $(ci_lane_signoff) $(ci_lane_main)
+ci_lane_signoff := signoff walk_signoff spare_signoff edge_signoff
+ci_lane_main := flow gate equiv early floorplan scan model units walk edge xprop strobe selftest spare_selftest \
+    mask_selftest
+CI_STEPS := walk_sources edge_sources $(ci_lane_signoff) $(ci_lane_main)
 
 # Make target of each step, where it has another name
 ci_target_signoff := ci-signoff
@@ -17,6 +18,10 @@ ci_target_walk_sources := walk-sources
 ci_target_walk_signoff := ci-signoff-walk
 ci_target_spare_signoff := ci-signoff-spare
 ci_target_spare_selftest := spare-selftest
+ci_target_edge_sources := edge-sources
+ci_target_edge_signoff := ci-signoff-edge
+ci_target_edge := edge-tests
+ci_target_mask_selftest := mask-selftest
 ci_target_walk := walk-tests
 ci_target_flow := $(FLOW_DIR)/$(CI_STAGE).odb
 ci_target_floorplan := check-floorplan
@@ -30,9 +35,11 @@ ci_target_strobe := check-strobe
 # The patched sources of release 1.2 are made once, ahead of both lanes, which read them side by side.
 ci_needs_flow := gate equiv early floorplan scan
 ci_needs_walk_sources := walk_signoff spare_signoff walk
-ci_needed = $(if $(filter $(1),$(ci_needs_flow)),flow,$(if $(filter $(1),$(ci_needs_walk_sources)),walk_sources,-))
+ci_needs_edge_sources := edge_signoff edge
+ci_needed = $(if $(filter $(1),$(ci_needs_flow)),flow,$(if $(filter $(1),$(ci_needs_walk_sources)),walk_sources,$(if \
+    $(filter $(1),$(ci_needs_edge_sources)),edge_sources,-)))
 
-.PHONY: ci ci-signoff ci-signoff-walk ci-signoff-spare ci-units
+.PHONY: ci ci-signoff ci-signoff-walk ci-signoff-spare ci-signoff-edge ci-units
 
 ci:
 	@rm -rf $(CI_LOGS)
@@ -40,6 +47,7 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) steps in two lanes, logs in $(CI_LOGS)"
 	+@start=$$(date +%s); \
 	.ci/step $(CI_LOGS) walk_sources - $(MAKE) --no-print-directory walk-sources; \
+	.ci/step $(CI_LOGS) edge_sources - $(MAKE) --no-print-directory edge-sources; \
 	$(MAKE) --no-print-directory -j 2 ci-lane-signoff ci-lane-main; \
 	.ci/summary $(CI_LOGS) $$(($$(date +%s) - start)) $(CI_STEPS)
 
@@ -58,6 +66,10 @@ ci-signoff-walk:
 # Release 1.3's configuration, on the same patched RTL and bench
 ci-signoff-spare:
 	signoff run signoff/oatmeal_spare.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_spare
+
+# Release 1.4's twice-patched RTL and bench
+ci-signoff-edge:
+	signoff run signoff/oatmeal_edge.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_edge
 
 ci-units:
 	bash tests/run_units.sh 8
