@@ -21,6 +21,8 @@ release  command                views                   final database
 1.2      ``make walk-views``    ``build/walk/views``    ``build/walk/flow``, the walk ECO on 1.1's
 1.3      ``make spare-views``   ``build/spare/views``   ``build/spare/flow``, 1.2's function laid
                                                         out again with spare cells
+1.4      ``make edge-views``    ``build/edge/views``    ``build/edge/flow``, the edge ECO on 1.3's
+                                                        layout, metal and vias only
 =======  =====================  ======================  ==========================================
 
 Release 1.2 changes only the next-state logic of ten tracker registers and
@@ -35,6 +37,12 @@ against 1.2's final database). Everything inside the pad ring differs from
 1.2: placement, clock trees, routing and the timing models and parasitics
 that follow from them. Its netlist also holds the spare cells, whose outputs
 are open.
+
+Release 1.4 is 1.3's layout with 22 of its spare gates joined to the tracker
+by new wires. Every cell, pad, pin and the clock tree stay 1.3's (sign-off's
+``frozen`` check with ``base_layers`` and ``clock_tree``), so only the timing
+models and parasitics near the change differ, and the netlist names the used
+spares in their new connections.
 
 =================================  ===============================================================
 file                               contents

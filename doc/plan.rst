@@ -746,12 +746,15 @@ is the proof.
        ``hold_target``)
      - ``_08887_``, ``heavy``
      - ``heavy``, or the step away
-   * - ``_44316_/B1``, ``_44319_/A``, ``_44911_/A1`` (next entry of
-       ``hold_target``)
+   * - ``_44296_/A`` (the next entry's select, which now reaches
+       ``hold_target`` alone)
+     - ``_08887_``, ``heavy``
+     - ``heavy``, or the step away
+   * - ``_46551_/A2`` (the walk step)
      - ``_08939_``, the next entry's select
-     - the select without the step away
+     - a copy of the select from ``heavy`` and the new skip
 
-The moved pins of the last three rows reach ``hold_target`` alone, so
+The moved pins of the third to fifth rows reach ``hold_target`` alone, so
 ``decide_walk`` still counts the skip and ``direction_down`` still takes the
 real step. A good decode has no reread and a ``FINAL`` kind with or without
 room, so the room's edge term needs no ``heavy``, only the failed flag. The
@@ -763,12 +766,14 @@ so no logic is left unused, no cell's output is cut and no input floats.
 Mapping and binding
 ^^^^^^^^^^^^^^^^^^^
 
-The change is 23 spare gates and 14 moved pins: the edge term of the room
+The change is 22 spare gates and 13 moved pins: the edge term of the room
 (15 gates, tag_current at +31 or -32 from early AND trees, chosen last by the
 step's direction through a mux), the skip beyond an edge (two), and the step
-away (six). The step away reuses ``hold_target``'s heavy branch, which already
-adds or takes one from ``tag_current``: for a failed decode its direction is
-the next entry's edge, and the branch is chosen in place of the next entry.
+away (five). The step away reuses ``hold_target``'s heavy branch, which
+already adds or takes one from ``tag_current``: for a failed decode its
+direction is the next entry's edge, and the branch is chosen in place of the
+next entry. ``decide_walk`` takes its own copy of the next entry's select, so
+that the select moved to the heavy branch reaches ``hold_target`` alone.
 ``flow/edge_bind.py`` aims each gate at the mean of its fixed pins (a start
 net's driver, and three times each register or start pin that it drives) and
 of its bound neighbours (twice), and binds it to the nearest free spare of
@@ -794,20 +799,22 @@ below, and both failed setup at the slow corner: a separate tag_current plus
 or minus one with six muxes ahead of ``hold_target`` (42 gates on 10 islands,
 -1.15 ns, then -1.52 ns with a ``buf_4`` on the direction), because its chain
 of eight gates hopped between islands 170 to 340 um apart with 0.4 to 1.0 ns
-a hop. The mapping above puts three gates on the skip's path, all in island
-77, 85 um from the tracker, and the ECO stage's timing of it reads:
+a hop. A third mapping took the step away into the heavy branch but gated the
+next entry's select after it (+0.50 ns at ``hold_target[1]``). The mapping
+above puts two gates on the skip's path and one on the step away's, in islands
+77 and 56, 85 to 100 um from the tracker, and the ECO stage's timing of it
+reads:
 
 ===============================================  ==============  ===============
 path at the slow corner                          before, ns      after, ns
 ===============================================  ==============  ===============
-worst of func, flow's extraction, NAND windows   +1.248          +0.503
+worst of func, flow's extraction, NAND windows   +1.248          +0.747
 excluded
-worst at ``hold_target`` and ``decide_*``        +2.188          +0.364 to +0.50
+worst at ``hold_target`` and ``decide_*``        +2.19           +0.75
 ===============================================  ==============  ===============
 
-The tracker's paths become the flow's worst, about 0.14 ns above the 0.40 ns
-that sign-off's +0.502 ns (r19) less 0.1 ns allows, so sign-off decides the
-target. Hold: ``tag_current`` reaches ``hold_target`` through at least the
+The tracker's paths become the flow's worst (``decide_walk[3]``), 0.35 ns
+above the 0.40 ns that sign-off's +0.502 ns (r19) less 0.1 ns allows. Hold: ``tag_current`` reaches ``hold_target`` through at least the
 existing heavy-step gates, and the stage reads +0.103 ns at the fast corner,
 unchanged. A hold miss would be repaired with spare inverter pairs, counted
 beside the census's 60, never by new cells.

@@ -6,23 +6,22 @@
 # select (!heavy and the skip), _08958_ next entry below -32, _08961_ !(next entry above +31).
 
 # A decode that did not fail at +31 stepping up or at -32 stepping down: no room for a reread
-# The sum is built from tag_current and the failed flag, which settle early, and the step direction
-# selects it last, so that the room follows under_limit by a mux and two gates. A good decode has no
-# reread and a FINAL kind with or without room, so the term needs no heavy.
+# The offset's terms come from tag_current, which settles early, the step's direction chooses one last,
+# and the failed flag, whose register already drives six loads, is taken once after that. A good decode
+# has no reread and a FINAL kind with or without room, so the term needs no heavy.
 gate low_ones_n   sg13g2_nand2_1  A=u_core.u_dec.tag_current[0] B=u_core.u_dec.tag_current[1] Y=eco_edge_low_ones_n
 gate mid_ones_n   sg13g2_nand2_1  A=u_core.u_dec.tag_current[2] B=u_core.u_dec.tag_current[3] Y=eco_edge_mid_ones_n
 gate ones4        sg13g2_nor2_1   A=eco_edge_low_ones_n B=eco_edge_mid_ones_n Y=eco_edge_ones4
-gate top_ok       sg13g2_nor2_1   A=u_core.u_dec.tag_current[5] B=u_core.u_chien.failed Y=eco_edge_top_ok
-gate top_n        sg13g2_nand2_1  A=eco_edge_top_ok B=u_core.u_dec.tag_current[4] Y=eco_edge_top_n
-gate at_top       sg13g2_nor2b_1  A=eco_edge_top_n B_N=eco_edge_ones4 Y=eco_edge_at_top
+gate ones5_n      sg13g2_nand2_1  A=eco_edge_ones4 B=u_core.u_dec.tag_current[4] Y=eco_edge_ones5_n
+gate at_top       sg13g2_nor2_1   A=eco_edge_ones5_n B=u_core.u_dec.tag_current[5] Y=eco_edge_at_top
 gate low_zeros    sg13g2_nor2_1   A=u_core.u_dec.tag_current[0] B=u_core.u_dec.tag_current[1] Y=eco_edge_low_zeros
 gate mid_zeros    sg13g2_nor2_1   A=u_core.u_dec.tag_current[2] B=u_core.u_dec.tag_current[3] Y=eco_edge_mid_zeros
 gate zeros4_n     sg13g2_nand2_1  A=eco_edge_low_zeros B=eco_edge_mid_zeros Y=eco_edge_zeros4_n
 gate sign_only    sg13g2_nor2b_1  A=u_core.u_dec.tag_current[4] B_N=u_core.u_dec.tag_current[5] Y=eco_edge_sign_only
-gate bottom_ok    sg13g2_nor2b_1  A=u_core.u_chien.failed B_N=eco_edge_sign_only Y=eco_edge_bottom_ok
-gate at_bottom    sg13g2_nor2b_1  A=eco_edge_zeros4_n B_N=eco_edge_bottom_ok Y=eco_edge_at_bottom
+gate at_bottom    sg13g2_nor2b_1  A=eco_edge_zeros4_n B_N=eco_edge_sign_only Y=eco_edge_at_bottom
 gate at_edge      sg13g2_mux2_1   A0=eco_edge_at_bottom A1=eco_edge_at_top S=_08877_ X=eco_edge_at_edge
-gate room         sg13g2_nor2_1   A=_02686_ B=eco_edge_at_edge Y=eco_edge_room
+gate edge_ok      sg13g2_nor2b_1  A=u_core.u_chien.failed B_N=eco_edge_at_edge Y=eco_edge_edge_ok
+gate room         sg13g2_nor2_1   A=_02686_ B=eco_edge_edge_ok Y=eco_edge_room
 gate room_n       sg13g2_inv_1    A=eco_edge_room Y=eco_edge_room_n
 move _38049_ A eco_edge_room_n
 move _42975_ B eco_edge_room_n
