@@ -38,7 +38,7 @@ against 1.2's final database). Everything inside the pad ring differs from
 that follow from them. Its netlist also holds the spare cells, whose outputs
 are open.
 
-Release 1.4 is 1.3's layout with 22 of its spare gates joined to the tracker
+Release 1.4 is 1.3's layout with 21 of its spare gates joined to the tracker
 by new wires. Every cell, pad, pin and the clock tree stay 1.3's (sign-off's
 ``frozen`` check with ``base_layers`` and ``clock_tree``), so only the timing
 models and parasitics near the change differ, and the netlist names the used

@@ -766,9 +766,10 @@ so no logic is left unused, no cell's output is cut and no input floats.
 Mapping and binding
 ^^^^^^^^^^^^^^^^^^^
 
-The change is 22 spare gates and 13 moved pins: the edge term of the room
-(15 gates, tag_current at +31 or -32 from early AND trees, chosen last by the
-step's direction through a mux), the skip beyond an edge (two), and the step
+The change is 21 spare gates and 13 moved pins: the edge term of the room
+(14 gates, tag_current at +31 or -32 from early AND trees, chosen by the
+step's direction through a mux, then the failed flag), the skip beyond an edge
+(two), and the step
 away (five). The step away reuses ``hold_target``'s heavy branch, which
 already adds or takes one from ``tag_current``: for a failed decode its
 direction is the next entry's edge, and the branch is chosen in place of the

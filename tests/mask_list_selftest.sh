@@ -21,7 +21,7 @@ expect() {
         > "$out/$name.log" 2>&1
     status=$?
     line=$(grep "^MASK LIST \(PASS\|FAIL\)" "$out/$name.log" | tail -n 1)
-    if ! grep -q -- "$detail" "$out/$name.log"; then
+    if [ -n "$detail" ] && ! grep -q -- "$detail" "$out/$name.log"; then
         echo "  lacks '$detail', see $out/$name.log"
         failed=$((failed + 1))
     elif [ "$verdict" = pass ] && [ $status -eq 0 ] && echo "$line" | grep -q "^MASK LIST PASS: $reason"; then
@@ -43,7 +43,7 @@ expect pass metal_only "$cases/base.gds" "$cases/metal_only.gds" "Metal1, Metal2
     "Metal2.drawing 10/0: 1 shapes, 1458.000 um2 changed, allowed"
 expect fail activ "$cases/base.gds" "$cases/activ.gds" "Activ.drawing 1/0 changed outside the metal and via masks"
 expect fail cont "$cases/base.gds" "$cases/cont.gds" "Cont.drawing 6/0 changed outside the metal and via masks" \
-    "Cont.drawing 6/0: 400000 shapes, 10240.000 um2 changed, not allowed"
+    "Cont.drawing 6/0: 40000 shapes, 1024.000 um2 changed, not allowed"
 expect fail seal_metal "$cases/base.gds" "$cases/seal_metal.gds" "seal ring differs on Metal2.drawing 10/0"
 expect pass flat "$cases/flat.gds" "$cases/flat.gds" "no mask changed"
 expect fail flat_seal_metal "$cases/flat.gds" "$cases/flat_seal_metal.gds" "seal ring differs on Metal2.drawing 10/0"

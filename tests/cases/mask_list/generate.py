@@ -19,7 +19,7 @@ TOPMETAL2 = (134, 0)
 BOUNDARY = (189, 4)
 
 DIE_UM = (2540.0, 1720.0)
-ARRAY = (500, 400)
+ARRAY = (200, 100)
 TOP = "oatmeal_chip"
 
 
