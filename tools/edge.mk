@@ -121,7 +121,7 @@ edge-checks: edge-gds edge-views
 	LAYOUT=$(LAYOUT) python3 checks/strobe_window.py --layout $(EDGE_FLOW)/final.odb \
 	    --spef slow=$(EDGE_VIEWS)/oatmeal_chip_slow.spef --spef fast=$(EDGE_VIEWS)/oatmeal_chip_fast.spef \
 	    --out $(EDGE_CHECKS)/strobe_window
-	WALK_RULE=edge bash tests/walk_run.sh $(EDGE_DIR)/rtl/thr_track.sv
+	+$(MAKE) --no-print-directory edge-tests
 	WALK_SOURCES=$(EDGE_DIR) bash tools/walk_gatesim.sh $(EDGE_FLOW)/synth.v $(EDGE_CHECKS)/walk_gatesim_synth
 	WALK_SOURCES=$(EDGE_DIR) bash tools/walk_gatesim.sh $(EDGE_FLOW)/final.v $(EDGE_CHECKS)/walk_gatesim_final
 	+$(MAKE) --no-print-directory sram-table FLOW_DIR=$(EDGE_FLOW) VIEWS_DIR=$(EDGE_VIEWS) \
