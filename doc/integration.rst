@@ -44,6 +44,26 @@ by new wires. Every cell, pad, pin and the clock tree stay 1.3's (sign-off's
 models and parasitics near the change differ, and the netlist names the used
 spares in their new connections.
 
+A mask shop makes only the masks that release 1.4 changes against 1.3. The
+mask list of the release run r20 (``checks/mask_list.py`` on both final GDS)
+finds these, drawn shapes and fill:
+
+=========  ==========================  ================================
+mask       changed shapes, drawn/fill  changed area, drawn/fill, um2
+=========  ==========================  ================================
+Metal2     180 / 86                    113.6 / 209.7
+Via1       50                          1.5
+Via2       184                         6.5
+Metal3     146 / 258                   329.7 / 660.5
+Via3       119                         4.3
+Metal4     125 / 1,057                 840.4 / 2,705.9
+Via4       135                         4.9
+Metal5     64 / 1,194                  1,139.5 / 3,056.6
+=========  ==========================  ================================
+
+Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2, every layer below Metal1
+(contacts included) and the seal ring are 1.3's.
+
 =================================  ===============================================================
 file                               contents
 =================================  ===============================================================

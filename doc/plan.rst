@@ -802,20 +802,23 @@ or minus one with six muxes ahead of ``hold_target`` (42 gates on 10 islands,
 of eight gates hopped between islands 170 to 340 um apart with 0.4 to 1.0 ns
 a hop. A third mapping took the step away into the heavy branch but gated the
 next entry's select after it (+0.50 ns at ``hold_target[1]``). The mapping
-above puts two gates on the skip's path and one on the step away's, in islands
-77 and 56, 85 to 100 um from the tracker, and the ECO stage's timing of it
-reads:
+above puts the skip's two gates and the step away's gate in island 56, about
+100 um from the tracker, and the ECO stage's timing of it in the release run
+r20 reads:
 
 ===============================================  ==============  ===============
 path at the slow corner                          before, ns      after, ns
 ===============================================  ==============  ===============
-worst of func, flow's extraction, NAND windows   +1.248          +0.747
+worst of func, flow's extraction, NAND windows   +1.248          +0.605
 excluded
-worst at ``hold_target`` and ``decide_*``        +2.19           +0.75
+worst at ``hold_target`` and ``decide_*``        +2.19           +0.61
 ===============================================  ==============  ===============
 
-The tracker's paths become the flow's worst (``decide_walk[3]``), 0.35 ns
-above the 0.40 ns that sign-off's +0.502 ns (r19) less 0.1 ns allows. Hold: ``tag_current`` reaches ``hold_target`` through at least the
+The tracker's paths become the flow's worst (``decide_walk[2]``), 0.21 ns
+above the 0.40 ns that sign-off's +0.502 ns (r19) less 0.1 ns allows. The
+22-gate version before it read +0.747 ns, but drove the failed flag's
+register with nine loads, one over the library's limit, which its
+development sign-off found. Hold: ``tag_current`` reaches ``hold_target`` through at least the
 existing heavy-step gates, and the stage reads +0.103 ns at the fast corner,
 unchanged. A hold miss would be repaired with spare inverter pairs, counted
 beside the census's 60, never by new cells.

@@ -29,4 +29,5 @@ run                               commit      stage reached     WNS     TNS    h
 :doc:`r17_candidate`              e0f2ddb     sign-off          +0.28   0      +0.09   0         0     376 hold cells, 124.32 mW
 :doc:`r18_release`                352ccbd     sign-off (ECO)    +0.28   0      +0.10   0         0     SIGNOFF OPEN, 52.3% util.
 :doc:`r19_release`                8c36f9c     sign-off          +0.37   0      +0.09   n/a       0     SIGNOFF OPEN, 52.8% util.
+:doc:`r20_release`                14dee13     sign-off (ECO)    +0.37   0      +0.09   n/a       0     SIGNOFF OPEN, 21 spares used
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================

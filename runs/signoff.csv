@@ -15,24 +15,24 @@ oatmeal,setup_slack_ns,0.282589
 oatmeal,synth_cells,44069
 oatmeal,timed_endpoints,36822
 oatmeal,wire_length_um,4.20692e+06
-oatmeal-walk,bench_bist_cycles,10874
-oatmeal-walk,bench_codeword_cycles,1260
-oatmeal-walk,bench_walk_rereads,5
-oatmeal-walk,bench_walk_sensings,8
-oatmeal-walk,cell_area_um2,966202
-oatmeal-walk,core_area_um2,4.14756e+06
-oatmeal-walk,die_area_um2,7.99246e+06
-oatmeal-walk,excepted_endpoints,11545
-oatmeal-walk,exceptions,40
-oatmeal-walk,hold_slack_ns,0.095761
-oatmeal-walk,max_delays_ns,78.474
-oatmeal-walk,multicycles,1
-oatmeal-walk,period_ns,8.474
-oatmeal-walk,power_mw,124.372
-oatmeal-walk,setup_slack_ns,0.282589
-oatmeal-walk,synth_cells,43961
-oatmeal-walk,timed_endpoints,36822
-oatmeal-walk,wire_length_um,4.21847e+06
+oatmeal-edge,bench_bist_cycles,10874
+oatmeal-edge,bench_codeword_cycles,1260
+oatmeal-edge,bench_walk_rereads,5
+oatmeal-edge,bench_walk_sensings,8
+oatmeal-edge,cell_area_um2,986767
+oatmeal-edge,core_area_um2,4.14756e+06
+oatmeal-edge,die_area_um2,7.99246e+06
+oatmeal-edge,excepted_endpoints,11551
+oatmeal-edge,exceptions,40
+oatmeal-edge,hold_slack_ns,0.093862
+oatmeal-edge,max_delays_ns,78.474
+oatmeal-edge,multicycles,1
+oatmeal-edge,period_ns,8.474
+oatmeal-edge,power_mw,124.177
+oatmeal-edge,setup_slack_ns,0.372802
+oatmeal-edge,synth_cells,44245
+oatmeal-edge,timed_endpoints,36825
+oatmeal-edge,wire_length_um,4.19147e+06
 oatmeal-spare,bench_bist_cycles,10874
 oatmeal-spare,bench_codeword_cycles,1260
 oatmeal-spare,bench_walk_rereads,5
@@ -51,3 +51,21 @@ oatmeal-spare,setup_slack_ns,0.372802
 oatmeal-spare,synth_cells,43961
 oatmeal-spare,timed_endpoints,36825
 oatmeal-spare,wire_length_um,4.18503e+06
+oatmeal-walk,bench_bist_cycles,10874
+oatmeal-walk,bench_codeword_cycles,1260
+oatmeal-walk,bench_walk_rereads,5
+oatmeal-walk,bench_walk_sensings,8
+oatmeal-walk,cell_area_um2,966202
+oatmeal-walk,core_area_um2,4.14756e+06
+oatmeal-walk,die_area_um2,7.99246e+06
+oatmeal-walk,excepted_endpoints,11545
+oatmeal-walk,exceptions,40
+oatmeal-walk,hold_slack_ns,0.095761
+oatmeal-walk,max_delays_ns,78.474
+oatmeal-walk,multicycles,1
+oatmeal-walk,period_ns,8.474
+oatmeal-walk,power_mw,124.372
+oatmeal-walk,setup_slack_ns,0.282589
+oatmeal-walk,synth_cells,43961
+oatmeal-walk,timed_endpoints,36822
+oatmeal-walk,wire_length_um,4.21847e+06
