@@ -766,12 +766,11 @@ so no logic is left unused, no cell's output is cut and no input floats.
 Mapping and binding
 ^^^^^^^^^^^^^^^^^^^
 
-The change is 21 spare gates and 13 moved pins: the edge term of the room
-(14 gates, tag_current at +31 or -32 from early AND trees, chosen by the
-step's direction through a mux, then the failed flag), the skip beyond an edge
-(two), and the step
-away (five). The step away reuses ``hold_target``'s heavy branch, which
-already adds or takes one from ``tag_current``: for a failed decode its
+The change is 21 spare gates and 13 moved pins: the edge term of the room (14
+gates, tag_current at +31 or -32 from early AND trees, chosen by the step's
+direction through a mux, then the failed flag), the skip beyond an edge (two),
+and the step away (five). The step away reuses ``hold_target``'s heavy branch,
+which already adds or takes one from ``tag_current``: for a failed decode its
 direction is the next entry's edge, and the branch is chosen in place of the
 next entry. ``decide_walk`` takes its own copy of the next entry's select, so
 that the select moved to the heavy branch reaches ``hold_target`` alone.
