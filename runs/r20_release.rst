@@ -173,6 +173,23 @@ and ``retry`` passed on the RTL, the synthesized netlist and the routed
 netlist (``tools/walk_gatesim.sh``), with 46 sensings in ``walk_edge`` on
 each, where 1.2's expectations count 38.
 
+Six of 1.2's thirteen directed tracker cases take new expectations under
+``EDGE_RULE``, each as the rule gives it, and the other seven keep 1.2's:
+
+==========================================  ======================  =============================
+case                                        1.2                     1.4, and why
+==========================================  ======================  =============================
+b: +31, every decode failed, limit 5        31 30 31 29 31 28       31 30 29 28 27 26, beyond the
+                                                                    edge skipped
+c: -32, ``d = -1``, limit 4                 -32 -31 -32 -30 -32     -32 -31 -30 -29 -28, the same
+e: +31, limit 2                             31 30 31                31 30 29, the same
+f: +31, limit 15, wrap                      31 30 31 29 ... 31 23   31 30 ... 23, 30 ... 24: two
+                                                                    entries a decode, so it wraps
+                                                                    sooner
+g: heavy at +31 stepping up                 31 31 30                31, ``FINAL`` at once (W9)
+h: record +5 after a skip at +31            31 5 31 29              31 5 29 28, +33 skipped
+==========================================  ======================  =============================
+
 Not run: sign-off's ``--release`` bars, because two items are open; the IR
 corner runs of r16; the directed tracker cases on the netlists, whose
 sequences the bench's ``walk_edge`` holds.
