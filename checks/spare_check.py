@@ -104,13 +104,18 @@ def describe_islands(islands, mix, used=frozenset()):
 
 # Ties and open outputs
 
-def check_ties(design, library, islands, tie_high, fanout, findings, used=frozenset()):
+def net_maps(design):
     pins_of_net = collections.defaultdict(list)
     net_of_pin = {}
     for net, pins in design.nets.items():
         for pin in pins:
             pins_of_net[net].append(pin)
             net_of_pin[pin] = net
+    return pins_of_net, net_of_pin
+
+
+def check_ties(design, library, islands, tie_high, fanout, findings, used=frozenset()):
+    pins_of_net, net_of_pin = net_maps(design)
     inputs = 0
     bad_inputs = []
     bad_outputs = []
@@ -155,12 +160,7 @@ def check_ties(design, library, islands, tie_high, fanout, findings, used=frozen
 
 def check_used(design, library, used, findings):
     """Every input of a used spare on a net that a gate outside the ties drives, and its output loaded."""
-    pins_of_net = collections.defaultdict(list)
-    net_of_pin = {}
-    for net, pins in design.nets.items():
-        for pin in pins:
-            pins_of_net[net].append(pin)
-            net_of_pin[pin] = net
+    pins_of_net, net_of_pin = net_maps(design)
     faults = []
     for name in sorted(used):
         cell = design.components.get(name)
