@@ -577,3 +577,121 @@ the rule. The text and the plan carry the fixes below.
      - Reworded, the row shows H+ on every copy, and the wrap's edge repeat
        is listed.
      - ``tests/test_model.py`` (wrap cases)
+
+Release 1.5 square die plan
+---------------------------
+
+Release 1.5 lays release 1.4's function out in a square die for a second
+package. A fresh reader with the requirements and the plan's section
+"Release 1.5: the square die" alone reviewed it before the flow changed
+(Q1 to Q12). The plan carries the fixes below, and the release run the
+tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The plan put the whole decoder in the 241 um buffer channel, which
+       holds 0.49 mm2, while 1.4's Chien cells alone spanned 1.54 x 0.53 mm.
+     - high
+     - The plan gives each band's area and the units' cell areas. The
+       channel holds the buffers' pin flops and collars, and the decoder
+       fills the rest and spreads into the logic band.
+     - placement picture and global route congestion of the development and
+       release runs
+   * - Q2
+     - Pads spread in slots of 84.96 and 96.67 um leave gaps that the I/O
+       fillers might not close, and a 0.72 um gap stood at the end of two
+       edges in the first floorplan.
+     - high
+     - The die is rounded up to whole microns (2,767 x 2,765 um), so the
+       1 um pad grid and the 1 um filler close every gap. The plan gives the
+       true spacing (5 um, 4 um where a slot rounds down).
+     - the floorplan run's ring read from its DEF, and DRC and LVS of the
+       release run
+   * - Q3
+     - The retry path's distances were understated: the lower banks' pins
+       reach 0.82 mm to either side of the tracker, so the far pins are
+       1.27 and 1.59 mm away, not 0.9 and 1.2.
+     - medium
+     - The figures and the gain (0.6 mm or more each way) are corrected, and
+       the release run reports the transport stages' worst slack beside
+       r20's.
+     - release run record
+   * - Q4
+     - Metal5 runs horizontally, so no vertical wire crosses a macro, and the
+       channels' tracks and halos were not counted.
+     - high
+     - The plan counts tracks in every channel and column against the wires
+       that cross (about 260 for the upper banks against more than 1,000),
+       and states the 8 um halo. Detailed routing starts only with no global
+       route overflow.
+     - global route report of the development and release runs
+   * - Q5
+     - The write group fixes only the strobe's side, and the expected setup
+       figure had no basis.
+     - medium
+     - The DQ launch flops stay in the NAND PHY's region under the pads. The
+       setup expectation is withdrawn, and the strobe window check reports
+       each DQ bit at both corners.
+     - strobe window check of the release run
+   * - Q6
+     - A write group stage among shared stages could change the first
+       part's rebuild.
+     - medium
+     - The stage and the package file run only in the square part's build,
+       and the spare stage's fixed-cell rule finds no fixed cell in the first
+       part. The release run rebuilds 1.4 and compares its final DEF with
+       r20's checksum.
+     - the release run's checksums
+   * - Q7
+     - The supply pads' places within each edge have no source, and the
+       bonding order check holds the layout to the plan's own table.
+     - medium
+     - The plan says which parts come from the second package's requirement
+       and which were chosen here, and that the package drawing must be
+       checked against the table before bonding.
+     - open: no drawing of the second substrate is in the project
+   * - Q8
+     - The host group spans 1.9 mm of the right edge, and the plan placed
+       neither its I/O flops nor its clock.
+     - medium
+     - The plan states that the placer puts the I/O flops beside their pads,
+       and sign-off times the host budgets at both corners with the
+       clk_host tree's latency.
+     - sign-off timing of the release run
+   * - Q9
+     - The grid's strap counts (27 and 29, 90 and 89 pieces) were not
+       explained, and no IR figure came before the release run.
+     - medium
+     - The plan explains the counts (27 straps of each net on each top
+       layer, VSS's two TopMetal1 stubs, the side pads' rail joins). A
+       development run is checked with ``--only power,ir``.
+     - development run's power and IR, and the release run's
+   * - Q10
+     - The utilization margin rested on 1.3's area, the buffer columns did
+       not add up, and the first part's die area was unstated.
+     - low
+     - The columns (287.5, 100.3 and 288.0 um) and the first part's
+       4,086.0 x 1,956.1 um are given. 1.4 adds no cell to 1.3. The measured
+       utilization replaces the estimate.
+     - floorplan check of the release run
+   * - Q11
+     - The spare lattice's rule near macros was not given, and reach is
+       measured across macros.
+     - medium
+     - The plan gives the 170 um pitch and the rule for points on a macro,
+       and lists the straight-line measure as a weakness.
+     - spare check of the release run
+   * - Q12
+     - The power target named no workload or corner.
+     - medium
+     - The power run keeps 1.4's workload, mode and typical corner, so the
+       figures compare directly.
+     - sign-off power of the release run

@@ -901,3 +901,299 @@ The spare stage then runs after the group and keeps its islands off it. A
 limit on the last mux's wire and on the wire from the mux to the pad in the
 placement gate would catch the next drift. No base layout is laid out anew in
 release 1.4.
+
+Release 1.5: the square die
+---------------------------
+
+Release 1.5 lays release 1.4's function out again for a second multi-chip
+package. It holds the same two NAND dies and the same host bus, and its
+substrate reaches all four edges of the controller, so the die need no
+longer be long and thin. The function, clocks, port budgets and loads are
+1.4's: ``rtl/`` with ``eco/walk_rtl.patch`` and ``eco/edge_rtl.patch``, and
+``tb/`` with the two bench patches. No RTL changes, and the chip's 64 pad
+instances keep their names; only their places change. The pad ring, the
+floorplan and every layout stage after them are new. The configuration is
+``oatmeal-square`` (``signoff/oatmeal_square.toml``), which includes the
+square part's own limits and the shared chip settings, and has an IR feed
+table of its own.
+
+The first part's scripts serve both parts. The square part's pad table,
+core size and macro places are in ``flow/package_square.tcl``, which the
+flow's settings read when ``PACKAGE`` is ``square``. Without it the scripts
+lay out the first part as before.
+
+Pad ring of the square part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+This ring is the square part's own requirement. The first part keeps the
+bottom-row order that the first package fixes, in releases 1.0 to 1.4. The
+second package's requirement gives each signal group its edge and its order,
+and one core supply pair and one I/O supply pair on each edge. Each group
+runs in signal order counterclockwise: the bottom edge left to right, the
+right edge bottom to top, the top edge right to left and the left edge top to
+bottom. Where each supply pair stands within its edge was chosen here, as
+below. The project holds no drawing of the second substrate, so the bonding
+order check holds the layout to this table, and the package drawing must be
+checked against the table before the part is bonded.
+
+=======  =====  =================================================================
+edge     pads   counterclockwise
+=======  =====  =================================================================
+bottom   22     ``nand_io[0..7]``, ``nand_dqs``, IOVDD, IOVSS, VDD, VSS,
+                ``nand_we_n``, ``nand_re_n``, ``nand_cle``, ``nand_ale``,
+                ``nand_wp_n``, ``nand_ce_n[0..1]``, ``nand_rb_n[0..1]``
+right    25     ``clk_host``, ``host_wvalid``, ``host_wready``, ``host_rvalid``,
+                ``host_rready``, ``host_data[0..7]``, IOVDD, IOVSS, VDD, VSS,
+                ``host_data[8..15]``
+top      8      ``clk_ring``, ``ring_sdi``, IOVDD, IOVSS, VDD, VSS, ``ring_upd``,
+                ``ring_sdo``
+left     9      IOVDD, IOVSS, VDD, VSS, ``clk_core``, ``clk_nand``, ``rst_n``,
+                ``test_mode``, ``scan_en``
+=======  =====  =================================================================
+
+Each I/O pair stands beside its edge's fastest group (the DQ bits and DQS,
+the host data), and each core pair near the middle of its edge, so that the
+core ring is fed from four points about one edge apart. ``clk_core`` stands
+in the middle of the left edge, where the trunk has the shortest way to the
+core's centre. The supply pads keep their instance names, which name the
+first part's edges:
+
+=======  ======================================  ==================================
+edge     I/O pair                                core pair
+=======  ======================================  ==================================
+bottom   ``u_iovdd_nand``, ``u_iovss_nand``      ``u_vdd_top_0``, ``u_vss_top_0``
+right    ``u_iovdd_host``, ``u_iovss_host``      ``u_vdd_right``, ``u_vss_right``
+top      ``u_iovdd_right``, ``u_iovss_right``    ``u_vdd_top_1``, ``u_vss_top_1``
+left     ``u_iovdd_left``, ``u_iovss_left``      ``u_vdd_left``, ``u_vss_left``
+=======  ======================================  ==================================
+
+The hand-off tables therefore list every pad by net, edge and position
+(:doc:`integration`). The pad cells, bond pads and seal ring are the first
+part's. The pads of an edge are spread evenly between its corners, each in
+the middle of an equal slot, on the 1 um grid of the pad rows. With 180 um
+corners and 140 um for the bond pads and seal ring at each end, the die
+(below) holds 2,127 um of pads across and 2,125 um up. The right edge's 25
+pads take 2,000 um of it, so the ring needs a die edge of at least
+2 x 320 + 2,000 = 2,640 um, and neighbours stand 5 um apart (4 um where the
+slot rounds down). The die's width and height are whole microns, so the I/O
+fillers, the smallest of which is 1 um wide, close every gap and both ends
+of each edge exactly. No supply pad abuts another pad, so the first part's
+1 um supply fillers are not needed.
+
+Outline
+^^^^^^^
+
+Release 1.3 placed 2,196,800 um2 of cells and macros in its
+3,366.0 x 1,236.1 um core, 52.80%. At 53% that area asks for a square core
+of 2,035.9 um. The core is 4,264 sites by 540 rows, 2,046.72 x 2,041.20 um
+(4,177,800 um2), with the first part's 360 um from the die edge to the core
+on each side; the rows start on the row grid 362.88 um above the die's
+bottom edge. The die is rounded up to 2,767 x 2,765 um (7,650,755 um2), so
+the core stands 360.28 um from the right edge and 360.92 um from the top.
+That is within the specification's goal of 7,660,000 um2, 4.3% less than the
+first part's 4,086.0 x 1,956.1 um (7,992,625 um2), and 2 um wider than high.
+1.4 adds no cell to 1.3, so with 1.3's area the core would be 52.58% full:
+0.42 points below the limit, against 0.2 in 1.3, for the clock tree and
+repair cells that the new layout adds or saves. The write group moves cells
+and adds none. The placed and routed figures replace this estimate.
+
+Floorplan
+^^^^^^^^^
+
+The macros are 1.4's: four buffers of 685.49 x 219.77 um and four history
+banks of 784.48 x 191.34 um. Each macro has all its pins, both ports of a
+buffer interleaved, on the edge that is its bottom as drawn. At most two of
+either fit side by side in the 2,046.7 um core. So each kind stands in two
+rows of two, and the rows are placed by the data flow:
+
+==============  ================  ===========================================================
+band            y in the core     contents
+==============  ================  ===========================================================
+I/O strip       0 to 94           NAND PHY under the NAND pads, the write group at the DQS pad
+lower buffers   102.1 to 321.8    ``u_buf[0..1]`` flipped (MX), pins up
+buffer channel  321.8 to 563.2    241 um: the buffers' pin flops and collars, syndrome and
+                                  Chien, between the pins of all four buffers
+upper buffers   563.2 to 783.0    ``u_buf[2..3]`` as drawn (R0), pins down
+logic band      783.0 to 1534.7   BM, tracker, decode control, ring and BIST controller; the
+                                  encoder and host FIFOs toward the right edge, the sequencer
+                                  and port A logic toward the left
+lower banks     1534.7 to 1726    ``u_hist[0..1]`` (R0), pins down to the logic band
+bank channel    1726 to 1848.4    122 um: the upper banks' pin and output flops
+upper banks     1848.4 to 2039.8  ``u_hist[2..3]`` (R0) against the top edge, pins down
+==============  ================  ===========================================================
+
+Each buffer row leaves a 100.3 um channel between its two buffers and
+columns of 287.5 and 288.0 um at the sides. Each bank row leaves an 80 um
+channel and 199 um columns. Every macro keeps the first part's 8 um halo
+free of cells.
+
+Only Metal5 crosses a macro, and Metal5 runs horizontally, so every vertical
+wire passes a macro row through its channel or its columns. The port A logic
+of the NAND side reaches the buffer channel from the I/O strip that way,
+through 84 um of the middle channel and 280 um of each column (175 and 580
+tracks on each of Metal2 and Metal4). The middle channels of both buffer
+rows keep the first part's partial blockage at 40%. The upper banks' wires
+pass the lower banks the same way, through 64 um of the middle channel and
+191 um of each column (133 and 398 tracks a layer). Each upper bank needs
+about 130 of them (its address, write data and mask from the tracker's
+stage 2 flops, its 64 registered output bits and the collar's BIST wires),
+so about 260 in all against more than 1,000.
+
+The buffer channel is 241 um high and 2,047 um wide, 0.49 mm2. It holds the
+four buffers' pin flops and collars (57,000 um2 of cells in 1.4), and the
+syndrome and Chien cells fill what is left and spread into the logic band
+above the upper buffers. In 1.4 those two units held 83,000 um2 under their
+own names, beside 398,000 um2 of cells whose names give no unit (clock tree,
+repair and flattened logic), so the decoder cannot stand in the channel
+alone. The logic band holds 1.54 mm2, and the whole core holds 2.97 mm2 that
+macros leave free for 0.98 mm2 of cells in 1.4, 33% on average.
+
+The retry path's transport stages (``decode_control``, stages 1 to 2 and 4
+to 5 of the history pipeline) carry the tracker's bank request out and the
+record back. The tracker is expected in the middle of the logic band, about
+(1,383, 1,450) um on the die. The lower banks' pin edge is then 0.45 mm above
+it, and its ends lie 0.82 mm to either side, so the farthest pin is 1.27 mm
+away. The upper banks' pins are reached through the 80 um channel between
+the lower banks, up to 1.59 mm away. In 1.4 the banks spanned 3,140 um in one
+row, and the farthest bank's pins lay up to 2.2 mm from the tracker (its
+cells' median at (1,494, 1,334) um, the far bank's pins at x 3,288 to
+3,680 um). The stages stay in the RTL, so they gain 0.6 mm of wire or more
+each way. The release run reports the worst slack of the stages' paths
+beside r20's.
+
+The Chien search reads port B of each buffer in turn. In 1.4 the buffers'
+pin edges spanned 3.1 mm and the Chien cells 1.54 x 0.53 mm; here all four
+pin edges face one channel, 1.47 mm wide and 241 um high, so a buffer's
+pins lie at most about 0.75 mm from the channel's middle. The Chien cells
+keep their placement padding of two sites.
+
+Power grid, clocks and test
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The power grid stage is the first part's, unchanged. It draws the core ring
+on TopMetal1 and TopMetal2 in the 40 um margin, the TopMetal1 and TopMetal2
+straps at 75.6 um over the core, the Metal5 macro grid over the eight macros
+and a TopMetal2 stub from each core supply pad to its ring, on every edge.
+A query of the first square floorplan's grid found 27 TopMetal1 and 27
+TopMetal2 straps of each net across the core. VSS has two TopMetal1 pieces
+more, its stubs to the top and bottom pads. The other TopMetal2 pieces, about
+60 of each net and each about 60 um long, join the ring on the two side
+edges to the pad cells' own supply rails. The Metal5 macro grid has 100 and
+104 straps. Sign-off feeds
+each core net at its four pads' stubs (``[power]`` of
+``signoff/oatmeal_square.toml``), one on each edge, where the first part had
+two on the sides and two on the top. The points come from
+``flow/feed_points.tcl``, which gives the first part's VDD points exactly
+when it reads 1.3's database. Sign-off's power run uses 1.4's workload,
+mode (func) and typical corner, so the two parts' figures compare directly.
+A development run of the square layout is checked with ``--only power,ir``
+before the release run.
+
+``clk_core`` enters in the middle of the left edge, about 1 mm from the
+core's centre, where the first part's trunk crossed a 3.4 mm core. The tree
+settings stay the first part's. The SRAM clock offsets keep the plan's
+targets (1.2 ns slow and 0.6 ns fast ahead of the pin flops, "SRAM clock
+offset"), and the macro clock stage hangs each port again on the new tree.
+The release run writes the offset table by port, mode and corner and the
+hold census, against a census target of at most 128 hold cells.
+
+The host group now spans the right edge, with ``clk_host`` and the
+handshake pads at its bottom end and ``host_data[15]`` 1.9 mm above them.
+Its port budgets have the most room of any interface in the first part
+(2.19 ns on the 12 ns clock to out, more on the inputs), so its I/O flops
+are left to the placer, which puts them beside their pads as in the first
+part. Sign-off times the budgets at both corners, with the clk_host tree's
+latency along the edge.
+
+The four scan chains keep their pads, ``host_data[0..3]`` in and
+``host_data[4..7]`` out, now on the right edge. Each output gate is put
+10 um inside the core edge that faces its pad. The stitch cuts the
+serpentine order into chains of equal length, as before, so the chains
+stay within 5% of each other.
+
+Write group
+^^^^^^^^^^^
+
+1.4's reading of r19's strobe asked the next base layout to fix the write
+strobe's cells, so that its delay no longer follows the placer. A stage
+after the power grid (``flow/write_group.tcl``) places them from a committed
+table (``flow/write_group.tsv``, written by ``flow/write_group.py``), each
+cell at an offset from the pad it belongs to, fixed and kept from repair:
+
+- at the DQS pad: the 24 cells of the write delay line in tap order, the
+  four ``write_tap`` registers, ``dqs_en_q``, the strobe's clock gate with
+  the last mux against it, and the DQS pad's output gate;
+- at each ``nand_io`` pad: that bit's output gate.
+
+Each offset is on the site and row grid, and the cells keep a free site
+between them for the detailed placer and for pin access. The DQ launch flops
+and the rest of the NAND PHY stay in its placement region under the NAND
+pads, so only the strobe's own path is fixed. The clock tree stage sees the
+strobe's clock gate as a gate with one sink, the DQS pad, and builds no tree
+below it. The stage sets every cell of the group do-not-touch, so repair
+neither sizes nor moves it.
+
+The spare stage runs after the group and keeps its islands off fixed cells.
+In the first part no cell is fixed at that stage, so its islands stay where
+they were. The floorplan check fails if a cell of the group is not fixed at
+its table place. The strobe window check must pass at both corners, and
+reports each DQ bit.
+
+The write group stage and the package file run only in the square part's
+build. The first part's stages are otherwise shared, so the release run
+rebuilds 1.3's layout and 1.4's ECO beside the square part and compares
+1.4's final DEF with r20's checksum.
+
+Spare islands
+^^^^^^^^^^^^^
+
+The spare stage is 1.3's, with its targets: every cell within 200 um of a
+whole island, and at least 40 gates and 4 flip-flops within 300 um of each
+walk register. The lattice keeps its 170 um pitch, and a lattice point that
+falls on a macro or its halo moves to the nearest free place that holds a
+whole island. The lattice is completed to a square one around the tracker's
+expected place instead of r18's (1,685, 1,285) um. The spare check measures
+reach in a straight line, as in 1.3, so a cell in a channel can count an
+island on the far side of a macro whose wires would have to go round it.
+
+Expected result against 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=============================  =====================  ==========================================
+figure                         1.4 (r20)              square part, expected
+=============================  =====================  ==========================================
+die area                       7,992,625 um2          7,650,755 um2 (-4.3%)
+utilization                    52.80%                 about 52.6%
+signal wire length             r20's figure           lower: the buffers, banks and clock trunk
+                                                      span half the distance
+clock latency, clk_core        3.2 to 3.4 ns (r11)    lower, by the shorter trunk
+typical power, func workload   124.177 mW             no more: shorter clock trunk and SRAM,
+                                                      bank and Chien wires
+worst setup, slow corner       +0.502 ns, nand_io     not estimated: the NAND write path now
+                               against the strobe     has a fixed strobe and a new clk_nand tree
+retry path transport slack     r20's figure           higher, 0.6 mm or more less wire each way
+hold, fast corner              +0.106 ns              about the same; repair keeps 0.1 ns
+=============================  =====================  ==========================================
+
+What it may lose: the host and NAND groups now stand on two edges, so the
+host logic and the NAND side no longer share one strip; the upper banks'
+pins are reached only through the channels; and the whole bottom edge is the
+NAND PHY's strip.
+
+Flow and targets
+^^^^^^^^^^^^^^^^
+
+``make square-signoff`` synthesizes the twice-patched RTL and runs 1.3's
+stages in ``build/square``: floorplan, scan swap, power grid, write group,
+spare islands, placement, scan stitch, clock trees, routing, the routed
+repair stage, fill, seal ring, stream and density fill. It then writes the
+views, signs off ``oatmeal-square`` and runs the project's own checks,
+while the first part's four releases are rebuilt beside it to show 1.4's
+final DEF with r20's checksum. The targets are the specification's, as for
+every release, with the square part's own: the die area goal, width and
+height within one pad pitch (80 um), utilization at most 53%, the bonding
+order check on the table above, typical power no more than 124.177 mW, at
+most 128 hold cells, the spare check with 1.3's targets, the write group in
+place and the strobe window at both corners, and only the two rows that
+1.1 to 1.4 carry pending. A target missed after three different attempts
+stays listed with its best figure.
