@@ -10,7 +10,9 @@ REHEARSAL_SIGNOFF_CONFIG := signoff/oatmeal_spare_rehearsal.toml
 
 # Spare islands, placed and fixed between the power grid and global placement
 $(eval $(call content_stamp,spare,flow/spare.tcl $(FLOW_COMMON)))
-$(FLOW_DIR)/3_1_spare.odb: $(FLOW_DIR)/3_pdn.odb $(STAMPS)/spare.sha
+SPARE_START ?= 3_pdn
+export SPARE_START
+$(FLOW_DIR)/3_1_spare.odb: $(FLOW_DIR)/$(SPARE_START).odb $(STAMPS)/spare.sha
 	$(call run_stage,spare,3_1_spare)
 
 $(FLOW_DIR)/spare_islands.png: $(FLOW_DIR)/final.def flow/spare_picture.tcl

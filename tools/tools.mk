@@ -5,7 +5,7 @@ LAYOUT ?= laypnr
 VIEWER ?= openroad
 FLOW_DIR ?= build/flow
 
-FLOW_COMMON := flow/config.tcl flow/load.tcl
+FLOW_COMMON := flow/config.tcl flow/load.tcl $(if $(PACKAGE),flow/package_$(PACKAGE).tcl)
 FLOW_SDC := constraints/func.sdc constraints/bist.sdc constraints/scan_shift.sdc constraints/clocks.sdc constraints/ports.sdc
 
 # Run one layout stage, keeping its log, and show the log's end if it fails
