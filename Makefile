@@ -83,6 +83,7 @@ include tools/backend.mk
 include tools/walk.mk
 include tools/spare.mk
 include tools/edge.mk
+include tools/square.mk
 include .ci/ci.mk
 
 # Frozen exceptions of the walk ECO, rewritten from its change list

@@ -203,3 +203,10 @@ set spare_sample 10.0
 set spare_tracker_point {1685.0 1285.0}
 set spare_tracker_zone 450.0
 set spare_tracker_gap 60.0
+
+# Package
+# A part for another package reads its pad table and floorplan sizes from a file of its own, which sets
+# them over the first part's above.
+if {[info exists ::env(PACKAGE)] && $::env(PACKAGE) ne ""} {
+    source flow/package_$::env(PACKAGE).tcl
+}

@@ -31,19 +31,31 @@ proc is_supply {name} {
     return [string match u_*v* $name]
 }
 
-# Size the bottom row, with a filler on each side of every supply pair
-set bottom_gaps 0
-set previous ""
-foreach name $pads_bottom {
-    if {[is_supply $name] || [is_supply $previous]} {
-        incr bottom_gaps
+# Size the die
+# The first part's bottom row sets the die width, with a filler on each side of every supply pair. A
+# package with a pad table of its own fixes the core in whole sites and rows.
+if {[info exists pad_ring]} {
+    # Round the die up to whole microns, so that the pads and I/O fillers close the ring exactly
+    set core_left [expr {$bond_offset + $pad_depth + $ring_margin}]
+    set row_origin [expr {ceil($core_left / 3.78) * 3.78}]
+    set die_width [expr {ceil(2 * $core_left + $core_sites * 0.48)}]
+    set die_height [expr {ceil($core_left + $row_origin + $core_rows * 3.78)}]
+    set core_width [expr {$die_width - 2 * $core_left}]
+    set core_height [expr {$die_height - 2 * $core_left}]
+} else {
+    set bottom_gaps 0
+    set previous ""
+    foreach name $pads_bottom {
+        if {[is_supply $name] || [is_supply $previous]} {
+            incr bottom_gaps
+        }
+        set previous $name
     }
-    set previous $name
+    set row_width [expr {[llength $pads_bottom] * $pad_width + $bottom_gaps * $supply_gap}]
+    set die_width [expr {2 * ($bond_offset + $corner_size) + $row_width}]
+    set core_left [expr {$bond_offset + $pad_depth + $ring_margin}]
+    set core_width [expr {$die_width - 2 * $core_left}]
 }
-set row_width [expr {[llength $pads_bottom] * $pad_width + $bottom_gaps * $supply_gap}]
-set die_width [expr {2 * ($bond_offset + $corner_size) + $row_width}]
-set core_left [expr {$bond_offset + $pad_depth + $ring_margin}]
-set core_width [expr {$die_width - 2 * $core_left}]
 
 # Size the core height from utilization
 set cell_area 0.0
@@ -106,18 +118,6 @@ make_fake_io_site -name pad_site -width 1 -height $pad_depth
 make_fake_io_site -name corner_site -width $corner_size -height $corner_size
 make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site -offset $bond_offset
 
-# Place the bottom row in bonding order
-set x [expr {$bond_offset + $corner_size}]
-set previous ""
-foreach name $pads_bottom {
-    if {[is_supply $name] || [is_supply $previous]} {
-        set x [expr {$x + $supply_gap}]
-    }
-    place_pad -row IO_SOUTH -location $x [pad_of $name]
-    set x [expr {$x + $pad_width}]
-    set previous $name
-}
-
 # Spread the side pads evenly, each in the middle of its slot
 proc place_side {row names length} {
     global bond_offset corner_size pad_width
@@ -128,16 +128,40 @@ proc place_side {row names length} {
         set position [expr {$position + $slot}]
     }
 }
-set side_length [expr {$die_height - 2 * ($bond_offset + $corner_size)}]
-place_side IO_WEST $pads_left $side_length
-place_side IO_EAST $pads_right $side_length
 
-# Place the top supply pads at a third and two thirds of the width
-foreach names [list $pads_top_first $pads_top_second] share {0.333333 0.666667} {
-    set x [expr {$die_width * $share - $pad_width - $supply_gap / 2}]
-    foreach name $names {
-        place_pad -row IO_NORTH -location $x [pad_of $name]
-        set x [expr {$x + $pad_width + $supply_gap}]
+if {[info exists pad_ring]} {
+    # Spread every edge of the pad table, turning the top and left edges' counterclockwise order into
+    # rising coordinates
+    set width_length [expr {$die_width - 2 * ($bond_offset + $corner_size)}]
+    set height_length [expr {$die_height - 2 * ($bond_offset + $corner_size)}]
+    place_side IO_SOUTH [dict get $pad_ring bottom] $width_length
+    place_side IO_EAST [dict get $pad_ring right] $height_length
+    place_side IO_NORTH [lreverse [dict get $pad_ring top]] $width_length
+    place_side IO_WEST [lreverse [dict get $pad_ring left]] $height_length
+} else {
+    # Place the bottom row in bonding order
+    set x [expr {$bond_offset + $corner_size}]
+    set previous ""
+    foreach name $pads_bottom {
+        if {[is_supply $name] || [is_supply $previous]} {
+            set x [expr {$x + $supply_gap}]
+        }
+        place_pad -row IO_SOUTH -location $x [pad_of $name]
+        set x [expr {$x + $pad_width}]
+        set previous $name
+    }
+
+    set side_length [expr {$die_height - 2 * ($bond_offset + $corner_size)}]
+    place_side IO_WEST $pads_left $side_length
+    place_side IO_EAST $pads_right $side_length
+
+    # Place the top supply pads at a third and two thirds of the width
+    foreach names [list $pads_top_first $pads_top_second] share {0.333333 0.666667} {
+        set x [expr {$die_width * $share - $pad_width - $supply_gap / 2}]
+        foreach name $names {
+            place_pad -row IO_NORTH -location $x [pad_of $name]
+            set x [expr {$x + $pad_width + $supply_gap}]
+        }
     }
 }
 
@@ -202,37 +226,74 @@ proc snap {value origin step} {
     expr {$origin + round(($value - $origin) / $step) * $step}
 }
 
-# Place the buffers above the I/O strip, pins up, with equal channels
 set buffers [macros_of $buffer_macro]
 set buffer_master [[ord::get_db] findMaster $buffer_macro]
 set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
 set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
-set buffer_gap [expr {($core_width - [llength $buffers] * $buffer_width) / ([llength $buffers] + 1)}]
-set buffer_y [snap [expr {$core_y + $io_strip}] $core_y $row_height]
-set channels {}
-set x [expr {$core_x + $buffer_gap}]
-foreach name $buffers {
-    set left [snap $x $core_x $site_width]
-    place_macro -macro_name $name -location [list $left $buffer_y] -orientation MX -exact
-    lappend channels [list [expr {$left - $buffer_gap}] $left]
-    set x [expr {$x + $buffer_width + $buffer_gap}]
-}
-lappend channels [list [expr {$left + $buffer_width}] $core_right]
-puts [format "floorplan: buffers at y %.2f, channels %.1f um" $buffer_y $buffer_gap]
-
-# Place the history banks against the top edge, pins down
 set banks [macros_of $history_macro]
 set bank_master [[ord::get_db] findMaster $history_macro]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-set bank_gap [expr {($core_width - [llength $banks] * $bank_width) / ([llength $banks] + 1)}]
-set bank_y [expr {$core_y + floor(($core_height - $bank_height) / $row_height) * $row_height}]
-set x [expr {$core_x + $bank_gap}]
-foreach name $banks {
-    place_macro -macro_name $name -location [list [snap $x $core_x $site_width] $bank_y] -orientation R0 -exact
-    set x [expr {$x + $bank_width + $bank_gap}]
+
+if {[info exists buffer_places]} {
+    # Place the macros from the package's table, and take the channels between the macros of each
+    # buffer row
+    foreach names [list $buffers $banks] places [list $buffer_places $history_places] {
+        foreach name $names {x y orientation} $places {
+            place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
+                -orientation $orientation -exact
+        }
+    }
+    set channel_boxes {}
+    set rows [dict create]
+    foreach {x y orientation} $buffer_places {
+        dict lappend rows $y $x
+    }
+    dict for {y lefts} $rows {
+        set lefts [lsort -real $lefts]
+        foreach left [lrange $lefts 0 end-1] right [lrange $lefts 1 end] {
+            lappend channel_boxes [list [expr {$core_x + $left + $buffer_width + $macro_keepout}] [expr {$core_y + $y}] \
+                [expr {$core_x + $right - $macro_keepout}] [expr {$core_y + $y + $buffer_height}]]
+        }
+    }
+    set buffer_y [expr {$core_y + [tcl::mathfunc::min {*}[dict keys $rows]]}]
+    puts [format "floorplan: %d buffers and %d history banks from the package's table" [llength $buffers] \
+        [llength $banks]]
+} else {
+    # Place the buffers above the I/O strip, pins up, with equal channels
+    set buffer_gap [expr {($core_width - [llength $buffers] * $buffer_width) / ([llength $buffers] + 1)}]
+    set buffer_y [snap [expr {$core_y + $io_strip}] $core_y $row_height]
+    set channels {}
+    set x [expr {$core_x + $buffer_gap}]
+    foreach name $buffers {
+        set left [snap $x $core_x $site_width]
+        place_macro -macro_name $name -location [list $left $buffer_y] -orientation MX -exact
+        lappend channels [list [expr {$left - $buffer_gap}] $left]
+        set x [expr {$x + $buffer_width + $buffer_gap}]
+    }
+    lappend channels [list [expr {$left + $buffer_width}] $core_right]
+    puts [format "floorplan: buffers at y %.2f, channels %.1f um" $buffer_y $buffer_gap]
+
+    # Place the history banks against the top edge, pins down
+    set bank_gap [expr {($core_width - [llength $banks] * $bank_width) / ([llength $banks] + 1)}]
+    set bank_y [expr {$core_y + floor(($core_height - $bank_height) / $row_height) * $row_height}]
+    set x [expr {$core_x + $bank_gap}]
+    foreach name $banks {
+        place_macro -macro_name $name -location [list [snap $x $core_x $site_width] $bank_y] -orientation R0 -exact
+        set x [expr {$x + $bank_width + $bank_gap}]
+    }
+    puts [format "floorplan: history banks at y %.2f, gaps %.1f um" $bank_y $bank_gap]
+
+    # Thin out the channels of the buffer row
+    # Every wire between the I/O strip and the logic band passes these channels, and a full channel
+    # would leave them no room at its mouths.
+    set buffer_top [expr {$buffer_y + $buffer_height}]
+    set channel_boxes {}
+    foreach channel $channels {
+        lassign $channel left right
+        lappend channel_boxes [list [expr {$left + $macro_keepout}] $buffer_y [expr {$right - $macro_keepout}] $buffer_top]
+    }
 }
-puts [format "floorplan: history banks at y %.2f, gaps %.1f um" $bank_y $bank_gap]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
@@ -260,14 +321,9 @@ puts "floorplan: $phy_count NAND PHY cells in the I/O strip"
 # Keep cells off the macro edges
 cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
 
-# Thin out the channels of the buffer row
-# Every wire between the I/O strip and the logic band passes these channels, and a full channel
-# would leave them no room at its mouths.
-set buffer_top [expr {$buffer_y + $buffer_height}]
-foreach channel $channels {
-    lassign $channel left right
-    create_blockage -region [list [expr {$left + $macro_keepout}] $buffer_y [expr {$right - $macro_keepout}] $buffer_top] \
-        -max_density $channel_density
+# Thin out the channels between buffers
+foreach box $channel_boxes {
+    create_blockage -region $box -max_density $channel_density
 }
 
 global_connect

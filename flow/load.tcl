@@ -40,3 +40,17 @@ proc save_stage {name} {
     write_def $build/$name.def
     puts "saved $build/$name.odb"
 }
+
+# Join a pin to a net, also on a cell that a stage set do-not-touch
+# The write group's flip-flops are do-not-touch so that repair leaves them, but their scan pins are
+# stitched and reordered like any other.
+proc connect_pin {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}

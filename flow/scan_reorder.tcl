@@ -289,13 +289,11 @@ proc reorder_scan_chains {} {
             set pin [$flop findITerm SCD]
             if {$previous eq "NULL"} {
                 if {[$pin getNet] ne $first_source} {
-                    $pin disconnect
-                    $pin connect $first_source
+                    connect_pin $pin $first_source
                     incr changed
                 }
             } elseif {[dict get $predecessor $flop] ne $previous} {
-                $pin disconnect
-                $pin connect [[$previous findITerm Q] getNet]
+                connect_pin $pin [[$previous findITerm Q] getNet]
                 incr changed
             }
             set previous $flop

@@ -97,8 +97,8 @@ set chain 0
 foreach flops $chains {
     set data [net_of [pad_pin host_data\[$chain\] p2c] scan_in_$chain]
     foreach inst $flops {
-        [$inst findITerm SCE] connect $scan_enable
-        [$inst findITerm SCD] connect $data
+        connect_pin [$inst findITerm SCE] $scan_enable
+        connect_pin [$inst findITerm SCD] $data
         set data [net_of [$inst findITerm Q] [$inst getName]_scan]
     }
 
@@ -113,9 +113,15 @@ foreach flops $chains {
     [$gate findITerm X] connect $out
     $pad_input connect $out
 
-    # Put the gate beside its pad; detailed placement makes it legal
+    # Put the gate beside its pad, 10 um inside the core edge that faces it; detailed placement makes it
+    # legal
     set pad_box [[$pad_input getInst] getBBox]
-    $gate setLocation [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}] [expr {[$core yMin] + 10 * $dbu}]
+    set inside [expr {10 * $dbu}]
+    set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+    set y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin] + $inside), [$core xMax] - $inside)}]
+    set y [expr {min(max($y, [$core yMin] + $inside), [$core yMax] - $inside)}]
+    $gate setLocation $x $y
     $gate setPlacementStatus PLACED
 
     puts "scan stitch: chain $chain has [llength $flops] flops, ending at [[lindex $flops end] getName]"

@@ -1,6 +1,9 @@
 # Spare cell islands
 
 set stage_input 3_pdn
+if {[info exists ::env(SPARE_START)]} {
+    set stage_input $::env(SPARE_START)
+}
 source flow/load.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -100,11 +103,9 @@ dict for {y spans} $rows_at {
     }
 }
 
-# Keep the islands out of the placement blockages
-# The buffer row's channels carry partial blockages, and the placement check takes a fixed cell under
-# any blockage for a fault.
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
+# Cut a box out of the island places
+proc cut_slots {box} {
+    global slots island_width island_height
     set kept {}
     foreach slot $slots {
         lassign $slot y low high orients
@@ -119,6 +120,25 @@ foreach blockage [$block getBlockages] {
         }
     }
     set slots $kept
+}
+
+# Keep the islands out of the placement blockages
+# The buffer row's channels carry partial blockages, and the placement check takes a fixed cell under
+# any blockage for a fault.
+foreach blockage [$block getBlockages] {
+    cut_slots [$blockage getBBox]
+}
+
+# Keep the islands off cells that an earlier stage fixed
+set fixed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "FIRM"} {
+        cut_slots [$inst getBBox]
+        incr fixed
+    }
+}
+if {$fixed} {
+    puts "spare: $fixed fixed cells kept clear"
 }
 puts "spare: [llength $slots] places of [llength [dict keys $rows_at]] rows hold an island"
 
