@@ -68,8 +68,11 @@ def supply_kind(master):
     return None
 
 
-def pad_ring(design, library):
-    """Find every I/O pad with its label (port or supply), side and bond pad."""
+def pad_ring(design, library, bond_by_place=True):
+    """Find every I/O pad with its label (port or supply), side and bond pad.
+
+    Each bond pad goes to the nearest pad unless bond_by_place is false, which leaves every pad without one.
+    """
     pads = []
     bonds = []
     port_of_net = {}
@@ -103,7 +106,7 @@ def pad_ring(design, library):
         side = min(distances, key=distances.get)
         pads.append({"name": component.name, "master": component.master, "label": label,
                      "center": center, "side": side, "bond": None})
-    for bond in bonds:
+    for bond in bonds if bond_by_place else []:
         nearest = min(pads, key=lambda pad: (pad["center"][0] - bond["center"][0]) ** 2
                       + (pad["center"][1] - bond["center"][1]) ** 2, default=None)
         if nearest is not None:
@@ -119,6 +122,21 @@ def along(pad, side):
     return pad["center"][0] if side in ("bottom", "top") else pad["center"][1]
 
 
+def count_pads(design, pads, signals, report):
+    """Fault each signal port without exactly one pad, and pads without a bond pad."""
+    faults = 0
+    labels = [pad["label"] for pad in signals]
+    for port in sorted(port for port, info in design.ports.items() if info["use"] == "SIGNAL"):
+        if labels.count(port) != 1:
+            report(f"  FAULT: port {port} has {labels.count(port)} pads")
+            faults += 1
+    unbonded = [pad["name"] for pad in pads if pad["bond"] is None]
+    if unbonded:
+        report(f"  FAULT: {len(unbonded)} pads have no bond pad, such as {', '.join(unbonded[:4])}")
+        faults += 1
+    return faults
+
+
 def check_ring(design, library, plan_path, report):
     """Hold the pad ring to the plan; print each finding and return the count of faults."""
     bottom_plan, side_plan = read_plan(plan_path)
@@ -132,17 +150,7 @@ def check_ring(design, library, plan_path, report):
     signals = [pad for pad in pads if pad["label"] not in SUPPLY_KINDS.values()]
     supplies = [pad for pad in pads if pad["label"] in SUPPLY_KINDS.values()]
     report(f"pads: {len(pads)} ({len(signals)} signal, {len(supplies)} supply) in a die {die_width:.1f} um wide")
-    signal_ports = sorted(port for port, info in design.ports.items()
-                          if info["use"] == "SIGNAL")
-    labels = [pad["label"] for pad in signals]
-    for port in signal_ports:
-        if labels.count(port) != 1:
-            report(f"  FAULT: port {port} has {labels.count(port)} pads")
-            faults += 1
-    unbonded = [pad["name"] for pad in pads if pad["bond"] is None]
-    if unbonded:
-        report(f"  FAULT: {len(unbonded)} pads have no bond pad, such as {', '.join(unbonded[:4])}")
-        faults += 1
+    faults += count_pads(design, pads, signals, report)
 
     # Check the bottom row in bonding order
     # The bond pads' order is the bonding order; the pads must agree with it.
@@ -258,6 +266,11 @@ def gds_real(raw):
 
 def check_gds(design, library, gds_path, report):
     """Find each pad of the DEF at the same place in the GDS; return the count of faults."""
+    return check_gds_pads(pad_ring(design, library), gds_centres(design, library, gds_path, report), report)
+
+
+def gds_centres(design, library, gds_path, report):
+    """Centres of the top cell's instances in the GDS, by master, for the masters of the LEF views."""
     references = read_gds_references(gds_path, design.name)
     report(f"GDS {gds_path}: {len(references)} instances in {design.name}")
     centres = {}
@@ -274,9 +287,13 @@ def check_gds(design, library, gds_path, report):
                             element["origin"][1] + x * math.sin(angle) + y * math.cos(angle)))
         centre = ((corners[0][0] + corners[1][0]) / 2, (corners[0][1] + corners[1][1]) / 2)
         centres.setdefault(element["master"], []).append(centre)
+    return centres
+
+
+def check_gds_pads(pads, centres, report):
     faults = 0
     checked = 0
-    for pad in pad_ring(design, library):
+    for pad in pads:
         found = [centre for centre in centres.get(pad["master"], [])
                  if abs(centre[0] - pad["center"][0]) < 0.01 and abs(centre[1] - pad["center"][1]) < 0.01]
         checked += 1
@@ -288,12 +305,332 @@ def check_gds(design, library, gds_path, report):
     return faults
 
 
+# Square part
+
+SQUARE_SECTION = "Pad ring of the square part"
+EDGES = ("bottom", "right", "top", "left")
+
+# Supply kinds of each pair column, in the order that the plan names the instances
+PAIR_KINDS = {"I/O pair": ("IOVDD", "IOVSS"), "core pair": ("VDD", "VSS")}
+
+TABLE_RULE = re.compile(r"^=+( +=+)+\s*$")
+
+
+def section_body(text, title):
+    """The body of the section of any level with this title, up to the next heading, or None."""
+    heading = r"\n([^\n]+)\n([=\-~^\"'`#*+])\2{3,}\n"
+    found = re.search(rf"(?:^|\n){re.escape(title)}\n([=\-~^\"'`#*+])\1{{3,}}\n", text)
+    if not found:
+        return None
+    body = text[found.end():]
+    following = re.search(heading, "\n" + body)
+    return body[:following.start()] if following else body
+
+
+def simple_tables(body, where):
+    """Each simple table of a text, as its header cells and rows of cells.
+
+    A row whose first cell is empty continues the row above it.
+    """
+    lines = body.split("\n")
+    tables = []
+    index = 0
+    while index < len(lines):
+        if not TABLE_RULE.match(lines[index]):
+            index += 1
+            continue
+        columns = [match.start() for match in re.finditer(r"=+", lines[index])]
+        rules = [index]
+        cursor = index + 1
+        while cursor < len(lines) and len(rules) < 3:
+            if TABLE_RULE.match(lines[cursor]):
+                rules.append(cursor)
+            elif not lines[cursor].strip():
+                break
+            cursor += 1
+        if len(rules) < 3 or rules[1] != rules[0] + 2:
+            raise layout.CheckError(f"the table at line {index + 1} of {where} can't be read")
+        header = table_cells(lines[rules[0] + 1], columns)
+        rows = []
+        for line in lines[rules[1] + 1:rules[2]]:
+            cells = table_cells(line, columns)
+            if not cells[0] and rows:
+                rows[-1] = [" ".join(part for part in pair if part) for pair in zip(rows[-1], cells)]
+            else:
+                rows.append(cells)
+        tables.append((header, rows))
+        index = rules[2] + 1
+    return tables
+
+
+def table_cells(line, columns):
+    ends = columns[1:] + [None]
+    return [line[start:end].strip() for start, end in zip(columns, ends)]
+
+
+def read_pad_cells(text, path):
+    """The pad cell of each signal group and direction, from the first part's pad ring."""
+    section = re.search(r"\nPad ring\n-+\n(.*?)(\n\S[^\n]*\n-+\n|\Z)", text, re.S)
+    if not section:
+        raise layout.CheckError(f"{path} has no section 'Pad ring', which names the pad cells")
+    flat = " ".join(section.group(1).split())
+    sentence = re.search(r"Every pad is a kit I/O cell: (.*?)\.(\s|$)", flat)
+    if not sentence:
+        raise layout.CheckError(f"the pad ring section of {path} does not name the pad cells")
+    cells = {"direction": {}, "group": {}}
+    for match in re.finditer(r"``(\w+)`` for (.*?)(?=(?:,| and) ``\w+`` for |$)", sentence.group(1)):
+        cell, users = match.groups()
+        if users in ("inputs", "outputs"):
+            cells["direction"][users[:-1].upper()] = cell
+            continue
+        groups = re.findall(r"``(\w+)``", users)
+        if not groups:
+            raise layout.CheckError(f"can't read the pad cell rule '{match.group(0)}' in {path}")
+        for group in groups:
+            cells["group"][group] = cell
+    if sorted(cells["direction"]) != ["INPUT", "OUTPUT"]:
+        raise layout.CheckError(f"the pad ring section of {path} names no pad cell for inputs or outputs")
+    return cells
+
+
+def pad_cell(cells, port, direction):
+    """The pad cell that the first part uses for a port, or None."""
+    group = port.split("[")[0]
+    return cells["group"].get(group, cells["direction"].get(direction))
+
+
+def read_square_plan(path):
+    """Take the square part's pad ring from the plan: each edge's pads and its supply instances."""
+    text = layout.read_text(path, "plan")
+    body = section_body(text, SQUARE_SECTION)
+    if body is None:
+        raise layout.CheckError(f"{path} has no section '{SQUARE_SECTION}'")
+    where = f"the section '{SQUARE_SECTION}' of {path}"
+    tables = simple_tables(body, where)
+
+    # Read the pads of each edge
+    orders = [table for table in tables if table[0][:1] == ["edge"] and "counterclockwise" in table[0]]
+    if len(orders) != 1:
+        raise layout.CheckError(f"{where} has {len(orders)} tables of edge and counterclockwise order, not 1")
+    header, rows = orders[0]
+    if "pads" not in header:
+        raise layout.CheckError(f"the order table of {where} has no pads column")
+    count_column = header.index("pads")
+    list_column = header.index("counterclockwise")
+    edges = {}
+    for row in rows:
+        edge = row[0]
+        if edge not in EDGES or edge in edges:
+            raise layout.CheckError(f"the order table of {where} has a row of edge '{edge}'")
+        entries = []
+        for item in row[list_column].split(","):
+            item = item.strip().replace("``", "")
+            if item in SUPPLY_KINDS.values():
+                entries.append(item)
+            elif re.fullmatch(r"\w+(\[\d+(\.\.\d+)?\])?", item):
+                entries.extend(expand(item))
+            else:
+                raise layout.CheckError(f"can't read the pad '{item}' of the {edge} edge in {where}")
+        if not row[count_column].isdigit() or int(row[count_column]) != len(entries):
+            raise layout.CheckError(f"the {edge} edge of {where} lists {len(entries)} pads, "
+                                    f"its count says {row[count_column]}")
+        edges[edge] = entries
+    missing = [edge for edge in EDGES if edge not in edges]
+    if missing:
+        raise layout.CheckError(f"the order table of {where} has no row of the {', '.join(missing)} edge")
+
+    # Read the supply instances of each edge
+    pairs = [table for table in tables if table[0][:1] == ["edge"] and set(PAIR_KINDS) <= set(table[0])]
+    if len(pairs) != 1:
+        raise layout.CheckError(f"{where} has {len(pairs)} tables of edge, I/O pair and core pair, not 1")
+    header, rows = pairs[0]
+    supplies = {}
+    seen = set()
+    for row in rows:
+        edge = row[0]
+        if edge not in EDGES or edge in supplies:
+            raise layout.CheckError(f"the supply table of {where} has a row of edge '{edge}'")
+        supplies[edge] = []
+        for column, kinds in PAIR_KINDS.items():
+            names = re.findall(r"``(\w+)``", row[header.index(column)])
+            if len(names) != len(kinds) or seen & set(names):
+                raise layout.CheckError(f"can't read the {column} of the {edge} edge in {where}")
+            seen.update(names)
+            supplies[edge].extend(zip(kinds, names))
+        listed = sorted(entry for entry in edges[edge] if entry in SUPPLY_KINDS.values())
+        if sorted(kind for kind, _ in supplies[edge]) != listed:
+            raise layout.CheckError(f"the two tables of {where} give the {edge} edge different supplies")
+    missing = [edge for edge in EDGES if edge not in supplies]
+    if missing:
+        raise layout.CheckError(f"the supply table of {where} has no row of the {', '.join(missing)} edge")
+    return edges, supplies, read_pad_cells(text, path)
+
+
+def counterclockwise(point, edge):
+    """Distance along an edge, growing counterclockwise around the die."""
+    x, y = point
+    return {"bottom": x, "right": y, "top": -x, "left": -y}[edge]
+
+
+def square_edges(pads):
+    """The pads of each edge in counterclockwise order."""
+    return {edge: sorted((pad for pad in pads if pad["side"] == edge),
+                         key=lambda pad: counterclockwise(pad["center"], edge))
+            for edge in EDGES}
+
+
+def instance_of(pad):
+    """The pad's own instance, above the kit cell."""
+    return pad["name"].split(".")[0]
+
+
+def bond_pads(design, library):
+    """The DEF's bond pads, each with its centre and the net of its pin."""
+    net_of_pin = layout.net_index(design)
+    bonds = []
+    for component in design.components.values():
+        macro = library.macros.get(component.master)
+        if macro is None or component.box is None or macro.kind.split()[:1] != ["COVER"]:
+            continue
+        x0, y0, x1, y1 = component.box
+        net = None
+        for pin in macro.pins:
+            net = net or net_of_pin.get((component.name, pin))
+        bonds.append({"name": component.name, "master": component.master, "net": net,
+                      "center": ((x0 + x1) / 2, (y0 + y1) / 2)})
+    return bonds
+
+
+def bond_by_net(design, pads, bonds, report):
+    """Give each pad the nearest bond pad on its own net; return the count of faults.
+
+    A supply pad's net is the one named after its kind, since the pad cell reaches it by a global connection.
+    """
+    faults = 0
+    for pad in pads:
+        pad["bond"] = None
+        pad["net"] = pad["label"] if pad["label"] in SUPPLY_KINDS.values() else design.ports[pad["label"]]["net"]
+    for bond in bonds:
+        candidates = [pad for pad in pads if pad["net"] == bond["net"]]
+        if not candidates:
+            report(f"  FAULT: bond pad {bond['name']} is on net {bond['net']}, which no pad reaches")
+            faults += 1
+            continue
+        nearest = min(candidates, key=lambda pad: (pad["center"][0] - bond["center"][0]) ** 2
+                      + (pad["center"][1] - bond["center"][1]) ** 2)
+        if nearest["bond"] is not None:
+            report(f"  FAULT: pad {nearest['name']} has two bond pads, {nearest['bond']['name']} and {bond['name']}")
+            faults += 1
+            continue
+        nearest["bond"] = bond
+    return faults
+
+
+def check_square_ring(design, library, plan_path, report):
+    """Hold the pad ring to the square part's table; print each finding and return the count of faults."""
+    edges, supplies, cells = read_square_plan(plan_path)
+    report(f"plan: square part, {', '.join(f'{edge} {len(edges[edge])}' for edge in EDGES)} pads")
+    pads = pad_ring(design, library, bond_by_place=False)
+    bonds = bond_pads(design, library)
+    report(f"bond pads: {len(bonds)}, each taken by the net of its pin")
+    faults = bond_by_net(design, pads, bonds, report)
+
+    # Count the pads
+    signals = [pad for pad in pads if pad["label"] not in SUPPLY_KINDS.values()]
+    report(f"pads: {len(pads)} ({len(signals)} signal, {len(pads) - len(signals)} supply)")
+    faults += count_pads(design, pads, signals, report)
+
+    # Check each edge in counterclockwise order
+    die_x0, die_y0, die_x1, die_y1 = (value / design.units for value in design.die)
+    homes = {name: edge for edge in EDGES for _, name in supplies[edge]}
+    for edge, row in square_edges(pads).items():
+        plan = edges[edge]
+        instances = dict(supplies[edge])
+        report(f"{edge} edge: {len(row)} pads, plan {len(plan)}")
+        axis = "x um" if edge in ("bottom", "top") else "y um"
+        report(f"  {'#':>3}  {axis:>7}  {'found':<28} {'plan':<28} pad cell")
+        for index in range(max(len(row), len(plan))):
+            pad = row[index] if index < len(row) else None
+            expected = plan[index] if index < len(plan) else None
+            problems = []
+            if expected in SUPPLY_KINDS.values():
+                wanted = f"{expected} {instances[expected]}"
+            else:
+                wanted = expected or "-"
+            if pad is None:
+                found, place, master = "-", "", ""
+                problems.append("missing")
+            else:
+                place = f"{abs(counterclockwise(pad['center'], edge)):7.1f}"
+                master = pad["master"]
+                if pad["label"] in SUPPLY_KINDS.values():
+                    found = f"{pad['label']} {instance_of(pad)}"
+                else:
+                    found = pad["label"]
+                    cell = pad_cell(cells, pad["label"], design.ports[pad["label"]]["direction"])
+                    if cell != master:
+                        problems.append(f"pad cell should be {cell or 'none'}")
+                if pad["label"] == expected and found != wanted:
+                    home = homes.get(instance_of(pad))
+                    problems.append(f"{instance_of(pad)} belongs on the {home} edge" if home
+                                    else f"{instance_of(pad)} is on no edge of the plan")
+                elif found != wanted:
+                    problems.append("order")
+                if pad["bond"] is None:
+                    problems.append("no bond pad")
+            mark = f"   <- FAULT: {', '.join(problems)}" if problems else ""
+            report(f"  {index + 1:>3}  {place:>7}  {found:<28} {wanted:<28} {master:<22}{mark}".rstrip())
+            if problems:
+                faults += 1
+
+        # Check the bond pads in the same order
+        bonded = [pad for pad in row if pad["bond"] is not None]
+        for pad in bonded:
+            distances = {"bottom": pad["bond"]["center"][1] - die_y0, "top": die_y1 - pad["bond"]["center"][1],
+                         "left": pad["bond"]["center"][0] - die_x0, "right": die_x1 - pad["bond"]["center"][0]}
+            if min(distances, key=distances.get) != edge:
+                report(f"  FAULT: the bond pad of {pad['label']} ({pad['bond']['name']}) is off the {edge} edge")
+                faults += 1
+        by_bond = sorted(bonded, key=lambda pad: counterclockwise(pad["bond"]["center"], edge))
+        if [pad["name"] for pad in by_bond] != [pad["name"] for pad in bonded]:
+            report(f"  FAULT: the {edge} edge's bond pads are not in the order of their pads")
+            faults += 1
+        else:
+            report(f"  bond pads of the {edge} edge in the order of their pads: ok")
+    return faults
+
+
+def check_square_gds(design, library, gds_path, report):
+    """Find each pad and bond pad of the DEF at the same place in the GDS; return the count of faults."""
+    centres = gds_centres(design, library, gds_path, report)
+    faults = check_gds_pads(pad_ring(design, library, bond_by_place=False), centres, report)
+    bonds = bond_pads(design, library)
+    missing = 0
+    for bond in bonds:
+        found = [centre for centre in centres.get(bond["master"], [])
+                 if abs(centre[0] - bond["center"][0]) < 0.01 and abs(centre[1] - bond["center"][1]) < 0.01]
+        if len(found) != 1:
+            report(f"  FAULT: bond pad {bond['name']} is not at ({bond['center'][0]:.2f}, "
+                   f"{bond['center'][1]:.2f}) in the GDS")
+            missing += 1
+    report(f"  {len(bonds) - missing} of {len(bonds)} bond pads of the DEF at their places in the GDS")
+    masters = {bond["master"] for bond in bonds}
+    placed = sum(len(centres.get(master, [])) for master in masters)
+    if placed != len(bonds):
+        report(f"  FAULT: the GDS has {placed} bond pads, the DEF {len(bonds)}")
+        faults += 1
+    return faults + missing
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Check the pad ring and bottom-row bonding order of a DEF.")
+    parser = argparse.ArgumentParser(description="Check the pad ring and bonding order of a DEF against the plan.")
     parser.add_argument("--def", dest="def_path", default="build/flow/final.def")
     parser.add_argument("--config", default="flow/config.tcl", help="flow settings that list the LEF views")
     parser.add_argument("--plan", default="doc/plan.rst")
     parser.add_argument("--gds", help="final GDS, whose pads must lie where the DEF has them")
+    parser.add_argument("--part", choices=("first", "square"), default="first",
+                        help="the part whose pad ring the plan gives: the first part's bottom row (release 1.0 to "
+                             "1.4) or the square part's four edges (release 1.5)")
     arguments = parser.parse_args()
 
     try:
@@ -303,11 +640,18 @@ def main():
         print(f"bonding order: reading {arguments.def_path}")
         design = layout.read_def(arguments.def_path)
         layout.place_boxes(design, library)
-        faults = check_ring(design, library, arguments.plan, print)
-        if arguments.gds:
-            faults += check_gds(design, library, arguments.gds, print)
+        if arguments.part == "square":
+            faults = check_square_ring(design, library, arguments.plan, print)
+            if arguments.gds:
+                faults += check_square_gds(design, library, arguments.gds, print)
+            else:
+                print("bonding order: no GDS given, so only the DEF is checked")
         else:
-            print("bonding order: no GDS given, so only the DEF is checked")
+            faults = check_ring(design, library, arguments.plan, print)
+            if arguments.gds:
+                faults += check_gds(design, library, arguments.gds, print)
+            else:
+                print("bonding order: no GDS given, so only the DEF is checked")
     except layout.CheckError as error:
         print(f"bonding order: {error}")
         print("BONDING ORDER FAIL")

@@ -107,7 +107,44 @@ def pin_side(component, macro):
     return min(distances, key=distances.get)
 
 
+def dictionary_order(item):
+    """Sort names as Tcl's lsort -dictionary does, numbers by value."""
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", item.name)]
+
+
+def check_macro_table(design, library, core, settings, findings):
+    """Hold each macro to its place in a package's table (the square part)."""
+    findings.say("macros, from the package's table:")
+    macros = [component for component in design.components.values()
+              if library.macro(component.master).kind.split()[:1] == ["BLOCK"]]
+    names = {"R0": "N", "MX": "FS"}
+    for master_setting, places_setting in (("buffer_macro", "buffer_places"), ("history_macro", "history_places")):
+        master = layout.setting(settings, master_setting)
+        places = settings.get(places_setting, [])
+        if len(places) % 3:
+            raise layout.CheckError(f"the flow settings' {places_setting} is not a list of x, y and orientation")
+        rows = [(float(places[i]), float(places[i + 1]), places[i + 2]) for i in range(0, len(places), 3)]
+        group = sorted((item for item in macros if item.master == master), key=dictionary_order)
+        findings.judge(len(group) == len(rows), f"{len(group)} {master} against {len(rows)} places")
+        for item, (x, y, orient) in zip(group, rows):
+            want_x, want_y = core[0] + x, core[1] + y
+            facing = "up" if orient == "MX" else "down"
+            side = pin_side(item, library.macro(item.master))
+            findings.judge(abs(item.box[0] - want_x) < 1e-3 and abs(item.box[1] - want_y) < 1e-3
+                           and item.orient == names.get(orient, orient) and side == facing
+                           and item.status in ("FIXED", "PLACED"),
+                           f"{item.name} at ({item.box[0]:.2f}, {item.box[1]:.2f}) "
+                           f"{layout.ORIENTATION_NAMES.get(item.orient, item.orient)}, pins facing {side}; table "
+                           f"({want_x:.2f}, {want_y:.2f}) {orient}, pins {facing}")
+    others = [item.name for item in macros
+              if item.master not in (layout.setting(settings, "buffer_macro"), layout.setting(settings, "history_macro"))]
+    findings.judge(not others, f"{len(others)} other macros")
+    return macros
+
+
 def check_macros(design, library, core, settings, findings):
+    if "buffer_places" in settings:
+        return check_macro_table(design, library, core, settings, findings)
     findings.say("macros:")
     buffer_master = layout.setting(settings, "buffer_macro")
     bank_master = layout.setting(settings, "history_macro")
@@ -418,6 +455,95 @@ def check_sram_clocks(design, library, settings, findings):
     findings.judge(len(macros) == 8 and traced and not wrong,
                    f"{traced - wrong} of {traced} clock pins of {len(macros)} SRAMs reach their clock source")
 
+# Write group
+
+def read_group_table(path):
+    """The write group's rows: cell, master, anchor port, dx and dy in um, orientation."""
+    entries = []
+    for number, line in enumerate(layout.read_text(path, "write group table").split("\n"), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        try:
+            if len(fields) != 6:
+                raise ValueError
+            entries.append((fields[0], fields[1], fields[2], float(fields[3]), float(fields[4]), fields[5]))
+        except ValueError:
+            raise layout.CheckError(f"{path}:{number} is not cell, master, anchor, dx, dy and orientation: {line}")
+    if not entries:
+        raise layout.CheckError(f"{path} lists no cells")
+    return entries
+
+
+def check_write_group(design, library, table_path, findings):
+    entries = read_group_table(table_path)
+    findings.say(f"write group ({len(entries)} cells in {table_path}):")
+    core = layout.core_box(design, library)
+    netlist = scan_chains.Netlist(design, library)
+    units = design.units
+
+    # Resolve each anchor pad
+    anchors = {}
+    for port in dict.fromkeys(entry[2] for entry in entries):
+        try:
+            pad = design.components[netlist.pad_of_port(port)]
+        except layout.CheckError as error:
+            anchors[port] = None
+            findings.fault(f"anchor {port}: {error}")
+            continue
+        if pad.status == "UNPLACED" or pad.box is None:
+            anchors[port] = None
+            findings.fault(f"anchor {port}: pad {pad.name} is not placed")
+            continue
+        anchors[port] = (pad, round((pad.box[0] + pad.box[2]) / 2 * units))
+
+    # Compare each cell with its table place
+    wrong = {port: [] for port in anchors}
+    for name, master, port, dx, dy, orient in entries:
+        if anchors[port] is None:
+            continue
+        label = name
+        if name.startswith("c2p:"):
+            try:
+                pad = netlist.pad_of_port(name[4:])
+            except layout.CheckError as error:
+                wrong[port].append(f"{name}: {error}")
+                continue
+            net = netlist.pins_of.get(pad, {}).get("c2p")
+            driver = netlist.driver(net) if net else None
+            if driver is None:
+                wrong[port].append(f"{name}: the c2p pin of {pad} has no driver")
+                continue
+            name = driver[0]
+            label = f"{label} ({name})"
+        component = design.components.get(name)
+        if component is None:
+            wrong[port].append(f"{label} is not in the DEF")
+            continue
+        x = anchors[port][1] + round(dx * units)
+        y = round(core[1] * units) + round(dy * units)
+        problems = []
+        if component.master != master:
+            problems.append(f"a {component.master}, not a {master}")
+        if component.status != "FIXED":
+            problems.append(component.status)
+        if (component.x, component.y, component.orient) != (x, y, orient):
+            problems.append(f"at ({component.x / units:.3f}, {component.y / units:.3f}) {component.orient}, "
+                            f"table place ({x / units:.3f}, {y / units:.3f}) {orient}")
+        if problems:
+            wrong[port].append(f"{label} is {', '.join(problems)}")
+
+    # Report by anchor
+    for port, anchor in anchors.items():
+        if anchor is None:
+            continue
+        count = sum(1 for entry in entries if entry[2] == port)
+        findings.judge(not wrong[port], f"{port}: {count - len(wrong[port])} of {count} cells fixed at their "
+                                        f"places from {anchor[0].name}, anchor x {anchor[1] / units:.3f} um")
+        for text in wrong[port]:
+            findings.say(f"    {text}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design and the flow settings to the floorplan "
                                                  "and scan targets.")
@@ -429,6 +555,10 @@ def main():
     parser.add_argument("--utilization-tolerance", type=float, default=2.0,
                         help="percentage points either side of the target")
     parser.add_argument("--skip-scan", action="store_true", help="leave the scan chains out, before stitching")
+    parser.add_argument("--write-group", metavar="TABLE",
+                        help="also hold the write group to its table (flow/write_group.tsv)")
+    parser.add_argument("--write-group-only", action="store_true",
+                        help="check the write group and nothing else, for a cut-down DEF")
     parser.add_argument("--before-legalization", action="store_true",
                         help="after global placement: check the rows but not the cells against the keep-outs, "
                              "and only an excess of utilization")
@@ -449,18 +579,25 @@ def main():
               f"core ({core[0]:.2f}, {core[1]:.2f}) to ({core[2]:.2f}, {core[3]:.2f}), "
               f"{len(design.components)} components, {len(design.nets)} nets")
 
-        check_utilization(design, library, core, settings, arguments.utilization_tolerance,
-                          not arguments.before_legalization, findings)
-        macros = check_macros(design, library, core, settings, findings)
-        check_keepouts(design, library, macros, settings, not arguments.before_legalization, findings)
-        findings.say("pads:")
-        findings.faults += bonding_order.check_ring(design, library, arguments.plan, lambda text: print("  " + text))
-        check_layers(library, settings, arguments.limits, arguments.flow, findings)
-        if arguments.skip_scan:
-            findings.say("scan chains: SKIPPED at the caller's request (--skip-scan), so the chains are not checked")
-        else:
-            check_scan(design, library, settings, findings)
-        check_sram_clocks(design, library, settings, findings)
+        if arguments.write_group_only and not arguments.write_group:
+            raise layout.CheckError("--write-group-only needs --write-group TABLE")
+        if not arguments.write_group_only:
+            check_utilization(design, library, core, settings, arguments.utilization_tolerance,
+                              not arguments.before_legalization, findings)
+            macros = check_macros(design, library, core, settings, findings)
+            check_keepouts(design, library, macros, settings, not arguments.before_legalization, findings)
+            findings.say("pads:")
+            ring = bonding_order.check_square_ring if "pad_ring" in settings else bonding_order.check_ring
+            findings.faults += ring(design, library, arguments.plan, lambda text: print("  " + text))
+            check_layers(library, settings, arguments.limits, arguments.flow, findings)
+            if arguments.skip_scan:
+                findings.say("scan chains: SKIPPED at the caller's request (--skip-scan), so the chains are not "
+                             "checked")
+            else:
+                check_scan(design, library, settings, findings)
+            check_sram_clocks(design, library, settings, findings)
+        if arguments.write_group:
+            check_write_group(design, library, arguments.write_group, findings)
     except layout.CheckError as error:
         print(f"floorplan: {error}")
         print("FLOORPLAN FAIL")
@@ -469,6 +606,9 @@ def main():
         print(f"floorplan: {findings.faults} faults")
         print("FLOORPLAN FAIL")
         return 1
+    if arguments.write_group_only:
+        print("FLOORPLAN PASS (write group only)")
+        return 0
     print("FLOORPLAN PASS" + (" (scan chains skipped)" if arguments.skip_scan else ""))
     return 0
 

@@ -81,8 +81,8 @@ def pad_rows(design, library):
     return rows
 
 
-def chain_rows(design, library):
-    trace = scan_chains.trace(design, library)
+def chain_rows(design, library, trace=None):
+    trace = trace or scan_chains.trace(design, library)
     if trace.problems or any(record is None for record in trace.chains):
         raise layout.CheckError("the scan chains can't be traced: " + "; ".join(trace.problems))
     rows = []
@@ -113,6 +113,119 @@ def layout_tables(arguments, command):
     chains = rst_table(("chain", "scan in", "scan out", "flops", "on falling edge", "shift cycles"),
                        chain_rows(design, library))
     write_tables(arguments.out, (("bonding_order.inc", head + pads + "\n"), ("scan_chains.inc", head + chains + "\n")))
+
+
+# Layout tables of the square part
+
+# Roles of the test pin map that leave a pad without a part in the test
+IDLE_ROLES = ("not used", "not read")
+
+
+def square_pad_rows(design, library):
+    """Each pad's row by edge and counterclockwise position, and the place of each signal pad."""
+    pads = bonding_order.pad_ring(design, library, bond_by_place=False)
+    if len(pads) != 64:
+        raise layout.CheckError(f"the layout has {len(pads)} pads, not 64")
+    problems = []
+    if bonding_order.bond_by_net(design, pads, bonding_order.bond_pads(design, library), problems.append):
+        raise layout.CheckError("; ".join(line.strip() for line in problems))
+    rows = []
+    places = {}
+    for edge, group in bonding_order.square_edges(pads).items():
+        for position, pad in enumerate(group, 1):
+            if pad["bond"] is None:
+                raise layout.CheckError(f"pad {pad['name']} has no bond pad")
+            x, y = pad["bond"]["center"]
+            if pad["label"] in bonding_order.SUPPLY_KINDS.values():
+                net, direction = pad["net"], "supply"
+            else:
+                net, direction = f"``{pad['net']}``", design.ports[pad["label"]]["direction"].lower()
+                places[pad["label"]] = (edge, position)
+            rows.append((edge, str(position), net, f"``{pad['name']}``", f"``{pad['master']}``", direction,
+                         f"{x:.1f}", f"{y:.1f}"))
+    return rows, places
+
+
+def expand_bits(name):
+    """Expand host_data[3:0] into its bits, lowest first."""
+    found = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
+    if found:
+        base, high, low = found.group(1), int(found.group(2)), int(found.group(3))
+        return [f"{base}[{bit}]" for bit in range(min(low, high), max(low, high) + 1)]
+    if not re.fullmatch(r"\w+(\[\d+\])?", name):
+        raise layout.CheckError(f"can't read the pad name {name}")
+    return [name]
+
+
+def read_test_roles(path):
+    """Each pad's role in test mode, from the test pin map of the integration notes."""
+    text = layout.read_text(path, "integration notes")
+    body = bonding_order.section_body(text, "Test pin map")
+    if body is None:
+        raise layout.CheckError(f"{path} has no section 'Test pin map'")
+    where = f"the test pin map of {path}"
+    tables = [table for table in bonding_order.simple_tables(body, where) if table[0] == ["pad", "in test mode"]]
+    if len(tables) != 1:
+        raise layout.CheckError(f"{where} has {len(tables)} tables of pad and role, not 1")
+    roles = {}
+    for pads, role in tables[0][1]:
+        names = re.findall(r"``([^`]+)``", pads)
+        if not names or not role:
+            raise layout.CheckError(f"can't read the row '{pads}' of {where}")
+        for name in names:
+            for bit in expand_bits(name):
+                roles[bit] = role
+    return roles
+
+
+def test_pin_rows(places, trace, roles):
+    """Each pad with a part in the test, by edge and position; the scan pads by their traced chain."""
+    chosen = {}
+    for index, record in enumerate(trace.chains):
+        for port, kind in ((record["port"], "input"), (record["end"], "output")):
+            if f"scan {kind}" not in roles.get(port, ""):
+                raise layout.CheckError(f"chain {index} has its scan {kind} on {port}, which the test pin map "
+                                        f"gives as '{roles.get(port, 'nothing')}'")
+            chosen[port] = f"scan {kind} of chain {index}"
+    for port, role in roles.items():
+        if port not in places:
+            raise layout.CheckError(f"the test pin map names {port}, which has no pad")
+        if port not in chosen and not role.startswith(IDLE_ROLES):
+            chosen[port] = role
+    rows = sorted((SIDES.index(places[port][0]), places[port][1], port, role) for port, role in chosen.items())
+    return [(SIDES[edge], str(position), f"``{port}``", role) for edge, position, port, role in rows]
+
+
+def square_layout_tables(arguments, command):
+    print(f"integration tables: settings {arguments.config}, layout {arguments.def_path}, square part")
+    settings = layout.read_settings(arguments.config)
+    library = layout.read_lefs(settings.get("lefs", []))
+    design = layout.read_def(arguments.def_path)
+    layout.place_boxes(design, library)
+
+    # Hold the ring to the square part's pad table first
+    faults = bonding_order.check_square_ring(design, library, arguments.plan, lambda line: None)
+    if faults:
+        raise layout.CheckError(f"the pad ring misses the plan's square pad ring by {faults} faults "
+                                f"(see checks/bonding_order.py --part square)")
+    print("integration tables: the pad ring follows the plan's square pad ring")
+
+    # Trace the chains once for the chain table and the test pins
+    trace = scan_chains.trace(design, library)
+    if trace.problems or any(record is None for record in trace.chains):
+        raise layout.CheckError("the scan chains can't be traced: " + "; ".join(trace.problems))
+    pad_table, places = square_pad_rows(design, library)
+    roles = read_test_roles(arguments.notes)
+
+    head = banner(arguments.def_path, arguments.run, command) + "\n"
+    pads = rst_table(("edge", "position", "net", "pad instance", "pad cell", "direction", "bond x (um)",
+                      "bond y (um)"), pad_table)
+    chains = rst_table(("chain", "scan in", "scan out", "flops", "on falling edge", "shift cycles"),
+                       chain_rows(design, library, trace))
+    pins = rst_table(("edge", "position", "pad", "in test mode"), test_pin_rows(places, trace, roles))
+    write_tables(arguments.out, (("square_bonding_order.inc", head + pads + "\n"),
+                                 ("square_scan_chains.inc", head + chains + "\n"),
+                                 ("square_test_pins.inc", head + pins + "\n")))
 
 
 # Sign-off tables
@@ -391,6 +504,11 @@ def main():
     from_layout.add_argument("--def", dest="def_path", default="build/flow/final.def")
     from_layout.add_argument("--config", default="flow/config.tcl")
     from_layout.add_argument("--plan", default="doc/plan.rst")
+    from_layout.add_argument("--part", choices=("first", "square"), default="first",
+                             help="the part of the layout: the first part's tables, or the square part's own "
+                                  "tables with its test pin map")
+    from_layout.add_argument("--notes", default="doc/integration.rst",
+                             help="integration notes whose test pin map gives each pad's role (square part)")
     from_signoff = sources.add_parser("signoff", help="timing and IR drop from a whole sign-off run")
     from_signoff.add_argument("--report", default="build/signoff/oatmeal/report.json")
     from_signoff.add_argument("--record", default="runs/signoff.csv", help="figures that the run recorded")
@@ -404,7 +522,10 @@ def main():
     try:
         if arguments.source == "layout":
             command = f"python3 doc/integration_tables.py --run {arguments.run} layout --def {arguments.def_path}"
-            layout_tables(arguments, command)
+            if arguments.part == "square":
+                square_layout_tables(arguments, command + " --part square")
+            else:
+                layout_tables(arguments, command)
         else:
             command = (f"python3 doc/integration_tables.py --run {arguments.run} signoff --report {arguments.report}"
                        + (f" --ir-report {arguments.ir_report} --ir-run {arguments.ir_run}"

@@ -9,30 +9,47 @@ mkdir -p "$out"
 passed=0
 failed=0
 
-# Run a checker that must fail, and look for the lines that say why
-expect_fail() {
-    local name=$1
-    local command=$2
-    shift 2
+# Run a checker, and look for its closing verdict and the lines that say why
+run_case() {
+    local want=$1
+    local name=$2
+    local command=$3
+    shift 3
     local log=$out/$name.log
     bash -c "$command" > "$log" 2>&1
     local status=$?
+    local verdict=FAIL
+    local done="fails"
+    if [ "$want" = pass ]; then
+        verdict=PASS
+        done="passes"
+    fi
     local missing=""
-    if ! tail -n 1 "$log" | grep -q "FAIL"; then
-        missing="a closing FAIL line"
+    if ! tail -n 1 "$log" | grep -q "$verdict"; then
+        missing="a closing $verdict line"
     fi
     for pattern in "$@"; do
         if ! grep -q -E -- "$pattern" "$log"; then
             missing="${missing:+$missing, }'$pattern'"
         fi
     done
-    if [ "$status" -ne 0 ] && [ -z "$missing" ]; then
-        echo "selftest: $name fails as it must"
-        passed=$((passed + 1))
-    else
-        echo "selftest: $name did not fail as it must (exit $status, missing $missing), see $log"
-        failed=$((failed + 1))
+    if { [ "$want" = pass ] && [ "$status" -eq 0 ]; } || { [ "$want" = fail ] && [ "$status" -ne 0 ]; }; then
+        if [ -z "$missing" ]; then
+            echo "selftest: $name $done as it must"
+            passed=$((passed + 1))
+            return
+        fi
     fi
+    echo "selftest: $name did not $want as it must (exit $status, missing $missing), see $log"
+    failed=$((failed + 1))
+}
+
+expect_fail() {
+    run_case fail "$@"
+}
+
+expect_pass() {
+    run_case pass "$@"
 }
 
 # Floorplan: a turned buffer, two swapped pads, a row and a cell in keep-outs, short chains and low utilization
@@ -69,10 +86,47 @@ expect_fail floorplan_clocks "python3 checks/floorplan_check.py --def $out/clock
     'g_hist\[3\]\.u_hist\.u_macro A_CLK, A_BIST_CLK from u_core\.g_buf\[3\]\.u_buf\.u_clk_a\.u_test\.u_mux .*expected u_pad_clk_core\.u_cell: FAULT' \
     '21 of 24 clock pins of 8 SRAMs reach their clock source: FAULT'
 
+# Write group: every cell at its table place, then one cell moved by a site and one cell missing
+write_group="python3 checks/floorplan_check.py --write-group flow/write_group.tsv --write-group-only --def"
+expect_pass write_group "$write_group $cases/check_write_group.def" \
+    'nand_dqs: 31 of 31 cells fixed at their places .*: ok' \
+    'nand_io\[0\]: 1 of 1 cells fixed at their places .*: ok'
+awk '$2 == "u_core.u_phy.u_write_line.u_select3" { $7 += 480 } { print }' \
+    "$cases/check_write_group.def" > "$out/write_group_moved.def"
+expect_fail write_group_moved "$write_group $out/write_group_moved.def" \
+    'nand_dqs: 30 of 31 cells fixed at their places .*: FAULT' \
+    'u_select3 is at \(([0-9.]+), 362\.880\) N, table place \([0-9.]+, 362\.880\) N'
+grep -v 'u_core\.u_phy\.dqs_en_q' "$cases/check_write_group.def" > "$out/write_group_missing.def"
+expect_fail write_group_missing "$write_group $out/write_group_missing.def" \
+    'nand_dqs: 30 of 31 cells fixed at their places .*: FAULT' \
+    'u_core\.u_phy\.dqs_en_q\$_DFF_PN0_ is not in the DEF'
+expect_fail write_group_no_table "python3 checks/floorplan_check.py --write-group $out/no_such.tsv --write-group-only --def $cases/check_write_group.def" \
+    'write group table .* is missing'
+
 # Bonding order: two swapped pads
 expect_fail bonding_order "python3 checks/bonding_order.py --def $cases/check_floorplan_bad.def" \
     'nand_ale +nand_cle +<- FAULT' \
     'nand_cle +nand_ale +<- FAULT'
+
+# Bonding order of the square part: the good ring, then two swapped host data pads and a supply pad on the
+# wrong edge
+square=$cases/bonding_square
+expect_pass bonding_square "python3 checks/bonding_order.py --part square --def $square/good.def" \
+    'bond pads of the left edge in the order of their pads: ok'
+expect_fail bonding_square_swapped "python3 checks/bonding_order.py --part square --def $square/swapped_pads.def" \
+    '7 +[0-9.]+ +host_data\[2\] +host_data\[1\] .*<- FAULT: order' \
+    '8 +[0-9.]+ +host_data\[1\] +host_data\[2\] .*<- FAULT: order'
+expect_fail bonding_square_supply "python3 checks/bonding_order.py --part square --def $square/supply_edge.def" \
+    'VDD u_vdd_left +VDD u_vdd_top_1 .*<- FAULT: u_vdd_left belongs on the left edge' \
+    'VDD u_vdd_top_1 +VDD u_vdd_left .*<- FAULT: u_vdd_top_1 belongs on the top edge'
+
+# Bonding order of the square part: a plan without its section, and one whose edge count is wrong
+sed -e 's/^Pad ring of the square part$/Pad ring of the second part/' doc/plan.rst > "$out/plan_no_square.rst"
+expect_fail bonding_square_no_section "python3 checks/bonding_order.py --part square --def $square/good.def --plan $out/plan_no_square.rst" \
+    "has no section 'Pad ring of the square part'"
+sed -E 's/^bottom( +)22( +)/bottom\123\2/' doc/plan.rst > "$out/plan_bad_count.rst"
+expect_fail bonding_square_bad_table "python3 checks/bonding_order.py --part square --def $square/good.def --plan $out/plan_bad_count.rst" \
+    'the bottom edge of .* lists 22 pads, its count says 23'
 
 # SRAM slack: one buffer's read path under its target
 expect_fail sram_slack "python3 checks/sram_slack.py --report func=$cases/check_sram_slack_bad.tsv --report bist=$cases/check_sram_slack_bad.tsv" \
