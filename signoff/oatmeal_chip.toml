@@ -219,11 +219,6 @@ from = ["u_core.u_phy.dqs_oe_q"]
 to = ["IO_BOND_u_pad_nand_dqs.u_cell"]
 reason = "drive enable of the DQS pad, whose bond pad carries both strobe clocks. It rises before the write preamble and falls after the postamble, with DQS low, and the read strobe gate is closed whenever the chip drives DQS"
 
-# Supply pads feed the core ring: each source sits on the pad's own stub to the ring
-[power]
-sources.VDD = [["TopMetal2", 300.75, 985.0], ["TopMetal2", 3785.25, 1067.0], ["TopMetal2", 1295.5, 1655.25], ["TopMetal2", 2658.5, 1655.25]]
-sources.VSS = [["TopMetal2", 310.0, 1123.345], ["TopMetal2", 3776.0, 1224.345], ["TopMetal1", 1369.0, 1646.0], ["TopMetal1", 2732.0, 1646.0]]
-
 # Strobe delay lines
 [[mutants.keep]]
 module = "dly_line"
