@@ -7,9 +7,9 @@ CI_SIGNOFF_JOBS := 8
 # The sign-off checks of the RTL take longest, so they run in a lane of their own on 8 threads. The
 # other steps run one after another in a second lane, none on more than 4 threads, so that CI holds
 # about 12 threads in all.
-ci_lane_signoff := signoff walk_signoff spare_signoff edge_signoff
+ci_lane_signoff := signoff walk_signoff spare_signoff edge_signoff square_signoff
 ci_lane_main := flow gate equiv early floorplan scan model units walk edge xprop strobe selftest spare_selftest \
-    mask_selftest
+    mask_selftest square_floorplan
 CI_STEPS := walk_sources edge_sources $(ci_lane_signoff) $(ci_lane_main)
 
 # Make target of each step, where it has another name
@@ -22,6 +22,8 @@ ci_target_edge_sources := edge-sources
 ci_target_edge_signoff := ci-signoff-edge
 ci_target_edge := edge-tests
 ci_target_mask_selftest := mask-selftest
+ci_target_square_signoff := ci-signoff-square
+ci_target_square_floorplan := square-ci
 ci_target_walk := walk-tests
 ci_target_flow := $(FLOW_DIR)/$(CI_STAGE).odb
 ci_target_floorplan := check-floorplan
@@ -35,11 +37,11 @@ ci_target_strobe := check-strobe
 # The patched sources of release 1.2 are made once, ahead of both lanes, which read them side by side.
 ci_needs_flow := gate equiv early floorplan scan
 ci_needs_walk_sources := walk_signoff spare_signoff walk
-ci_needs_edge_sources := edge_signoff edge
+ci_needs_edge_sources := edge_signoff edge square_floorplan
 ci_needed = $(if $(filter $(1),$(ci_needs_flow)),flow,$(if $(filter $(1),$(ci_needs_walk_sources)),walk_sources,$(if \
     $(filter $(1),$(ci_needs_edge_sources)),edge_sources,-)))
 
-.PHONY: ci ci-signoff ci-signoff-walk ci-signoff-spare ci-signoff-edge ci-units
+.PHONY: ci ci-signoff ci-signoff-walk ci-signoff-spare ci-signoff-edge ci-signoff-square ci-units
 
 ci:
 	@rm -rf $(CI_LOGS)
@@ -70,6 +72,10 @@ ci-signoff-spare:
 # Release 1.4's twice-patched RTL and bench
 ci-signoff-edge:
 	signoff run signoff/oatmeal_edge.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_edge
+
+# Release 1.5's configuration: its own limits, on 1.4's RTL and bench, which the step above signs
+ci-signoff-square:
+	signoff run signoff/oatmeal_square.toml -j $(CI_SIGNOFF_JOBS) --only lock --out $(BUILD)/signoff/ci_square
 
 ci-units:
 	bash tests/run_units.sh 8
