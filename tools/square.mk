@@ -51,6 +51,17 @@ square-signoff-run: square-layout
 	$(SIGNOFF) run $(SQUARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/oatmeal_square.log 2>&1; \
 	    status=$$?; tail -5 $(BUILD)/signoff/oatmeal_square.log; exit $$status
 
+# Power and static IR drop at the slow and fast corners, each in a partial run of its own
+.PHONY: square-ir
+square-ir: square-layout
+	@mkdir -p $(BUILD)/signoff
+	@for corner in slow fast; do \
+	    $(SIGNOFF) run signoff/oatmeal_square_ir_$$corner.toml -j $(SIGNOFF_JOBS) --only power,ir \
+	        --out $(BUILD)/signoff/oatmeal_square_ir_$$corner > $(BUILD)/signoff/oatmeal_square_ir_$$corner.log 2>&1; \
+	    status=$$?; grep "drop/\|^SIGNOFF" $(BUILD)/signoff/oatmeal_square_ir_$$corner.log; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	done
+
 # The project's own checks of the square part's layout
 SQUARE_SETTINGS := PACKAGE=square
 square-checks: square-views
@@ -69,6 +80,7 @@ square-checks: square-views
 	WALK_SOURCES=$(EDGE_DIR) bash tools/walk_gatesim.sh $(SQUARE_FLOW)/final.v $(SQUARE_CHECKS)/walk_gatesim_final
 	+$(SQUARE_MAKE) sram-table hold-census SRAM_TABLE_DIR=$(SQUARE_CHECKS)/sram_clock \
 	    CENSUS_DIR=$(SQUARE_CHECKS)/hold_census
+	+$(MAKE) --no-print-directory square-ir
 
 # Square floorplan through the spare islands, with its pad ring and write group checked, for CI
 .PHONY: square-ci
