@@ -492,7 +492,8 @@ def signoff_tables(arguments, command):
         if not same_layout(report, arguments.report, ir_report, path):
             raise layout.CheckError(f"{path} is not of the same layout as {arguments.report}")
     drop = ir_table(runs, command)
-    write_tables(arguments.out, (("signoff_timing.inc", timing), ("signoff_ir.inc", drop)))
+    write_tables(arguments.out, ((f"{arguments.prefix}signoff_timing.inc", timing),
+                                 (f"{arguments.prefix}signoff_ir.inc", drop)))
 
 
 def main():
@@ -517,6 +518,7 @@ def main():
     from_signoff.add_argument("--ir-run", help="name of that run")
     from_signoff.add_argument("--ir-corner", action="append", metavar="RUN=REPORT",
                               help="a power and IR run of the same layout at another corner")
+    from_signoff.add_argument("--prefix", default="", help="start of the tables' file names, such as square_")
     arguments = parser.parse_args()
 
     try:
@@ -530,7 +532,8 @@ def main():
             command = (f"python3 doc/integration_tables.py --run {arguments.run} signoff --report {arguments.report}"
                        + (f" --ir-report {arguments.ir_report} --ir-run {arguments.ir_run}"
                           if arguments.ir_report else "")
-                       + "".join(f" --ir-corner {entry}" for entry in arguments.ir_corner or []))
+                       + "".join(f" --ir-corner {entry}" for entry in arguments.ir_corner or [])
+                       + (f" --prefix {arguments.prefix}" if arguments.prefix else ""))
             signoff_tables(arguments, command)
     except layout.CheckError as error:
         print(f"integration tables: {error}")
