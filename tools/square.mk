@@ -80,6 +80,10 @@ square-checks: square-views
 	WALK_SOURCES=$(EDGE_DIR) bash tools/walk_gatesim.sh $(SQUARE_FLOW)/final.v $(SQUARE_CHECKS)/walk_gatesim_final
 	+$(SQUARE_MAKE) sram-table hold-census SRAM_TABLE_DIR=$(SQUARE_CHECKS)/sram_clock \
 	    CENSUS_DIR=$(SQUARE_CHECKS)/hold_census
+	@mkdir -p $(SQUARE_CHECKS)
+	LAYOUT_DB=$(SQUARE_FLOW)/final.odb SPEF=$(SQUARE_VIEWS)/oatmeal_chip_slow.spef $(LAYOUT) -exit \
+	    checks/retry_slack.tcl > $(SQUARE_CHECKS)/retry_slack.log 2>&1 || { tail -20 $(SQUARE_CHECKS)/retry_slack.log; exit 1; }
+	@grep "^retry slack:" $(SQUARE_CHECKS)/retry_slack.log
 	+$(MAKE) --no-print-directory square-ir
 
 # Square floorplan through the spare islands, with its pad ring and write group checked, for CI
