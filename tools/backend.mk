@@ -61,10 +61,10 @@ $(FLOW_DIR)/10_stream.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/sealring.gds $(STAM
 	    -rd map=$(PLATFORM_DIR)/sg13g2.map -rd seal=$(FLOW_DIR)/sealring.gds -rd out=$@ \
 	    > $(FLOW_DIR)/10_stream.log 2>&1 || (tail -30 $(FLOW_DIR)/10_stream.log; exit 1)
 
-$(eval $(call content_stamp,density_fill,flow/density_fill.py))
+$(eval $(call content_stamp,density_fill,flow/density_fill.py $(DENSITY_FILL_STAMP)))
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/10_stream.gds $(STAMPS)/density_fill.sha
 	@echo "flow: density fill"
-	@$(KLAYOUT) -zz -r flow/density_fill.py -rd in=$< -rd out=$@ > $(FLOW_DIR)/10_fill.log 2>&1 \
+	@$(KLAYOUT) -zz -r flow/density_fill.py -rd in=$< -rd out=$@ $(DENSITY_FILL_FLAGS) > $(FLOW_DIR)/10_fill.log 2>&1 \
 	    || (tail -30 $(FLOW_DIR)/10_fill.log; exit 1)
 	@grep "density" $(FLOW_DIR)/10_fill.log
 

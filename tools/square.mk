@@ -16,6 +16,7 @@ $(FLOW_DIR)/3_0_write_group.odb: $(FLOW_DIR)/3_pdn.odb $(STAMPS)/write_group.sha
 ifneq ($(FLOW_DIR),$(SQUARE_FLOW))
 
 SQUARE_MAKE = PACKAGE=square $(MAKE) --no-print-directory PACKAGE=square FLOW_DIR=$(SQUARE_FLOW) \
+    DENSITY_FILL_FLAGS="-rd strip_layers=Metal2,Metal3" DENSITY_FILL_STAMP=flow/package_square.tcl \
     STAMPS=$(SQUARE_DIR)/stamps VIEWS_DIR=$(SQUARE_VIEWS) SPARE_START=3_0_write_group PLACE_START=3_1_spare \
     RTL_FILES="$(EDGE_RTL_FILES)"
 
