@@ -1091,7 +1091,15 @@ before the release run.
 
 ``clk_core`` enters in the middle of the left edge, about 1 mm from the
 core's centre, where the first part's trunk crossed a 3.4 mm core. The tree
-settings stay the first part's. The SRAM clock offsets keep the plan's
+settings stay the first part's but one. With 60 um leaves the first square
+layouts built the clk_core tree from 2,011 buffers in 22 levels, against
+1.3's 1,844 in 20, because the registers now spread in two dimensions, and
+typical power came out at 124.26 and 124.30 mW, above 1.4's 124.177 mW.
+Leaves of 90 um gather eight sinks more often: the tree took 1,599 buffers
+in 19 levels and the power 123.44 mW, with setup, hold, the clock checks and
+the strobe windows still met. A longer distance between the tree's buffers
+(900 um) saved only 87 buffers. The square part's package file sets the
+90 um leaves. The SRAM clock offsets keep the plan's
 targets (1.2 ns slow and 0.6 ns fast ahead of the pin flops, "SRAM clock
 offset"), and the macro clock stage hangs each port again on the new tree.
 The release run writes the offset table by port, mode and corner and the
@@ -1143,6 +1151,15 @@ The write group stage and the package file run only in the square part's
 build. The first part's stages are otherwise shared, so the release run
 rebuilds 1.3's layout and 1.4's ECO beside the square part and compares
 1.4's final DEF with r20's checksum.
+
+Density fill
+^^^^^^^^^^^^
+
+The square part's logic band lies between two rows of macros, which hold no
+top-level Metal3, and one development layout left Metal3 with its fill at
+23.9% in one 800 um window (rule M3Fil.h asks for 25%). The density fill
+therefore gives Metal3 the same second pass of narrow strips that Metal2
+has had since the first part, in the square part's build only.
 
 Spare islands
 ^^^^^^^^^^^^^

@@ -6,6 +6,7 @@ import pya
 # Arguments from the command line (-rd NAME=VALUE)
 source_file = globals()["in"]
 output = out
+strip_layers = globals().get("strip_layers", "Metal2").split(",")
 
 started = time.time()
 layout = pya.Layout()
@@ -122,9 +123,11 @@ report("GatPoly", 5, count)
 # filler cells, and the I/O fillers of the pad ring take fill beside their own rails, because their
 # Metal2 is empty. Over the logic band beside the history banks the square boxes left Metal2 under its
 # 25% minimum in two 800 um windows, so Metal2 gets a second pass of strips of the least fill width
-# along its routing direction, which fit the gaps of four free tracks. Every box keeps 0.42 um from
-# the wires and from other fill.
-strips = {10: (1.0, 2.0, 1.42, 2.42)}
+# along its routing direction, which fit the gaps of four free tracks. The square part's logic band,
+# between two rows of macros, left Metal3 under its minimum the same way, so its build asks for Metal3
+# strips too (strip_layers). Every box keeps 0.42 um from the wires and from other fill.
+strip_shapes = {"Metal2": (10, (1.0, 2.0, 1.42, 2.42)), "Metal3": (30, (2.0, 1.0, 2.42, 1.42))}
+strips = dict(strip_shapes[name] for name in strip_layers)
 for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     over_macros = number == 67
     metal = region(number, 0, over_macros) + region(number, 2, over_macros)

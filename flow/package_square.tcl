@@ -46,5 +46,11 @@ set history_places {
     198.72 1848.42 R0  1063.20 1848.42 R0
 }
 
+# Clock trees
+# The square core spreads the registers over two dimensions, and with the first part's 60 um leaves the
+# clk_core tree came out with 2,011 buffers in 22 levels against 1.3's 1,844 in 20. Leaves of 90 um
+# gather eight sinks more often, which took the tree to 1,599 buffers in 19 levels.
+set cts_cluster_diameter 90
+
 # Spare islands: the lattice is completed to a square one around the tracker's expected place
 set spare_tracker_point {1383.0 1450.0}
