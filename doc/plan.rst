@@ -1155,11 +1155,16 @@ rebuilds 1.3's layout and 1.4's ECO beside the square part and compares
 Density fill
 ^^^^^^^^^^^^
 
-The square part's logic band lies between two rows of macros, which hold no
-top-level Metal3, and one development layout left Metal3 with its fill at
-23.9% in one 800 um window (rule M3Fil.h asks for 25%). The density fill
-therefore gives Metal3 the same second pass of narrow strips that Metal2
-has had since the first part, in the square part's build only.
+The square part packs its logic into a band 750 um high between two rows of
+macros, and its Metal3 wires leave few gaps wide enough for fill on the die's
+grid. A development layout left Metal3 with its fill at 23.9% in the 800 um
+window at (1,200, 1,200) um (rule M3Fil.h asks for 25%), and the first part's
+second pass of narrow strips raised it only to 24.0%. In the square part's
+build the density fill therefore fills Metal3 with further passes of 5 x 1
+um strips, 2 x 1 um strips and 1 um squares, each free area on a grid of its
+own, which keep the rules' 0.42 um spacing and 5 um maximum width. On the
+same layout the worst window rose to 34.6% and the fullest is 61.6% (at most
+75%). The first part's fill stays as it was.
 
 Spare islands
 ^^^^^^^^^^^^^

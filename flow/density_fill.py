@@ -72,12 +72,17 @@ print(f"fill: instance outlines after {time.time() - started:.0f} s", flush=True
 # Fill a region with boxes on a pitch, flat in the top cell
 # The boxes are laid through a scratch cell so that the top cell gets plain shapes and no new cells.
 # A second, smaller box can fill what the first leaves, at least a space away from it.
-def fill_boxes(free, layer, width, height, pitch_x, pitch_y, small=None, space=0.0):
+# Boxes after the first take a list of sizes, and with free_origin each free polygon gets a grid of its
+# own instead of the die's.
+def fill_boxes(free, layer, width, height, pitch_x, pitch_y, small=None, space=0.0, free_origin=False):
     target = layout.layer(layer, 22)
     scratch = layout.create_cell("FILL_SCRATCH")
     passes = [(width, height, pitch_x, pitch_y)]
-    if small:
+    if small and isinstance(small[0], tuple):
+        passes += small
+    elif small:
         passes.append(small)
+    origin = None if free_origin else pya.Point(0, 0)
     for size_x, size_y, step_x, step_y in passes:
         pattern = layout.create_cell("FILL_PATTERN")
         margin_x = (step_x - size_x) / 2
@@ -85,7 +90,7 @@ def fill_boxes(free, layer, width, height, pitch_x, pitch_y, small=None, space=0
         pattern.shapes(target).insert(pya.Box(um(margin_x), um(margin_y), um(margin_x + size_x), um(margin_y + size_y)))
         footprint = pya.Box(0, 0, um(step_x), um(step_y))
         remaining = pya.Region()
-        scratch.fill_region(free, pattern.cell_index(), footprint, pya.Point(0, 0), remaining,
+        scratch.fill_region(free, pattern.cell_index(), footprint, origin, remaining,
                             pya.Vector(um(space), um(space)))
         free = remaining
     scratch.flatten(True)
@@ -126,7 +131,8 @@ report("GatPoly", 5, count)
 # along its routing direction, which fit the gaps of four free tracks. The square part's logic band,
 # between two rows of macros, left Metal3 under its minimum the same way, so its build asks for Metal3
 # strips too (strip_layers). Every box keeps 0.42 um from the wires and from other fill.
-strip_shapes = {"Metal2": (10, (1.0, 2.0, 1.42, 2.42)), "Metal3": (30, (2.0, 1.0, 2.42, 1.42))}
+strip_shapes = {"Metal2": (10, (1.0, 2.0, 1.42, 2.42)),
+                "Metal3": (30, ((5.0, 1.0, 5.42, 1.42), (2.0, 1.0, 2.42, 1.42), (1.0, 1.0, 1.42, 1.42)))}
 strips = dict(strip_shapes[name] for name in strip_layers)
 for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     over_macros = number == 67
@@ -134,7 +140,8 @@ for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 5
     blocked = pads + bond_pads if over_macros else pads + bond_pads + macros
     clearance = 0.22 if number in strips else 0.45
     free = inside - grown(metal, clearance) - grown(blocked, 1.0)
-    count = fill_boxes(free, number, 1.6, 1.6, 2.05, 2.05, strips.get(number))
+    count = fill_boxes(free, number, 1.6, 1.6, 2.05, 2.05, strips.get(number),
+                       free_origin=number in strips and number != 10)
     report(name, number, count)
 
 # Fill TopMetal1 and TopMetal2 between the supply straps
