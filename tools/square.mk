@@ -52,7 +52,8 @@ square-signoff-run: square-layout
 	$(SIGNOFF) run $(SQUARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/oatmeal_square.log 2>&1; \
 	    status=$$?; tail -5 $(BUILD)/signoff/oatmeal_square.log; exit $$status
 
-# Power and static IR drop at the slow and fast corners, each in a partial run of its own
+# Power and static IR drop at the slow and fast corners, each in a partial run of its own, beside the
+# whole sign-off run
 .PHONY: square-ir
 square-ir: square-layout
 	@mkdir -p $(BUILD)/signoff
@@ -85,7 +86,6 @@ square-checks: square-views
 	LAYOUT_DB=$(SQUARE_FLOW)/final.odb SPEF=$(SQUARE_VIEWS)/oatmeal_chip_slow.spef $(LAYOUT) -exit \
 	    checks/retry_slack.tcl > $(SQUARE_CHECKS)/retry_slack.log 2>&1 || { tail -20 $(SQUARE_CHECKS)/retry_slack.log; exit 1; }
 	@grep "^retry slack:" $(SQUARE_CHECKS)/retry_slack.log
-	+$(MAKE) --no-print-directory square-ir
 
 # Square floorplan through the spare islands, with its pad ring and write group checked, for CI
 .PHONY: square-ci
@@ -103,7 +103,7 @@ square-signoff:
 	@sha1sum $(EDGE_FLOW)/final.def $(SQUARE_FLOW)/final.def $(SQUARE_FLOW)/final.gds
 	+$(MAKE) square-views
 	status=0; \
-	$(MAKE) square-signoff-run || status=1; \
+	$(MAKE) -j 2 square-signoff-run square-ir || status=1; \
 	$(MAKE) -k square-checks || status=1; \
 	exit $$status
 
