@@ -452,9 +452,11 @@ def same_layout(report, report_path, other, other_path):
     the other run's instead.
     """
     def layouts(run):
-        return {digest for name, digest in run.get("inputs", {}).items() if name.endswith((".odb", ".gds"))}
-    if layouts(report) and layouts(other):
-        return layouts(report) == layouts(other)
+        return {name: digest for name, digest in run.get("inputs", {}).items() if name.endswith((".odb", ".gds"))}
+    # A power and IR run reads the database and no GDS, so the files that both runs read are compared
+    shared = set(layouts(report)) & set(layouts(other))
+    if shared:
+        return all(layouts(report)[name] == layouts(other)[name] for name in shared)
 
     def exported(path):
         name = os.path.join(os.path.dirname(path), "layout", "final.def")
