@@ -51,6 +51,24 @@ oatmeal-spare,setup_slack_ns,0.372802
 oatmeal-spare,synth_cells,43961
 oatmeal-spare,timed_endpoints,36825
 oatmeal-spare,wire_length_um,4.18503e+06
+oatmeal-square,bench_bist_cycles,10874
+oatmeal-square,bench_codeword_cycles,1260
+oatmeal-square,bench_walk_rereads,5
+oatmeal-square,bench_walk_sensings,8
+oatmeal-square,cell_area_um2,986262
+oatmeal-square,core_area_um2,4.17776e+06
+oatmeal-square,die_area_um2,7.65076e+06
+oatmeal-square,excepted_endpoints,11549
+oatmeal-square,exceptions,40
+oatmeal-square,hold_slack_ns,0.073785
+oatmeal-square,max_delays_ns,78.474
+oatmeal-square,multicycles,1
+oatmeal-square,period_ns,8.474
+oatmeal-square,power_mw,123.436
+oatmeal-square,setup_slack_ns,0.302771
+oatmeal-square,synth_cells,44245
+oatmeal-square,timed_endpoints,36824
+oatmeal-square,wire_length_um,3.77904e+06
 oatmeal-walk,bench_bist_cycles,10874
 oatmeal-walk,bench_codeword_cycles,1260
 oatmeal-walk,bench_walk_rereads,5
