@@ -5,7 +5,9 @@ Oatmeal-BCH is delivered as one sealed, filled die of 4,086.0 x 1,956.1 um on
 IHP SG13G2, with 48 signal pads and 16 supply pads in a ring of kit I/O cells.
 It sits in the package beside two MLC NAND dies, which it reaches through the
 NAND group of the bottom pad row, and the host reaches it through the host
-group beside them. What the chip does at its pads is specified in
+group beside them. Release 1.5 lays the same function out in a square die
+for a second package; its ring and results are under "Square part
+(release 1.5)" at the end. What the chip does at its pads is specified in
 :doc:`interface`.
 
 Hand-off views
@@ -23,6 +25,8 @@ release  command                views                   final database
                                                         out again with spare cells
 1.4      ``make edge-views``    ``build/edge/views``    ``build/edge/flow``, the edge ECO on 1.3's
                                                         layout, metal and vias only
+1.5      ``make square-views``  ``build/square/views``  ``build/square/flow``, 1.4's function in
+                                                        the square die of the second package
 =======  =====================  ======================  ==========================================
 
 Release 1.2 changes only the next-state logic of ten tracker registers and
@@ -393,3 +397,76 @@ testbench measured 10,874 core cycles from the ring update to the host port
 reopening in r16, against the limit of 20,000, and the BIST run passed on the
 routed netlist. A run clears every history record, so the next reads of each
 block start from offset 0.
+
+Square part (release 1.5)
+-------------------------
+
+Release 1.5 is release 1.4's function in a die of 2,767 x 2,765 um for a
+second package, whose substrate reaches all four edges. The pad cells, bond
+pads, seal ring, clocks, budgets and loads are the first part's. What you
+read above of the bottom pad row, the first part's outline and its tables
+holds for releases 1.0 to 1.4 only. This section gives the square part's own
+ring and results.
+
+.. image:: square_layout.png
+   :width: 100%
+   :alt: final layout of the square part, history banks along the top, buffers in two rows above the NAND pads
+
+The final layout of the release run r21 (commit c798044), drawn by
+``flow/picture.tcl`` and reduced to 64 colours for the repository. The four
+history banks stand in two rows against the top edge, the four buffers in
+two rows above the NAND pads with their pins facing one channel, and the
+logic band between them.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make square-views`` builds the square part's views from its final
+database in ``build/square/flow`` into ``build/square/views``: the GDS, LEF,
+netlist, the three modes' constraints, the parasitics at three corners and
+the timing models of each mode at the slow and fast corners. They share
+nothing with the first part's views but the netlist's function.
+
+Bonding order
+^^^^^^^^^^^^^
+
+Each edge holds one signal group in signal order counterclockwise, with one
+I/O and one core supply pair, as "Pad ring of the square part" in
+:doc:`plan` states. Positions count counterclockwise from the start of each
+edge: the bottom edge left to right, the right edge bottom to top, the top
+edge right to left and the left edge top to bottom. The supply pads keep the
+first part's instance names, so the table gives each pad's net and instance.
+Each bond pad centre is in um from the die's lower left corner.
+
+.. include:: square_bonding_order.inc
+
+``python3 doc/integration_tables.py --run RUN layout --part square`` writes
+this table and the two below from the final DEF, after holding the ring to
+the plan's table with ``checks/bonding_order.py --part square``. The same
+check runs on the final DEF and GDS in ``make square-signoff``.
+
+Test pin map
+^^^^^^^^^^^^
+
+Test mode works as in the first part ("Test pin map" above). The pads that
+take part, with their places on the square die:
+
+.. include:: square_test_pins.inc
+
+The four chains run from ``host_data[n]`` to ``host_data[n+4]`` on the right
+edge:
+
+.. include:: square_scan_chains.inc
+
+Timing and static IR drop
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every mode is timed on the square part's extracted layout at the slow and
+fast corners, as for the first part. The tables come from the sign-off run
+of r21, and the drop at the slow and fast corners from runs of the power and
+IR items on the same layout with ``signoff/oatmeal_square_ir_slow.toml`` and
+``signoff/oatmeal_square_ir_fast.toml``.
+
+.. include:: square_signoff_timing.inc
+
+.. include:: square_signoff_ir.inc

@@ -1103,7 +1103,11 @@ the strobe windows still met. A longer distance between the tree's buffers
 targets (1.2 ns slow and 0.6 ns fast ahead of the pin flops, "SRAM clock
 offset"), and the macro clock stage hangs each port again on the new tree.
 The release run writes the offset table by port, mode and corner and the
-hold census, against a census target of at most 128 hold cells.
+hold census, against a census target of at most 128 hold cells. In r21 the
+clock pins arrive 1.46 to 1.86 ns ahead of their pin flops at the slow corner
+and 0.57 to 0.72 ns at the fast corner, and the census counts 110 hold cells:
+
+.. include:: square_sram_clock_offsets.inc
 
 The host group now spans the right edge, with ``clk_host`` and the
 handshake pads at its bottom end and ``host_data[15]`` 1.9 mm above them.
