@@ -68,6 +68,15 @@ edge-tests: edge-sources
 	WALK_RULE=edge bash tests/walk_run.sh $(EDGE_DIR)/rtl/thr_track.sv
 	bash $(EDGE_DIR)/tb/run.sh walk_edge walk retry
 
+# Release 1.6: the double-density part's sources, a third pair of patches after the edge rule's
+DD_DIR := $(BUILD)/dd
+DD_PATCHES := $(EDGE_PATCHES) eco/dd_rtl.patch eco/dd_tb.patch
+DD_RTL_FILES := $(patsubst rtl/%,$(DD_DIR)/rtl/%,$(RTL_FILES))
+$(eval $(call patched_sources,dd,$(DD_DIR),$(DD_PATCHES)))
+
+.PHONY: dd-sources
+dd-sources: $(DD_DIR)/sources.txt
+
 # Self-test of the mask list on its own small layouts
 mask-selftest:
 	bash tests/mask_list_selftest.sh

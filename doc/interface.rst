@@ -534,3 +534,78 @@ high. ``test_mode`` alone sets the pads: ``host_data[3:0]`` are inputs,
 ``host_rvalid`` and ``ring_sdo`` are low, ``nand_ce_n[1:0]`` high,
 ``nand_wp_n`` low, ``nand_we_n`` high and ``nand_re_n`` high, and ``nand_io``
 and ``nand_dqs`` are not driven.
+
+Leaving test mode
+^^^^^^^^^^^^^^^^^
+
+You leave test mode in three steps, with ``clk_core`` running:
+
+1. Pull ``rst_n`` low while ``test_mode`` is still high, and hold it low for at
+   least 8 ``clk_core`` cycles.
+2. Pull ``test_mode`` low, with ``rst_n`` still low.
+3. Hold ``rst_n`` low for at least 8 more ``clk_core`` cycles, then release it.
+
+In test mode every reset comes from ``rst_n`` through a bypass beside its
+synchronizer, and the synchronizers' own flops are on the scan chains. Step 1
+clears every register, the synchronizers included, through that bypass. Only
+then may ``test_mode`` fall and hand the resets back to the synchronizers,
+which then hold every domain in reset until ``rst_n`` rises. If ``test_mode``
+falls first or together with ``rst_n``, a synchronizer can pass its scanned 1
+for a moment, and registers behind it (such as the DQS output enable) act on
+their scanned contents before the reset reaches them. With the sequence kept,
+no NAND pin moves from its reset value before the sequencer's first RESET
+command, and the chip starts as after any ``rst_n``.
+
+Double-density part
+-------------------
+
+The double-density part (configuration ``oatmeal-dd``) carries two MLC dies of
+the same family with twice the blocks. Pads, clocks, timing mode, loads and
+every other rule of this chapter are the first part's. Only the block field,
+the row address, the history records and the BIST run differ.
+
+Each die has 4,096 blocks of 256 pages. A command's block is 12 bits wide, and
+its bit 11 moves to word 1:
+
+=======  ===========  ==================================================
+word     bits         field
+=======  ===========  ==================================================
+0        15:12        operation: 1 read, 2 program, 3 erase
+0        11           die
+0        10:0         block[10:0]
+1        15:8         page (0 to 255)
+1        7:5          sector within the page (0 to 7), read only
+1        4            block[11]
+1        3:0          zero
+=======  ===========  ==================================================
+
+A nonzero bit in word 1 bits 3:0 rejects the command. Note that the first
+part rejects a command with word 1 bit 4 set, while this part reads it as
+block bit 11.
+
+Row addresses are ``{block[11:0], page[7:0]}`` in the same three address
+cycles, for every operation on both dies (read, program, erase and the
+training block).
+
+There is a history record for each block of each die, 8,192 in all. Records
+keep the first part's 32-bit fields. The record index is ``{die, block[11:0]}``,
+and two records share a 64-bit word:
+
+=============  ======================
+index bits     selects
+=============  ======================
+12:11          bank (0 to 3)
+10:1           word in the bank (0 to 1,023)
+0              half (0 lower, 1 upper)
+=============  ======================
+
+After ``rst_n``, a core soft reset and every BIST run, the sweep clears all
+1,024 words of each bank, and reads that arrive during the sweep wait for it.
+The retry path keeps its seven core cycles from a codeword's final error
+counts to its retry offset queued for the sequencer, the history read and the
+bank select included.
+
+A BIST run tests all eight macros with March C- at the core clock: each bank
+over its 1,024 words while each buffer runs port A over its 512 words, then
+each buffer on port B. A run takes under 20,000 core cycles and reports each
+macro in ``bist_fail`` as in the first part.

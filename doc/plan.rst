@@ -1223,3 +1223,189 @@ most 128 hold cells, the spare check with 1.3's targets, the write group in
 place and the strobe window at both corners, and only the two rows that
 1.1 to 1.4 carry pending. A target missed after three different attempts
 stays listed with its best figure.
+
+Release 1.6: the double-density part
+------------------------------------
+
+Release 1.6 makes a derivative for the first package's next version, which
+carries two double-density MLC dies of the same family: 4,096 blocks of 256
+pages on each die, with the same page, timing mode, bus and loads. The host's
+block field, the NAND row address and the history record index grow by one
+bit, so there are 8,192 records of 32 bits. The substrate's bottom row is the
+first package's, so the die keeps its width of 4,086.0 um and the bottom-row
+order, and utilization again sets the height. The function is 1.4's with this
+change (:doc:`interface`, "Double-density part"), made as a third pair of
+patches, ``eco/dd_rtl.patch`` and ``eco/dd_tb.patch``, applied after the four
+of ``eco/``. The part is laid out anew as a new base, configuration
+``oatmeal-dd``.
+
+Memories
+^^^^^^^^
+
+Twice the records need 256 Kbit of history in place of 128 Kbit. Three
+arrangements of the kit's single-port macros hold them:
+
+=========================  =====  ===============  =============  =============================================
+banks                      count  size (um)        macro area     against it
+=========================  =====  ===============  =============  =============================================
+``RM_IHPSG13_1P_1024x64``  4      784.5 x 336.5    1,055,800 um2  chosen
+``RM_IHPSG13_1P_2048x64``  2      784.5 x 626.7    983,300 um2    March C- on 2,048 words alone takes 20,480
+                                                                  cycles, above the 20,000 of the specification
+``RM_IHPSG13_1P_512x64``   8      784.5 x 191.3    1,200,800 um2  twelve macros in all, two rows at the top,
+                                                                  and a record mux twice as wide inside the
+                                                                  retry path's seven cycles
+=========================  =====  ===============  =============  =============================================
+
+The four 1024x64 banks keep the record layout and the four-way bank select
+of 1.4, so the retry path keeps its stages. The record index is
+``{die, block[11:0]}``: bank index bits 12:11, word bits 10:1, half bit 0.
+The bank's read access is longer: its clock to ``A_DOUT`` is 7.27 ns at the
+slow corner in its Liberty (7.35 ns at 0.2 ns of clock slew and 5 fF), against
+6.42 ns for the 512x64 bank. The output is registered beside the pins, as in
+1.4, so that path alone carries it (see "Timing" below).
+
+Memory BIST
+^^^^^^^^^^^
+
+March C- takes ten operations a word. In 1.4 every macro has 512 words, so a
+run is two phases of 5,120 cycles: the buffers on port A with the banks, then
+the buffers on port B. Run in the same order with banks of 1,024 words, one
+macro after another, the banks alone take 10,240 cycles and the run passes
+20,480. The run therefore starts the banks' 1,024-word march together with the
+buffers' port A march, and the buffers wait at its end for the banks; port B
+follows. That is 10,240 + 5,120 cycles of marches, and with the start, the
+phase change and the history sweep of 1,024 cycles, about 16,500 cycles
+against the specification's 20,000. The collars and the result bits are 1.4's.
+
+Outline
+^^^^^^^
+
+The width stays 4,086.0 um and the core 3,366.0 um wide. The macros take
+602,600 um2 of buffers and 1,055,800 um2 of banks, 1,658,400 um2 in all. With
+1.3's 993,790 um2 of cells, a core of 397 rows (1,500.66 um) is filled to 52.5%,
+and at the specification's 53% it holds 1,018,760 um2 of cells, about
+25,000 um2 more than 1.3's. The die is then 4,086.0 x 2,220.7 um, or
+9,073,800 um2, within the goal of 9,075,000 um2; a 398th row would pass it.
+
+The change must fit those 25,000 um2:
+
+=====================================================  ===============
+addition                                               estimate (um2)
+=====================================================  ===============
+index, block and BIST counter flops (about 60 scan      5,000
+flops with reset, 64 to 80 um2 each, and their logic)
+spare islands that the lattice adds in the taller      4,000
+core (about 15 islands of 270 um2)
+clock buffers of a taller clk_core tree (1.5's tree    3,000
+had 1,599 buffers; 20% more trunk and leaves)
+hold cells (the census allows 128; 1.4 had 60, 1.5     2,000
+had 110) and repair buffers on the bank row's wires
+=====================================================  ===============
+
+That is about 14,000 um2, which leaves about 11,000 um2 (0.2% of the core)
+for what the estimate misses. Synthesis gives the cell count beside 1.4's
+before the layout starts, and the floorplan check holds the 53%.
+
+Floorplan
+^^^^^^^^^
+
+The bands of the first part stay, from the bottom: the I/O strip with the
+NAND PHY under the NAND pads, the buffer row (220 um, pins up), the logic
+band, and the history row against the top edge (336.5 um, pins down). The
+taller core goes to the logic band, which grows from about 725 um to about
+835 um, and to the taller banks. The buffers keep their places above the
+bottom pad row, because the NAND side and the decoder reach them as before.
+
+The history banks stay in the top row. The retry path's transport stages
+carry a record from the bank row to the tracker and a reread back to the
+sequencer, one stage each way, and kept +3.158 and +3.463 ns of slack in r20.
+The bank row moves up by about 110 um, which costs about 0.1 ns of wire at the
+slow corner, so the stages keep about 3 ns. Placing the banks lower, between
+the buffers and the logic, would cut the logic band in two and put the
+decoder's buffer wires across the banks.
+
+The write group of 1.5 (the write delay line, the ``write_tap`` registers,
+``dqs_en_q``, the strobe's clock gate and the DQS output gate, and each DQ
+output gate) is fixed at the first part's DQS pad from a table of this part,
+generated as the square part's was. The spare islands keep 1.3's targets
+(every cell within 200 um of a whole island, at least 40 gates and 4
+flip-flops within 300 um of each walk register), and the lattice is completed
+around the tracker's expected place in the taller core.
+
+The power grid is the first part's: the core ring on TopMetal1 and TopMetal2,
+the straps at 75.6 um, and the SRAM straps on Metal5 over the taller banks.
+The side edges' supply pads move with the taller die, and the part's IR run
+takes its feed points from this part's database (``flow/feed_points.tcl``).
+The current rises by about 1%, so the static drop stays well under the
+specification's 3%.
+
+Timing
+^^^^^^
+
+The bank inputs keep 1.4's hold and setup: the 1024x64 bank's Liberty gives
+the same input windows as the 512x64, so the SRAM clock offset keeps its
+bounds and its targets of at least 1.2 ns at the slow corner and 0.6 ns at
+the fast one on the placed tree. Only the outputs move. The later access
+raises the offset that the outputs need at the slow corner from -0.98 to
+-0.11 ns, still below zero, and the capture flops' hold at the fast corner
+allows up to 2.71 ns (2.39 ns for the 512x64):
+
+.. include:: dd_sram_offset.inc
+
+With an offset of 1.2 ns the history output path has about 8.47 + 1.2 - 7.35
+- 0.37 - 0.25 = 1.7 ns of slack before its wire and derates, and about
+1.4 ns after them, against the specification's 0.4 ns. BIST is in place on
+that path as in 1.4, because the macro selects its BIST inputs inside and the
+collar compares the registered output. The hold census is expected near
+1.4's, below its limit of 128.
+
+Expected result against 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=============================  =====================  ==========================================
+figure                         1.4 (r20)              double-density part, expected
+=============================  =====================  ==========================================
+die area                       7,992,625 um2          9,073,800 um2 (+13.5%)
+utilization                    52.80%                 52.6 to 52.9%
+signal wire length             4,191,472 um           about 4,500,000 um (+7%): longer runs up
+                                                      to the bank row and a taller clock tree
+clock latency, clk_core        r20's figure           up to 0.2 ns more, for the taller trunk
+typical power, func workload   124.177 mW             about 125 mW; the banks took 0.27 mW in
+                                                      1.5 and keep about that, the rest is the
+                                                      taller tree and wires
+worst setup, slow corner       +0.502 ns, nand_io     about +0.4 ns, as 1.5 with its write group
+                               against the strobe     at the pad (+0.405 ns)
+hold, fast corner              +0.106 ns              about +0.1 ns; repair keeps 0.1 ns
+retry path transport slack     +3.158 / +3.463 ns     about +3.0 ns each way
+BIST cycles                    10,874                 about 16,500
+=============================  =====================  ==========================================
+
+Leaving test mode
+^^^^^^^^^^^^^^^^^
+
+The specification now states how test mode is left (:doc:`interface`,
+"Leaving test mode"), because r21's development layout failed ``reset_pad``
+with random scan contents when ``test_mode`` and ``rst_n`` fell together. The
+new part's bench follows the stated sequence in ``reset_pad`` and checks that
+no NAND pin moves before the sequencer's first command, and the project's
+gate-level script runs it on the routed netlist with several seeds. The
+benches of 1.1 to 1.5 keep the simultaneous drop, a stimulus outside the
+stated sequence whose result depends on the layout.
+
+Flow and targets
+^^^^^^^^^^^^^^^^
+
+The part is synthesized from the thrice-patched RTL and laid out by 1.3's
+stages with 1.5's write group stage, in ``build/dd``. The first part's
+scripts are not forked: the history macro, the core height, the macro places,
+the write group table and the tracker point come from
+``flow/package_dd.tcl``. ``make dd-signoff`` builds it beside 1.4 and 1.5,
+whose final DEFs must keep r20's and r21's checksums, then signs off
+``oatmeal-dd`` and runs the project's own checks. The targets are the
+specification's, with this part's die area goal, utilization at most 53%, the
+first package's bottom-row order on the final DEF and GDS, at most 128 hold
+cells, the spare check with 1.3's targets, the write group in place with the
+strobe window at both corners, the new function's tests and the walk runs on
+the RTL, synthesized and routed netlists, and only the two rows that 1.1 to
+1.5 carry pending. A target missed after three different attempts stays
+listed with its best figure.
