@@ -695,3 +695,70 @@ tests.
      - The power run keeps 1.4's workload, mode and typical corner, so the
        figures compare directly.
      - sign-off power of the release run
+
+Release 1.6 double-density part
+-------------------------------
+
+Release 1.6 makes a double-density derivative of the first part. The job's
+draft was read against the requirements, the project's documents and RTL,
+the kit's macro data and the part's locked limits (D1 to D5), and the plan's
+section "Release 1.6: the double-density part" was then reviewed by a fresh
+reader with the requirements, the whole plan and 1.4's released figures
+before the RTL and the flow changed (G rows). The plan and the specification
+carry the fixes below, and the release run the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A bench run of its own for leaving test mode would be a thirteenth,
+       while sign-off allows twelve, and ``reset_pad`` dropped ``test_mode``
+       and ``rst_n`` together, a sequence whose gate-level result depends on
+       the chain order (r21's development layout failed seed 3).
+     - high
+     - The specification states the exit sequence. The new part's bench
+       patch makes ``reset_pad`` follow it and check that no NAND pin moves
+       before the first command, the project's gate-level script adds
+       seeds, and the new tests fit the twelve runs or run in the project's
+       own scripts on all three netlists. The benches of 1.1 to 1.5 keep the
+       simultaneous drop, and the README lists it.
+     - gate-level simulation of ``oatmeal-dd``; the project's gate-level
+       seeds
+   * - D2
+     - A die area goal of 9,060,000 um2 allows 396 rows, about 18,200 um2 of
+       cells above 1.3's at 53%, while the wider index, the islands of a
+       taller core and a taller die's hold and clock cells need about 17,500
+       to 18,600 um2.
+     - high
+     - The goal is 9,075,000 um2 (397 rows, about 25,000 um2 for the
+       change), and the plan counts each addition against it.
+     - die area goal and utilization check of ``oatmeal-dd``
+   * - D3
+     - CI took 1,023 s at 8c99257, and the new part adds a synthesis, design
+       and bench checks and floorplan checks.
+     - medium
+     - A lane that repeats sources another lane checks may leave CI only
+       where its release's make target still runs it, and the README says
+       which.
+     - CI time in the run record
+   * - D4
+     - "The history records grow by one bit" can be read as a change of the
+       record format.
+     - low
+     - The index grows by one bit and the count doubles. Records stay 32
+       bits.
+     - the specification's record table
+   * - D5
+     - A reader given the plan's section alone lacks the retry stage table,
+       the BIST schedule and the SRAM offset derivation held elsewhere in
+       the plan.
+     - low
+     - The reader gets the requirements, the whole plan and 1.4's released
+       figures.
+     - this table's G rows

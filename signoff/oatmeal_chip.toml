@@ -33,9 +33,6 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
 [[timing.macro_pin]]
 name = ["*.u_cell/pad"]
 reason = "the board loads of the specification (8 and 10 pF) lie beyond the pads' own capacitance limit, though within their tables"

@@ -1,4 +1,4 @@
-include = ["signoff/oatmeal.limits.toml", "signoff/oatmeal_chip.toml", "signoff/oatmeal_chip_power.toml"]
+include = ["signoff/oatmeal.limits.toml", "signoff/oatmeal_chip.toml", "signoff/oatmeal_chip_banks.toml", "signoff/oatmeal_chip_power.toml"]
 name = "oatmeal-edge"
 design = "design_edge.json"
 patience = 3

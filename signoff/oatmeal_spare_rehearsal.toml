@@ -1,4 +1,4 @@
-include = ["signoff/oatmeal.limits.toml", "signoff/oatmeal_chip.toml", "signoff/oatmeal_chip_power.toml"]
+include = ["signoff/oatmeal.limits.toml", "signoff/oatmeal_chip.toml", "signoff/oatmeal_chip_banks.toml", "signoff/oatmeal_chip_power.toml"]
 name = "oatmeal-spare-rehearsal"
 design = "design_walk.json"
 patience = 3

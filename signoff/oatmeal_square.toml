@@ -1,4 +1,4 @@
-include = ["signoff/oatmeal_square.limits.toml", "signoff/oatmeal_chip.toml"]
+include = ["signoff/oatmeal_square.limits.toml", "signoff/oatmeal_chip.toml", "signoff/oatmeal_chip_banks.toml"]
 name = "oatmeal-square"
 design = "design_edge.json"
 patience = 3

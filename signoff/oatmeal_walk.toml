@@ -1,4 +1,4 @@
-include = ["signoff/oatmeal.limits.toml", "signoff/oatmeal_chip.toml", "signoff/oatmeal_chip_power.toml", "signoff/oatmeal_walk_except.toml"]
+include = ["signoff/oatmeal.limits.toml", "signoff/oatmeal_chip.toml", "signoff/oatmeal_chip_banks.toml", "signoff/oatmeal_chip_power.toml", "signoff/oatmeal_walk_except.toml"]
 name = "oatmeal-walk"
 design = "design_walk.json"
 patience = 3
