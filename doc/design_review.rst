@@ -762,3 +762,64 @@ carry the fixes below, and the release run the tests.
      - The reader gets the requirements, the whole plan and 1.4's released
        figures.
      - this table's G rows
+   * - G1
+     - The BIST schedule ran the banks' 1,024-word march with the buffers'
+       port A march, while 1.4's controller drives one operation stream
+       with 9-bit addresses to all eight collars. From the second cycle the
+       two marches need different operations (at cycle 600 the buffers are
+       in up(r0,w1) at word 44, the banks in up(w0) at word 600), and the
+       plan said the collars stay 1.4's.
+     - medium
+     - The banks get a March C- sequencer and a bus of their own with 10-bit
+       addresses, and march their 1,024 words while the buffers run port A
+       and then port B; an assertion holds that both end in the same cycle.
+       The specification and the plan give this schedule (about 11,400
+       cycles with the sweep) and the plan counts its flops.
+     - bench run ``bist`` on the RTL and the netlists, and the bench's fault
+       injected above word 511
+   * - G2
+     - The cell budget took 1.5's 90 um clock tree as its base and about 60
+       flops, while the part keeps 1.3's 60 um leaves (1,851 buffers of
+       13.7 um2) and the block bit alone widens 58 flops in 16-deep arrays
+       with their read muxes. Corrected, the additions are 17,000 to 19,000
+       um2, and 398 rows would pass the die area goal.
+     - medium
+     - The plan's table gives 5,100 um2 of clock buffers and 6,200 um2 of
+       flops and muxes, states that the row count has no slack, stops the
+       layout if synthesis grows by more than about 12,000 um2, and names
+       the 90 um leaves as the planned recovery.
+     - synthesized cell area beside 1.4's; utilization check of the release
+       run
+   * - G3
+     - The exit sequence left ``scan_en`` out. It reaches every scan flop
+       without ``test_mode``, so a tester that keeps it high through the
+       reset release shifts chain contents into the NAND PHY's registers
+       before the first command.
+     - medium
+     - The sequence starts by pulling ``scan_en`` low, and the port table
+       says that ``scan_en`` is low whenever ``test_mode`` is low.
+     - the new part's ``reset_pad`` run on the RTL and the netlists
+   * - G4
+     - The plan gave the die as 2,220.7 um high and 9,073,800 um2, while only
+       an unrounded 2,220.66 um keeps the goal (the limits' "about 2,221 um"
+       gives 9,075,006 um2).
+     - low
+     - The plan states that the die is exactly 720 + 397 x 3.78 = 2,220.66
+       um high with the first part's outline rules, 9,073,617 um2.
+     - die area of the release run
+   * - G5
+     - The plan described the transport stages as carrying a reread back to
+       the sequencer, while the stages that the retry slack check times run
+       from the tracker's bank request to the bank pin flops and from the
+       bank output flops back to the tracker.
+     - low
+     - The plan names the two legs as the check times them, with r20's
+       slack of each.
+     - retry slack check of the release run
+   * - G6
+     - The plan named one IR run, while every release since 1.5 reports IR
+       at both corners.
+     - low
+     - The release target runs power and IR at the slow and fast corners
+       beside sign-off.
+     - the release run's IR runs

@@ -351,6 +351,16 @@ pad                                       in test mode
 Only the shift is signed off (mode ``scan_shift``). The capture cycle with
 ``scan_en`` low has no constraints of its own.
 
+You leave test mode in the order that :doc:`interface` gives under "Leaving
+test mode": ``scan_en`` low, ``rst_n`` low for at least 8 ``clk_core`` cycles
+while ``test_mode`` is still high, then ``test_mode`` low, then ``rst_n`` low
+for at least 8 more cycles. The reset step clears the reset synchronizers through
+their test bypass before ``test_mode`` hands the resets back to them, so no
+register acts on its scanned contents. The chip benches of 1.1 to 1.5 drop
+``test_mode`` and ``rst_n`` together in ``reset_pad``, which lies outside
+this sequence, and their gate-level result then depends on the layout's
+chain order. Only the double-density part's bench follows the sequence.
+
 The four chains run from ``host_data[n]`` to ``host_data[n+4]``. Chain 0 holds
 the NAND PHY's falling-edge flops, so a bit passes some pairs of its flops in
 one cycle and its shift takes fewer cycles than it has flops. The shift cycles

@@ -17,7 +17,7 @@ port                  dir    clock          function
 ``clk_ring``          in                    register ring clock, 10 MHz
 ``rst_n``             in     async          chip reset, active low
 ``test_mode``         in     static         test mode (scan)
-``scan_en``           in     clk_core       scan shift enable, used only with ``test_mode``
+``scan_en``           in     clk_core       scan shift enable; low whenever ``test_mode`` is low
 ``host_data[15:0]``   inout  clk_host       host data bus
 ``host_wvalid``       in     clk_host       host offers a write word
 ``host_wready``       out    clk_host       chip takes a write word
@@ -538,21 +538,25 @@ and ``nand_dqs`` are not driven.
 Leaving test mode
 ^^^^^^^^^^^^^^^^^
 
-You leave test mode in three steps, with ``clk_core`` running:
+You leave test mode in four steps, with ``clk_core`` running:
 
-1. Pull ``rst_n`` low while ``test_mode`` is still high, and hold it low for at
+1. Pull ``scan_en`` low.
+2. Pull ``rst_n`` low while ``test_mode`` is still high, and hold it low for at
    least 8 ``clk_core`` cycles.
-2. Pull ``test_mode`` low, with ``rst_n`` still low.
-3. Hold ``rst_n`` low for at least 8 more ``clk_core`` cycles, then release it.
+3. Pull ``test_mode`` low, with ``rst_n`` still low.
+4. Hold ``rst_n`` low for at least 8 more ``clk_core`` cycles, then release it.
 
 In test mode every reset comes from ``rst_n`` through a bypass beside its
-synchronizer, and the synchronizers' own flops are on the scan chains. Step 1
+synchronizer, and the synchronizers' own flops are on the scan chains. Step 2
 clears every register, the synchronizers included, through that bypass. Only
 then may ``test_mode`` fall and hand the resets back to the synchronizers,
 which then hold every domain in reset until ``rst_n`` rises. If ``test_mode``
 falls first or together with ``rst_n``, a synchronizer can pass its scanned 1
 for a moment, and registers behind it (such as the DQS output enable) act on
-their scanned contents before the reset reaches them. With the sequence kept,
+their scanned contents before the reset reaches them. ``scan_en`` reaches
+every scan flop without ``test_mode``, so a flop shifts its scan input at
+every clock while it is high, the NAND PHY's registers included. With the
+sequence kept,
 no NAND pin moves from its reset value before the sequencer's first RESET
 command, and the chip starts as after any ``rst_n``.
 
@@ -605,7 +609,9 @@ The retry path keeps its seven core cycles from a codeword's final error
 counts to its retry offset queued for the sequencer, the history read and the
 bank select included.
 
-A BIST run tests all eight macros with March C- at the core clock: each bank
-over its 1,024 words while each buffer runs port A over its 512 words, then
-each buffer on port B. A run takes under 20,000 core cycles and reports each
+A BIST run tests all eight macros with March C- at the core clock, all in
+parallel: each bank over its 1,024 words, while each buffer runs port A and
+then port B over its 512 words. The banks and the buffers end their marches
+in the same cycle. With the history sweep of 1,024 words a run takes about
+11,400 core cycles, under 20,000, and reports each
 macro in ``bist_fail`` as in the first part.

@@ -1268,14 +1268,21 @@ Memory BIST
 ^^^^^^^^^^^
 
 March C- takes ten operations a word. In 1.4 every macro has 512 words, so a
-run is two phases of 5,120 cycles: the buffers on port A with the banks, then
-the buffers on port B. Run in the same order with banks of 1,024 words, one
-macro after another, the banks alone take 10,240 cycles and the run passes
-20,480. The run therefore starts the banks' 1,024-word march together with the
-buffers' port A march, and the buffers wait at its end for the banks; port B
-follows. That is 10,240 + 5,120 cycles of marches, and with the start, the
-phase change and the history sweep of 1,024 cycles, about 16,500 cycles
-against the specification's 20,000. The collars and the result bits are 1.4's.
+run is two phases of 5,120 cycles on one operation bus: the buffers on port A
+with the banks, then the buffers on port B. Run in the same order with banks
+of 1,024 words, one macro after another, the banks alone take 10,240 cycles
+and the run passes 20,480. One bus of 10-bit addresses with each buffer
+collar idle above word 511 would run the banks with the buffers' port A
+phase and take about 16,500 cycles.
+
+The part gives the banks a March C- sequencer and an operation bus of their
+own (``bist_hist_*``, 10-bit addresses) beside the buffers' one. The banks
+march their 1,024 words once, in 10,240 cycles, while the buffers run port A
+and then port B, 5,120 cycles each, so both end in the same cycle, which an
+assertion in the controller holds. The march then takes 10,240 cycles as in
+1.4, and with the start and the history sweep of 1,024 words a run takes
+about 11,400 cycles against the specification's 20,000. The bank collars and
+``hist_ram`` take 10-bit BIST addresses, and the result bits are 1.4's.
 
 Outline
 ^^^^^^^
@@ -1284,27 +1291,39 @@ The width stays 4,086.0 um and the core 3,366.0 um wide. The macros take
 602,600 um2 of buffers and 1,055,800 um2 of banks, 1,658,400 um2 in all. With
 1.3's 993,790 um2 of cells, a core of 397 rows (1,500.66 um) is filled to 52.5%,
 and at the specification's 53% it holds 1,018,760 um2 of cells, about
-25,000 um2 more than 1.3's. The die is then 4,086.0 x 2,220.7 um, or
-9,073,800 um2, within the goal of 9,075,000 um2; a 398th row would pass it.
+25,000 um2 more than 1.3's. The die is then exactly 720 + 397 x 3.78 =
+2,220.66 um high, with the first part's outline rules and no rounding, so it
+is 9,073,617 um2 against the goal of 9,075,000 um2. A 398th row would give
+9,089,062 um2, so the row count has no slack and the cell budget below is
+the only margin.
 
 The change must fit those 25,000 um2:
 
 =====================================================  ===============
 addition                                               estimate (um2)
 =====================================================  ===============
-index, block and BIST counter flops (about 60 scan      5,000
-flops with reset, 64 to 80 um2 each, and their logic)
+block and index flops (58 in the host command FIFO,     6,200
+the decode control's entries, the sequencer's queue
+and FIFOs and its page rows, about 20 more in the
+tracker, bank address, sweep and BIST counters), with
+the 16:1 read mux a bit of each 16-deep array
 spare islands that the lattice adds in the taller      4,000
 core (about 15 islands of 270 um2)
-clock buffers of a taller clk_core tree (1.5's tree    3,000
-had 1,599 buffers; 20% more trunk and leaves)
+clock buffers of a taller clk_core tree (1.3's tree    5,100
+had 1,851 buffers of 13.7 um2 on average; 20% more)
 hold cells (the census allows 128; 1.4 had 60, 1.5     2,000
 had 110) and repair buffers on the bank row's wires
+the banks' BIST sequencer and bus (about 28 flops      2,000
+and their logic)
 =====================================================  ===============
 
-That is about 14,000 um2, which leaves about 11,000 um2 (0.2% of the core)
-for what the estimate misses. Synthesis gives the cell count beside 1.4's
-before the layout starts, and the floorplan check holds the 53%.
+That is about 19,300 um2, which leaves about 5,700 um2 (0.11% of the core),
+less than two layouts of one netlist have differed by. Synthesis gives the
+cell count beside 1.4's before the layout starts, and the layout stops there
+if the synthesized growth passes about 12,000 um2. The planned recovery is
+the square part's 90 um clock leaves, which in 1.5 took the same netlist's
+tree from 2,011 to 1,599 buffers (about 5,600 um2), with power, slack and
+the clock checks still met. The floorplan check holds the 53%.
 
 Floorplan
 ^^^^^^^^^
@@ -1317,10 +1336,12 @@ taller core goes to the logic band, which grows from about 725 um to about
 bottom pad row, because the NAND side and the decoder reach them as before.
 
 The history banks stay in the top row. The retry path's transport stages
-carry a record from the bank row to the tracker and a reread back to the
-sequencer, one stage each way, and kept +3.158 and +3.463 ns of slack in r20.
-The bank row moves up by about 110 um, which costs about 0.1 ns of wire at the
-slow corner, so the stages keep about 3 ns. Placing the banks lower, between
+carry the tracker's bank request out to the bank pin flops and the bank
+output flops' record back to the tracker, one stage each way, and kept
++3.158 (out) and +3.463 ns (back) of slack in r20. The bank row's pin edge
+moves up by about 120 um, which costs about 0.1 ns of wire on each leg at
+the slow corner, so both keep about 3 ns. The reread's path into the
+sequencer's queue does not cross the move. Placing the banks lower, between
 the buffers and the logic, would cut the logic band in two and put the
 decoder's buffer wires across the banks.
 
@@ -1353,8 +1374,9 @@ allows up to 2.71 ns (2.39 ns for the 512x64):
 .. include:: dd_sram_offset.inc
 
 With an offset of 1.2 ns the history output path has about 8.47 + 1.2 - 7.35
-- 0.37 - 0.25 = 1.7 ns of slack before its wire and derates, and about
-1.4 ns after them, against the specification's 0.4 ns. BIST is in place on
+- 0.37 - 0.25 = 1.7 ns of slack before its wire and derates. The 5% derate on
+the macro's 7.35 ns arc alone takes 0.37 ns, so about 1.2 ns remain at the
+least offset, against the specification's 0.4 ns. BIST is in place on
 that path as in 1.4, because the macro selects its BIST inputs inside and the
 collar compares the registered output. The hold census is expected near
 1.4's, below its limit of 128.
@@ -1365,7 +1387,7 @@ Expected result against 1.4
 =============================  =====================  ==========================================
 figure                         1.4 (r20)              double-density part, expected
 =============================  =====================  ==========================================
-die area                       7,992,625 um2          9,073,800 um2 (+13.5%)
+die area                       7,992,625 um2          9,073,617 um2 (+13.5%)
 utilization                    52.80%                 52.6 to 52.9%
 signal wire length             4,191,472 um           about 4,500,000 um (+7%): longer runs up
                                                       to the bank row and a taller clock tree
@@ -1377,7 +1399,7 @@ worst setup, slow corner       +0.502 ns, nand_io     about +0.4 ns, as 1.5 with
                                against the strobe     at the pad (+0.405 ns)
 hold, fast corner              +0.106 ns              about +0.1 ns; repair keeps 0.1 ns
 retry path transport slack     +3.158 / +3.463 ns     about +3.0 ns each way
-BIST cycles                    10,874                 about 16,500
+BIST cycles                    10,874                 about 11,400
 =============================  =====================  ==========================================
 
 Leaving test mode
@@ -1401,7 +1423,9 @@ scripts are not forked: the history macro, the core height, the macro places,
 the write group table and the tracker point come from
 ``flow/package_dd.tcl``. ``make dd-signoff`` builds it beside 1.4 and 1.5,
 whose final DEFs must keep r20's and r21's checksums, then signs off
-``oatmeal-dd`` and runs the project's own checks. The targets are the
+``oatmeal-dd`` with power and static IR drop at the slow and fast corners in
+partial runs of their own beside it, and runs the project's own checks. The
+targets are the
 specification's, with this part's die area goal, utilization at most 53%, the
 first package's bottom-row order on the final DEF and GDS, at most 128 hold
 cells, the spare check with 1.3's targets, the write group in place with the
