@@ -74,8 +74,15 @@ DD_PATCHES := $(EDGE_PATCHES) eco/dd_rtl.patch eco/dd_tb.patch
 DD_RTL_FILES := $(patsubst rtl/%,$(DD_DIR)/rtl/%,$(RTL_FILES))
 $(eval $(call patched_sources,dd,$(DD_DIR),$(DD_PATCHES)))
 
-.PHONY: dd-sources
+.PHONY: dd-sources dd-tests
 dd-sources: $(DD_DIR)/sources.txt
+
+# Directed edge cases on the thrice-patched tracker, then the double-density runs, reset_pad and the walk
+# runs of its bench
+DD_RUNS := dd_block dd_sweep dd_bist reset_pad
+dd-tests: dd-sources
+	WALK_RULE=edge bash tests/walk_run.sh $(DD_DIR)/rtl/thr_track.sv
+	bash $(DD_DIR)/tb/run.sh $(DD_RUNS) walk_edge walk retry
 
 # Self-test of the mask list on its own small layouts
 mask-selftest:
@@ -93,6 +100,7 @@ include tools/walk.mk
 include tools/spare.mk
 include tools/edge.mk
 include tools/square.mk
+include tools/dd.mk
 include .ci/ci.mk
 
 # Frozen exceptions of the walk ECO, rewritten from its change list

@@ -358,6 +358,16 @@ A request is handled as follows:
 ``dec_ctrl`` must start no buffer operation while ``bist_busy`` is high, and must
 treat every buffer as free when it falls.
 
+In the double-density part (release 1.6) the history banks have 1,024 words
+and a bus of their own. ``mbist_ctrl`` drives ``bist_hist_men``,
+``bist_hist_wen``, ``bist_hist_ren``, ``bist_hist_addr[9:0]`` and
+``bist_hist_data`` to the four ``hist_ram`` wrappers from a second March C-
+sequencer, while ``bist_en_a`` and ``bist_clear`` stay shared. In step 4 the
+banks march their 1,024 words once while the buffers run port A and then port
+B, so both marches take 10,240 cycles and end in the same cycle, which an
+assertion in the controller checks. The bank collars take a 10-bit address
+(``mbist_collar`` parameter ``ADDR_BITS``).
+
 March C- is, with ``w`` and ``r`` writing and reading the all-zero or all-one word:
 up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). That is 10
 operations on each of 512 words, one operation a cycle, so 5,120 cycles for a
