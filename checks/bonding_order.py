@@ -305,6 +305,64 @@ def check_gds_pads(pads, centres, report):
     return faults
 
 
+# Double-density part
+
+def first_part_settings(config_path):
+    """The first part's flow settings, read without any package file."""
+    package = os.environ.pop("PACKAGE", None)
+    try:
+        return layout.read_settings(config_path)
+    finally:
+        if package is not None:
+            os.environ["PACKAGE"] = package
+
+
+def check_first_row(design, library, reference, report):
+    """Hold the bottom row and the die width to the first part's places; return the count of faults.
+
+    The part keeps the first package's substrate, so each bottom pad must stand where the first part's rule
+    puts it: pads side by side from the corner, with a filler gap on each side of a supply pad.
+    """
+    names = reference.get("pads_bottom", [])
+    if not names:
+        raise layout.CheckError("the first part's flow settings have no pads_bottom")
+    pad_width = layout.setting(reference, "pad_width", float)
+    supply_gap = layout.setting(reference, "supply_gap", float)
+    start = layout.setting(reference, "bond_offset", float) + layout.setting(reference, "corner_size", float)
+
+    # Lay out the first part's row
+    expected = {}
+    x = start
+    previous = ""
+    for name in names:
+        if name.startswith("u_") or previous.startswith("u_"):
+            x += supply_gap
+        expected[name] = x
+        x += pad_width
+        previous = name
+    die_width = x + start
+
+    # Compare each pad's left edge, by port or by supply instance
+    row = [pad for pad in pad_ring(design, library, bond_by_place=False) if pad["side"] == "bottom"]
+    found = {}
+    for pad in row:
+        key = instance_of(pad) if pad["label"] in SUPPLY_KINDS.values() else pad["label"]
+        found[key] = pad["center"][0] - library.macro(pad["master"]).width / 2
+    moved = 0
+    for name in names:
+        if name not in found:
+            report(f"  FAULT: {name} is not in the bottom row")
+            moved += 1
+        elif abs(found[name] - expected[name]) > 1e-3:
+            report(f"  FAULT: {name} at x {found[name]:.3f} um, the first part's place {expected[name]:.3f} um")
+            moved += 1
+    width = (design.die[2] - design.die[0]) / design.units
+    wide = abs(width - die_width) >= 1e-3
+    report(f"first part's places: {len(names) - moved} of {len(names)} bottom pads, die {width:.3f} um wide, "
+           f"the first part's {die_width:.3f} um: {'FAULT' if moved or wide else 'ok'}")
+    return moved + wide
+
+
 # Square part
 
 SQUARE_SECTION = "Pad ring of the square part"
@@ -628,11 +686,15 @@ def main():
     parser.add_argument("--config", default="flow/config.tcl", help="flow settings that list the LEF views")
     parser.add_argument("--plan", default="doc/plan.rst")
     parser.add_argument("--gds", help="final GDS, whose pads must lie where the DEF has them")
-    parser.add_argument("--part", choices=("first", "square"), default="first",
+    parser.add_argument("--part", choices=("first", "square", "dd"), default="first",
                         help="the part whose pad ring the plan gives: the first part's bottom row (release 1.0 to "
-                             "1.4) or the square part's four edges (release 1.5)")
+                             "1.4), the square part's four edges (release 1.5), or the first package's ring on the "
+                             "double-density part (release 1.6), whose bottom row must also keep the first part's "
+                             "places")
     arguments = parser.parse_args()
 
+    if arguments.part == "dd":
+        os.environ["PACKAGE"] = "dd"
     try:
         print(f"bonding order: settings {arguments.config}")
         settings = layout.read_settings(arguments.config)
@@ -648,6 +710,8 @@ def main():
                 print("bonding order: no GDS given, so only the DEF is checked")
         else:
             faults = check_ring(design, library, arguments.plan, print)
+            if arguments.part == "dd":
+                faults += check_first_row(design, library, first_part_settings(arguments.config), print)
             if arguments.gds:
                 faults += check_gds(design, library, arguments.gds, print)
             else:

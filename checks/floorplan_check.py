@@ -143,9 +143,14 @@ def check_macro_table(design, library, core, settings, findings):
 
 
 def check_macros(design, library, core, settings, findings):
+    # Hold a table of the first package's part to that package's bands as well
     if "buffer_places" in settings:
-        return check_macro_table(design, library, core, settings, findings)
-    findings.say("macros:")
+        macros = check_macro_table(design, library, core, settings, findings)
+        if "pad_ring" in settings:
+            return macros
+        findings.say("macros, in the first package's bands:")
+    else:
+        findings.say("macros:")
     buffer_master = layout.setting(settings, "buffer_macro")
     bank_master = layout.setting(settings, "history_macro")
     io_strip = layout.setting(settings, "io_strip", float)

@@ -93,7 +93,7 @@ def chain_rows(design, library, trace=None):
     return rows
 
 
-def layout_tables(arguments, command):
+def layout_tables(arguments, command, prefix=""):
     print(f"integration tables: settings {arguments.config}, layout {arguments.def_path}")
     settings = layout.read_settings(arguments.config)
     library = layout.read_lefs(settings.get("lefs", []))
@@ -112,7 +112,8 @@ def layout_tables(arguments, command):
                      pad_rows(design, library))
     chains = rst_table(("chain", "scan in", "scan out", "flops", "on falling edge", "shift cycles"),
                        chain_rows(design, library))
-    write_tables(arguments.out, (("bonding_order.inc", head + pads + "\n"), ("scan_chains.inc", head + chains + "\n")))
+    write_tables(arguments.out, ((f"{prefix}bonding_order.inc", head + pads + "\n"),
+                                 (f"{prefix}scan_chains.inc", head + chains + "\n")))
 
 
 # Layout tables of the square part
@@ -507,9 +508,10 @@ def main():
     from_layout.add_argument("--def", dest="def_path", default="build/flow/final.def")
     from_layout.add_argument("--config", default="flow/config.tcl")
     from_layout.add_argument("--plan", default="doc/plan.rst")
-    from_layout.add_argument("--part", choices=("first", "square"), default="first",
-                             help="the part of the layout: the first part's tables, or the square part's own "
-                                  "tables with its test pin map")
+    from_layout.add_argument("--part", choices=("first", "square", "dd"), default="first",
+                             help="the part of the layout: the first part's tables, the square part's own "
+                                  "tables with its test pin map, or the double-density part's tables in the "
+                                  "first package (read with PACKAGE=dd)")
     from_layout.add_argument("--notes", default="doc/integration.rst",
                              help="integration notes whose test pin map gives each pad's role (square part)")
     from_signoff = sources.add_parser("signoff", help="timing and IR drop from a whole sign-off run")
@@ -528,6 +530,8 @@ def main():
             command = f"python3 doc/integration_tables.py --run {arguments.run} layout --def {arguments.def_path}"
             if arguments.part == "square":
                 square_layout_tables(arguments, command + " --part square")
+            elif arguments.part == "dd":
+                layout_tables(arguments, f"PACKAGE=dd {command} --part dd", prefix="dd_")
             else:
                 layout_tables(arguments, command)
         else:

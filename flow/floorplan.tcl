@@ -257,6 +257,19 @@ if {[info exists buffer_places]} {
         }
     }
     set buffer_y [expr {$core_y + [tcl::mathfunc::min {*}[dict keys $rows]]}]
+
+    # Thin out the channels at the row's ends too in the first package, as the first part's branch does
+    if {![info exists pad_ring]} {
+        dict for {y lefts} $rows {
+            set lefts [lsort -real $lefts]
+            set bottom [expr {$core_y + $y}]
+            set top [expr {$bottom + $buffer_height}]
+            lappend channel_boxes [list [expr {$core_x + $macro_keepout}] $bottom \
+                [expr {$core_x + [lindex $lefts 0] - $macro_keepout}] $top]
+            lappend channel_boxes [list [expr {$core_x + [lindex $lefts end] + $buffer_width + $macro_keepout}] $bottom \
+                [expr {$core_right - $macro_keepout}] $top]
+        }
+    }
     puts [format "floorplan: %d buffers and %d history banks from the package's table" [llength $buffers] \
         [llength $banks]]
 } else {

@@ -30,6 +30,9 @@ proc pad_of {port} {
 # Read the table
 set orientations {N R0 FS MX S R180 FN MY}
 set table flow/write_group.tsv
+if {[info exists write_group_table]} {
+    set table $write_group_table
+}
 set handle [open $table]
 set entries {}
 set number 0

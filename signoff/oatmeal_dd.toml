@@ -19,8 +19,8 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # Supply pads feed the core ring: each source sits on the pad's own stub to the ring, as
 # flow/feed_points.tcl finds it in this part's database
 [power]
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [["TopMetal2", 300.75, 1117.0], ["TopMetal2", 3785.25, 1216.0], ["TopMetal2", 1295.5, 1919.25], ["TopMetal2", 2658.5, 1919.25]]
+sources.VSS = [["TopMetal2", 310.0, 1279.7], ["TopMetal2", 3776.0, 1400.7], ["TopMetal1", 1369.0, 1910.0], ["TopMetal1", 2732.0, 1910.0]]
 
 # Spare cells
 [[inserted]]

@@ -128,6 +128,20 @@ sed -E 's/^bottom( +)22( +)/bottom\123\2/' doc/plan.rst > "$out/plan_bad_count.r
 expect_fail bonding_square_bad_table "python3 checks/bonding_order.py --part square --def $square/good.def --plan $out/plan_bad_count.rst" \
     'the bottom edge of .* lists 22 pads, its count says 23'
 
+# Floorplan of the double-density part: one history bank off its table place and out of the history row
+expect_fail floorplan_dd "PACKAGE=dd python3 checks/floorplan_check.py --def $cases/check_floorplan_dd.def --limits signoff/oatmeal_dd.limits.toml --skip-scan" \
+    'g_hist\[1\]\.u_hist\.u_macro at \(1235\.52, 1519\.56\) R0, pins facing down; table \(1235\.52, 1519\.56\) R0, pins down: ok' \
+    'g_hist\[2\]\.u_hist\.u_macro at \(2065\.44, 1481\.76\) R0, pins facing down; table \(2065\.44, 1519\.56\) R0, pins down: FAULT' \
+    'channel right end 124\.8 um, at least 60: ok' \
+    'history row top at 1856\.02 um, .*: FAULT'
+
+# Bonding order of the double-density part: a bottom pad one micron off the first part's place, beside the
+# two swapped pads
+awk '$2 == "g_host_data\\[15\\].u_pad.u_cell" { $7 += 1000 } { print }' "$cases/check_floorplan_bad.def" > "$out/bonding_dd_moved.def"
+expect_fail bonding_dd "python3 checks/bonding_order.py --part dd --def $out/bonding_dd_moved.def" \
+    "FAULT: host_data\[15\] at x 3687\.000 um, the first part's place 3686\.000 um" \
+    "first part's places: 40 of 43 bottom pads, die 4086\.000 um wide, .*: FAULT"
+
 # SRAM slack: one buffer's read path under its target
 expect_fail sram_slack "python3 checks/sram_slack.py --report func=$cases/check_sram_slack_bad.tsv --report bist=$cases/check_sram_slack_bad.tsv" \
     'g_buf\[2\].*B_DOUT .*0.310 ns.*<- FAULT'
