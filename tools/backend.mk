@@ -10,7 +10,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 BUFFER_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
+# A part with other history banks sets HISTORY_MACRO on make's command line, and synthesis reads it
+# from the environment
 HISTORY_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
+export HISTORY_MACRO
 GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
     $(KIT_DIR)/sg13g2_sram/lef/$(BUFFER_MACRO).lef $(KIT_DIR)/sg13g2_sram/lef/$(HISTORY_MACRO).lef

@@ -5,20 +5,24 @@ set sources [lrange $argv 1 end]
 set reports [file dirname $netlist]
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set history_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+if {[info exists env(HISTORY_MACRO)] && $env(HISTORY_MACRO) ne ""} {
+    set history_macro $env(HISTORY_MACRO)
+}
 
 # Read the slow libraries, macros last
 # Cells and pads come from the flow platform's copy of the kit, as in layout and sign-off.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${history_macro}_slow_1p08V_125C.lib
 
 # Read the layout views for wire estimates
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$history_macro.lef
 
 # Bar pads, scan flops and cells the layout avoids
 # Pads would otherwise serve as buffers, and scan flops are swapped in after the floorplan.

@@ -20,11 +20,16 @@ mkdir -p "$out"
 # The bench of release 1.2 unless WALK_SOURCES names another patched copy
 tb=${WALK_SOURCES:-${BUILD:-build}/walk}/tb
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+history_macro=${HISTORY_MACRO:-RM_IHPSG13_1P_512x64_c2_bm_bist}
 bench=($tb/bch_ref.sv $tb/bench_pkg.sv $tb/scoreboard_pkg.sv $tb/nand_model.sv $tb/host_model.sv $tb/ring_model.sv
   $tb/oatmeal_tb.sv)
+# The double-density bench keeps its history bank fault probe in a file of its own
+if [ -f "$tb/fault_probe.sv" ]; then
+  bench+=("$tb/fault_probe.sv")
+fi
 models=($kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+  $kit/sg13g2_sram/verilog/$history_macro.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $kit/sg13g2_io/verilog/sg13g2_io.v
   $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -79,35 +84,46 @@ if ! poppy elab "${options[@]}" "${bench[@]}" "${design[@]}" > "$out/build.log" 
 fi
 
 # Run each test, judged as the bench's run.sh judges it
-# A simulator exit other than 0 fails the run too, and so does the wall-clock limit.
+# A simulator exit other than 0 fails the run too, and so does the wall-clock limit. With a list of seeds in
+# SEEDS every run is made once for each seed, and its log and line name the seed.
 limit=${RUN_TIMEOUT_S:-1800}
+seeds=(${SEEDS:-${SEED:-1}})
 failed=0
+total=0
 for run in "${runs[@]}"; do
-  echo "walk gatesim: running $run"
-  log="$out/$run.log"
-  start=$(date +%s.%N)
-  timeout "$limit" poppy sim "${options[@]}" --threads 4 "${bench[@]}" "${design[@]}" \
-      +test="$run" +seed="${SEED:-1}" > "$log" 2>&1
-  status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(grep -v "^- " "$log" | tail -n 1)
-  verdict=pass
-  note=$(grep "^FIGURE" "$log" | tr '\n' ' ')
-  if [ "$status" -eq 124 ]; then
-    verdict=FAIL
-    note="timed out after $limit s"
-  elif [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
-    verdict=FAIL
-    note="$note$(grep -m 1 "ERROR\|error:\|watchdog" "$log" | sed 's/^ *//'), see $log"
-  elif [ "$status" -ne 0 ]; then
-    verdict=FAIL
-    note="simulator exit $status"
-  fi
-  [ "$verdict" = pass ] || failed=$((failed + 1))
-  printf '%-12s %s  %6.1f s  %s\n' "$run" "$verdict" "$seconds" "$note"
+  for seed in "${seeds[@]}"; do
+    total=$((total + 1))
+    name=$run
+    log="$out/$run.log"
+    if [ -n "${SEEDS:-}" ]; then
+      name="$run/$seed"
+      log="$out/${run}_seed$seed.log"
+    fi
+    echo "walk gatesim: running $name"
+    start=$(date +%s.%N)
+    timeout "$limit" poppy sim "${options[@]}" --threads 4 "${bench[@]}" "${design[@]}" \
+        +test="$run" +seed="$seed" > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    last=$(grep -v "^- " "$log" | tail -n 1)
+    verdict=pass
+    note=$(grep "^FIGURE" "$log" | tr '\n' ' ')
+    if [ "$status" -eq 124 ]; then
+      verdict=FAIL
+      note="timed out after $limit s"
+    elif [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+      verdict=FAIL
+      note="$note$(grep -m 1 "ERROR\|error:\|watchdog" "$log" | sed 's/^ *//'), see $log"
+    elif [ "$status" -ne 0 ]; then
+      verdict=FAIL
+      note="simulator exit $status"
+    fi
+    [ "$verdict" = pass ] || failed=$((failed + 1))
+    printf '%-12s %s  %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$note"
+  done
 done
 
-echo "$((${#runs[@]} - failed)) passed, $failed failed"
+echo "$((total - failed)) passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "WALK GATESIM FAIL"
   exit 1

@@ -11,10 +11,11 @@ mkdir -p "$(dirname "$log")"
 # List the design with its packages first
 # XPROP_RTL names another copy of the sources, such as the patched one of an ECO.
 rtl=${XPROP_RTL:-rtl}
+history_macro=${HISTORY_MACRO:-RM_IHPSG13_1P_512x64_c2_bm_bist}
 files=$(ls $rtl/*_pkg.sv; ls $rtl/*.sv | grep -v '_pkg\.sv$')
 models="$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/$history_macro.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $kit/sg13g2_io/verilog/sg13g2_io.v
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
