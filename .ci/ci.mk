@@ -7,10 +7,10 @@ CI_SIGNOFF_JOBS := 8
 # The sign-off checks of the RTL take longest, so they run in a lane of their own on 8 threads. The
 # other steps run one after another in a second lane, none on more than 4 threads, so that CI holds
 # about 12 threads in all.
-ci_lane_signoff := signoff walk_signoff spare_signoff edge_signoff square_signoff
+ci_lane_signoff := signoff walk_signoff spare_signoff edge_signoff square_signoff dd_signoff dd dd_floorplan
 ci_lane_main := flow gate equiv early floorplan scan model units walk edge xprop strobe selftest spare_selftest \
     mask_selftest square_floorplan
-CI_STEPS := walk_sources edge_sources $(ci_lane_signoff) $(ci_lane_main)
+CI_STEPS := walk_sources edge_sources dd_sources $(ci_lane_signoff) $(ci_lane_main)
 
 # Make target of each step, where it has another name
 ci_target_signoff := ci-signoff
@@ -24,6 +24,10 @@ ci_target_edge := edge-tests
 ci_target_mask_selftest := mask-selftest
 ci_target_square_signoff := ci-signoff-square
 ci_target_square_floorplan := square-ci
+ci_target_dd_sources := dd-sources
+ci_target_dd_signoff := ci-signoff-dd
+ci_target_dd := dd-tests
+ci_target_dd_floorplan := dd-ci
 ci_target_walk := walk-tests
 ci_target_flow := $(FLOW_DIR)/$(CI_STAGE).odb
 ci_target_floorplan := check-floorplan
@@ -38,10 +42,11 @@ ci_target_strobe := check-strobe
 ci_needs_flow := gate equiv early floorplan scan
 ci_needs_walk_sources := walk_signoff spare_signoff walk
 ci_needs_edge_sources := edge_signoff edge square_floorplan
+ci_needs_dd_sources := dd_signoff dd dd_floorplan
 ci_needed = $(if $(filter $(1),$(ci_needs_flow)),flow,$(if $(filter $(1),$(ci_needs_walk_sources)),walk_sources,$(if \
-    $(filter $(1),$(ci_needs_edge_sources)),edge_sources,-)))
+    $(filter $(1),$(ci_needs_edge_sources)),edge_sources,$(if $(filter $(1),$(ci_needs_dd_sources)),dd_sources,-))))
 
-.PHONY: ci ci-signoff ci-signoff-walk ci-signoff-spare ci-signoff-edge ci-signoff-square ci-units
+.PHONY: ci ci-signoff ci-signoff-walk ci-signoff-spare ci-signoff-edge ci-signoff-square ci-signoff-dd ci-units
 
 ci:
 	@rm -rf $(CI_LOGS)
@@ -50,6 +55,7 @@ ci:
 	+@start=$$(date +%s); \
 	.ci/step $(CI_LOGS) walk_sources - $(MAKE) --no-print-directory walk-sources; \
 	.ci/step $(CI_LOGS) edge_sources - $(MAKE) --no-print-directory edge-sources; \
+	.ci/step $(CI_LOGS) dd_sources - $(MAKE) --no-print-directory dd-sources; \
 	$(MAKE) --no-print-directory -j 2 ci-lane-signoff ci-lane-main; \
 	.ci/summary $(CI_LOGS) $$(($$(date +%s) - start)) $(CI_STEPS)
 
@@ -76,6 +82,10 @@ ci-signoff-edge:
 # Release 1.5's configuration: its own limits, on 1.4's RTL and bench, which the step above signs
 ci-signoff-square:
 	signoff run signoff/oatmeal_square.toml -j $(CI_SIGNOFF_JOBS) --only lock --out $(BUILD)/signoff/ci_square
+
+# Release 1.6's thrice-patched RTL and bench, with its own limits
+ci-signoff-dd:
+	signoff run signoff/oatmeal_dd.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_dd
 
 ci-units:
 	bash tests/run_units.sh 8
