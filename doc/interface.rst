@@ -556,9 +556,10 @@ for a moment, and registers behind it (such as the DQS output enable) act on
 their scanned contents before the reset reaches them. ``scan_en`` reaches
 every scan flop without ``test_mode``, so a flop shifts its scan input at
 every clock while it is high, the NAND PHY's registers included. With the
-sequence kept,
-no NAND pin moves from its reset value before the sequencer's first RESET
-command, and the chip starts as after any ``rst_n``.
+sequence kept, no NAND pin moves from the value it holds in reset until the
+sequencer drives its first RESET command (``CE_n``, ``CLE``, ``WE_n`` and
+``DQ`` then move for that command), and the chip starts as after any
+``rst_n``.
 
 Double-density part
 -------------------
