@@ -6,9 +6,11 @@ CI_SIGNOFF_JOBS := 8
 # Lanes
 # The sign-off checks of the RTL take longest, so they run in a lane of their own on 8 threads. The
 # other steps run one after another in a second lane, none on more than 4 threads, so that CI holds
-# about 12 threads in all.
+# about 12 threads in all. Release 1.4's directed edge cases and its bench's walk runs (make edge-tests)
+# left CI with release 1.6, because the double-density step runs the same cases and runs on the
+# thrice-patched sources, which hold 1.4's; make edge-signoff and make square-signoff still run them.
 ci_lane_signoff := signoff walk_signoff spare_signoff edge_signoff square_signoff dd_signoff dd dd_floorplan
-ci_lane_main := flow gate equiv early floorplan scan model units walk edge xprop strobe selftest spare_selftest \
+ci_lane_main := flow gate equiv early floorplan scan model units walk xprop strobe selftest spare_selftest \
     mask_selftest square_floorplan
 CI_STEPS := walk_sources edge_sources dd_sources $(ci_lane_signoff) $(ci_lane_main)
 
@@ -20,7 +22,6 @@ ci_target_spare_signoff := ci-signoff-spare
 ci_target_spare_selftest := spare-selftest
 ci_target_edge_sources := edge-sources
 ci_target_edge_signoff := ci-signoff-edge
-ci_target_edge := edge-tests
 ci_target_mask_selftest := mask-selftest
 ci_target_square_signoff := ci-signoff-square
 ci_target_square_floorplan := square-ci
@@ -41,7 +42,7 @@ ci_target_strobe := check-strobe
 # The patched sources of release 1.2 are made once, ahead of both lanes, which read them side by side.
 ci_needs_flow := gate equiv early floorplan scan
 ci_needs_walk_sources := walk_signoff spare_signoff walk
-ci_needs_edge_sources := edge_signoff edge square_floorplan
+ci_needs_edge_sources := edge_signoff square_floorplan
 ci_needs_dd_sources := dd_signoff dd dd_floorplan
 ci_needed = $(if $(filter $(1),$(ci_needs_flow)),flow,$(if $(filter $(1),$(ci_needs_walk_sources)),walk_sources,$(if \
     $(filter $(1),$(ci_needs_edge_sources)),edge_sources,$(if $(filter $(1),$(ci_needs_dd_sources)),dd_sources,-))))
