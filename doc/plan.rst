@@ -1325,6 +1325,11 @@ the square part's 90 um clock leaves, which in 1.5 took the same netlist's
 tree from 2,011 to 1,599 buffers (about 5,600 um2), with power, slack and
 the clock checks still met. The floorplan check holds the 53%.
 
+The core's lower edge lies 360.00 um up, which is not on the rows' grid, so
+the floorplan moves it up to 362.88 um and the core of 397 rows' height holds
+396 placement rows, as the first part's 327 rows hold 326. The die stays
+2,220.66 um high, and utilization counts the rows placed.
+
 Floorplan
 ^^^^^^^^^
 
@@ -1413,6 +1418,23 @@ no NAND pin moves before the sequencer's first command, and the project's
 gate-level script runs it on the routed netlist with several seeds. The
 benches of 1.1 to 1.5 keep the simultaneous drop, a stimulus outside the
 stated sequence whose result depends on the layout.
+
+Density fill
+^^^^^^^^^^^^
+
+The taller core's logic band holds rows whose Metal1 is little but the
+cells' rails, and the first part's Metal1 fill of 1.6 um squares on the die's
+grid fits only where a gap spans more than a row. A development layout's GDS
+failed DRC on M1Fil.h (Metal1 with its fill 23.2% in the 800 um window at
+(800, 1,200) um, against 25%) and on M3Fil.h (24.3% at (2,800, 1,200) um). In
+this part's build the density fill therefore gives Metal1 passes of strips
+2.4 um high (5, 2 and 1 um long) that fit between the rails of a row, 3.34 um
+apart, then 2 x 1 um strips and 1 um squares, each free area on a grid of its
+own, and asks for the square part's Metal3 passes. Every box keeps the rules'
+0.42 um from the wires and from other fill and at most 5 um of width. On the
+same layout the least Metal1 window rose to 38.9% and the least Metal3 window
+to 34.2%; the least Metal2 window is 26.2%. The first part's and the square
+part's fill stay as they were.
 
 Flow and targets
 ^^^^^^^^^^^^^^^^

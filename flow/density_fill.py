@@ -130,8 +130,13 @@ report("GatPoly", 5, count)
 # 25% minimum in two 800 um windows, so Metal2 gets a second pass of strips of the least fill width
 # along its routing direction, which fit the gaps of four free tracks. The square part's logic band,
 # between two rows of macros, left Metal3 under its minimum the same way, so its build asks for Metal3
-# strips too (strip_layers). Every box keeps 0.42 um from the wires and from other fill.
-strip_shapes = {"Metal2": (10, (1.0, 2.0, 1.42, 2.42)),
+# strips too (strip_layers). The double-density part's taller core left Metal1 under its minimum in two
+# windows as well, where the cell rows hold little but their rails: Metal1 strips up to 2.4 um high fit
+# between the rails of a row, 3.34 um apart, and its build asks for them. Every box keeps 0.42 um from
+# the wires and from other fill.
+strip_shapes = {"Metal1": (8, ((5.0, 2.4, 5.42, 2.82), (2.0, 2.4, 2.42, 2.82), (1.0, 2.4, 1.42, 2.82),
+                               (2.0, 1.0, 2.42, 1.42), (1.0, 1.0, 1.42, 1.42))),
+                "Metal2": (10, (1.0, 2.0, 1.42, 2.42)),
                 "Metal3": (30, ((5.0, 1.0, 5.42, 1.42), (2.0, 1.0, 2.42, 1.42), (1.0, 1.0, 1.42, 1.42)))}
 strips = dict(strip_shapes[name] for name in strip_layers)
 for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
