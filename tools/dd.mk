@@ -20,7 +20,8 @@ ifneq ($(FLOW_DIR),$(DD_FLOW))
 
 DD_MAKE = PACKAGE=dd $(MAKE) --no-print-directory PACKAGE=dd FLOW_DIR=$(DD_FLOW) \
     HISTORY_MACRO=$(DD_HISTORY_MACRO) STAMPS=$(DD_DIR)/stamps VIEWS_DIR=$(DD_VIEWS) \
-    SPARE_START=3_0_write_group PLACE_START=3_1_spare RTL_FILES="$(DD_RTL_FILES)"
+    SPARE_START=3_0_write_group PLACE_START=3_1_spare RTL_FILES="$(DD_RTL_FILES)" \
+    DENSITY_FILL_FLAGS="-rd strip_layers=Metal1,Metal2,Metal3" DENSITY_FILL_STAMP=flow/package_dd.tcl
 
 .PHONY: dd-floorplan dd-place dd-route dd-layout dd-layout-only dd-views dd-ci dd-checks dd-gatesim dd-ir \
     dd-signoff-run dd-signoff
