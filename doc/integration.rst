@@ -7,7 +7,9 @@ It sits in the package beside two MLC NAND dies, which it reaches through the
 NAND group of the bottom pad row, and the host reaches it through the host
 group beside them. Release 1.5 lays the same function out in a square die
 for a second package; its ring and results are under "Square part
-(release 1.5)" at the end. What the chip does at its pads is specified in
+(release 1.5)" near the end. Release 1.6 makes a double-density part for the
+first package's next version; its results are under "Double-density part
+(release 1.6)" at the end. What the chip does at its pads is specified in
 :doc:`interface`.
 
 Hand-off views
@@ -27,6 +29,8 @@ release  command                views                   final database
                                                         layout, metal and vias only
 1.5      ``make square-views``  ``build/square/views``  ``build/square/flow``, 1.4's function in
                                                         the square die of the second package
+1.6      ``make dd-views``      ``build/dd/views``      ``build/dd/flow``, 1.4's function for
+                                                        double-density dies, in the first package
 =======  =====================  ======================  ==========================================
 
 Release 1.2 changes only the next-state logic of ten tracker registers and
@@ -480,3 +484,80 @@ IR items on the same layout with ``signoff/oatmeal_square_ir_slow.toml`` and
 .. include:: square_signoff_timing.inc
 
 .. include:: square_signoff_ir.inc
+
+Double-density part (release 1.6)
+---------------------------------
+
+Release 1.6 is release 1.4's function for the first package's next version,
+which carries two double-density MLC dies of 4,096 blocks each. The host's
+block field, the NAND row address and the history record index are one bit
+wider, so the chip keeps 8,192 history records in four banks of 1,024 words
+(:doc:`interface`, "Double-density part"). The die keeps the first part's
+width of 4,086.0 um, its pad ring and the bottom-row order; it is taller,
+4,086.0 x 2,220.66 um, for the larger banks. The pads, clocks, supplies,
+reset, ring, NAND interface mode, write tap training and test mode are the
+first part's, as given above.
+
+.. image:: dd_layout.png
+   :width: 100%
+   :alt: final layout of the double-density part, the four history banks along the top, the buffers above the NAND pads
+
+The final layout of the release run r22 (commit 027834a), drawn by
+``flow/picture.tcl`` and reduced to 64 colours for the repository.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make dd-views`` builds the double-density part's views from its final
+database in ``build/dd/flow`` into ``build/dd/views``, with the same files
+and the same views check as the first part's. Its netlist differs from
+1.4's in the wider block, row and record paths and in the banks' BIST bus.
+
+Bonding order
+^^^^^^^^^^^^^
+
+The pad ring is the first part's: the same pads in the same places along
+each edge, counted as above, on the taller die. Each bond pad centre is in
+um from the die's lower left corner.
+
+.. include:: dd_bonding_order.inc
+
+``PACKAGE=dd python3 doc/integration_tables.py --run RUN layout --def
+build/dd/flow/final.def --part dd`` writes this table and the chain table
+below from the final DEF, after holding the ring to the plan's bonding
+order. The same check runs on the final DEF and GDS in ``make dd-signoff``.
+
+Test pin map
+^^^^^^^^^^^^
+
+Test mode uses the first part's pads and the sequence for leaving it given
+under "Test pin map" above. The double-density bench leaves test mode by
+that sequence in ``reset_pad``: ``scan_en`` low, ``rst_n`` low for at least
+8 ``clk_core`` cycles, ``test_mode`` low, and ``rst_n`` high at least 8
+cycles later, and it checks that no NAND pin moves before the sequencer's
+first command. The four chains of this layout:
+
+.. include:: dd_scan_chains.inc
+
+Memory BIST
+^^^^^^^^^^^
+
+You run BIST from the ring as in the first part, and ``bist_fail`` has the
+same bits. The banks march their 1,024 words while each buffer runs port A
+and then port B over its 512 words, and the history sweep clears all 1,024
+words of each bank after the run. The chip testbench measured 11,386 core
+cycles from the ring update to the host port reopening in r22, against the
+limit of 20,000, and the BIST run passed on the routed netlist.
+
+Timing and static IR drop
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every mode is timed on the double-density part's extracted layout at the
+slow and fast corners, as for the first part. The tables come from the
+sign-off run of r22, and the drop at the slow and fast corners from runs
+of the power and IR items on the same layout with
+``signoff/oatmeal_dd_ir_slow.toml`` and ``signoff/oatmeal_dd_ir_fast.toml``.
+
+.. include:: dd_signoff_timing.inc
+
+.. include:: dd_signoff_ir.inc

@@ -1378,6 +1378,14 @@ allows up to 2.71 ns (2.39 ns for the 512x64):
 
 .. include:: dd_sram_offset.inc
 
+In the release run r22 the clock pins arrive 1.38 to 1.77 ns ahead of their
+pin flops at the slow corner and 0.54 to 0.68 ns at the fast corner. The
+fast corner's least offset, at buffer 2's port B, is under the aim of 0.6 ns
+and above the floor of 0.52 ns with the flow's margin, and every SRAM hold
+check passes. The census counts 23 hold cells:
+
+.. include:: dd_sram_clock_offsets.inc
+
 With an offset of 1.2 ns the history output path has about 8.47 + 1.2 - 7.35
 - 0.37 - 0.25 = 1.7 ns of slack before its wire and derates. The 5% derate on
 the macro's 7.35 ns arc alone takes 0.37 ns, so about 1.2 ns remain at the

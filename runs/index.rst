@@ -31,4 +31,5 @@ run                               commit      stage reached     WNS     TNS    h
 :doc:`r19_release`                8c36f9c     sign-off          +0.37   0      +0.09   n/a       0     SIGNOFF OPEN, 52.8% util.
 :doc:`r20_release`                14dee13     sign-off (ECO)    +0.37   0      +0.09   n/a       0     SIGNOFF OPEN, 21 spares used
 :doc:`r21_release`                c798044     sign-off          +0.30   0      +0.07   n/a       0     SIGNOFF OPEN, square die
+:doc:`r22_release`                027834a     sign-off          +0.23   0      +0.10   n/a       0     SIGNOFF OPEN, double density
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================

@@ -15,6 +15,24 @@ oatmeal,setup_slack_ns,0.282589
 oatmeal,synth_cells,44069
 oatmeal,timed_endpoints,36822
 oatmeal,wire_length_um,4.20692e+06
+oatmeal-dd,bench_bist_cycles,11386
+oatmeal-dd,bench_codeword_cycles,1260
+oatmeal-dd,bench_walk_rereads,5
+oatmeal-dd,bench_walk_sensings,8
+oatmeal-dd,cell_area_um2,1.00001e+06
+oatmeal-dd,core_area_um2,5.03814e+06
+oatmeal-dd,die_area_um2,9.07362e+06
+oatmeal-dd,excepted_endpoints,11761
+oatmeal-dd,exceptions,40
+oatmeal-dd,hold_slack_ns,0.10198
+oatmeal-dd,max_delays_ns,78.474
+oatmeal-dd,multicycles,1
+oatmeal-dd,period_ns,8.474
+oatmeal-dd,power_mw,124.954
+oatmeal-dd,setup_slack_ns,0.227033
+oatmeal-dd,synth_cells,44473
+oatmeal-dd,timed_endpoints,37269
+oatmeal-dd,wire_length_um,4.17314e+06
 oatmeal-edge,bench_bist_cycles,10874
 oatmeal-edge,bench_codeword_cycles,1260
 oatmeal-edge,bench_walk_rereads,5
