@@ -7,6 +7,19 @@ module control_tb;
     localparam int SECTOR_WORDS = 514;
     localparam int BUFFER_WORDS = 264;
 
+    // Blocks 9 and 13 move up by 3,072 in the double-density part. Block bit 11 then reaches the sequencer and the
+    // bank select, and their records sit above word 511, which only the longer sweep clears.
+`ifdef DOUBLE_DENSITY
+    localparam int BLOCK_BITS = 12;
+    localparam int BANK_WORD_BITS = 10;
+    localparam int BLOCK_MOVE = 3072;
+`else
+    localparam int BLOCK_BITS = 11;
+    localparam int BANK_WORD_BITS = 9;
+    localparam int BLOCK_MOVE = 0;
+`endif
+    localparam int ADDRESS_BITS = BLOCK_BITS + 12;
+
     logic clk = 1'b0;
     logic rst_n = 1'b0;
     logic host_link_n = 1'b0;
@@ -33,7 +46,7 @@ module control_tb;
     logic         nand_up;
     logic         cmd_valid = 1'b0;
     logic         cmd_ready;
-    logic [24:0]  cmd_data = '0;
+    logic [ADDRESS_BITS+1:0] cmd_data = '0;
     logic         wr_valid;
     logic         wr_ready;
     logic [15:0]  wr_data;
@@ -44,7 +57,7 @@ module control_tb;
     logic         rsp_status;
     logic         seq_cmd_valid;
     logic         seq_cmd_ready;
-    logic [30:0]  seq_cmd_data;
+    logic [ADDRESS_BITS+7:0] seq_cmd_data;
     logic         grant_valid;
     logic         grant_ready;
     logic [1:0]   grant_buf;
@@ -54,11 +67,11 @@ module control_tb;
     logic         nand_idle = 1'b0;
     logic         seed_valid;
     logic         seed_ready;
-    logic [11:0]  seed_index;
+    logic [BLOCK_BITS:0] seed_index;
     logic         seed_upper;
     logic         seed_done;
     logic [5:0]   seed_offset;
-    logic [11:0]  tag_index;
+    logic [BLOCK_BITS:0] tag_index;
     logic [7:0]   tag_page;
     logic [2:0]   tag_sector;
     logic [1:0]   tag_buffer;
@@ -118,11 +131,11 @@ module control_tb;
     logic [127:0] b_dout;
     logic         reread_valid;
     logic         reread_ready;
-    logic [32:0]  reread_data;
+    logic [ADDRESS_BITS+9:0] reread_data;
     logic [3:0]   hist_men;
     logic         hist_wen;
     logic         hist_ren;
-    logic [8:0]   hist_addr;
+    logic [BANK_WORD_BITS-1:0] hist_addr;
     logic [63:0]  hist_din;
     logic [63:0]  hist_bm;
     logic [255:0] hist_dout;
@@ -291,7 +304,7 @@ module control_tb;
             .bist_men_a (1'b0),
             .bist_wen   (1'b0),
             .bist_ren   (1'b0),
-            .bist_addr  (9'd0),
+            .bist_addr  ('0),
             .bist_data  (1'b0),
             .bist_clear (1'b0),
             .bist_fail  ()
@@ -322,8 +335,9 @@ module control_tb;
     end
 
     // Word 0 of a sensing names its address and offset
-    function automatic logic [31:0] stamp(input logic [22:0] address, input logic [5:0] offset);
-        return {3'b101, address[22:0], offset};
+    // The double-density part's wider address pushes out the top bit of the marker.
+    function automatic logic [31:0] stamp(input logic [ADDRESS_BITS-1:0] address, input logic [5:0] offset);
+        return 32'({3'b101, address, offset});
     endfunction
 
     function automatic logic [31:0] filler(input logic [31:0] head_word, input int word);
@@ -331,10 +345,10 @@ module control_tb;
     endfunction
 
     // Best read offset of each block in this test
-    function automatic int best_offset(input logic [10:0] block);
+    function automatic int best_offset(input logic [BLOCK_BITS-1:0] block);
         case (block)
-            11'd9:   return 2;
-            11'd13:  return 9;
+            9 + BLOCK_MOVE:  return 2;
+            13 + BLOCK_MOVE: return 9;
             11'd21:  return -1;
             11'd25:  return 2;
             11'd41:  return 2;
@@ -534,7 +548,7 @@ module control_tb;
                 if (chien_sum != chien_locator) begin
                     fail("Chien drained other data than the syndrome unit read");
                 end
-                distance = $signed(chien_first[5:0]) - best_offset(chien_first[17:7]);
+                distance = $signed(chien_first[5:0]) - best_offset(chien_first[BLOCK_BITS+6:7]);
                 if (distance == 0) begin
                     errors_10    <= 5'd1;
                     errors_01    <= 5'd0;
@@ -595,14 +609,14 @@ module control_tb;
 
     // Sequencer model: rereads first, reads need a grant, programs take eight
     typedef struct {
-        logic [30:0] data;
+        logic [ADDRESS_BITS+7:0] data;
         logic [1:0]  buffer;
         bit          reread;
     } nand_op_t;
 
     int          resets_seen = 0;
-    logic [30:0] seq_queue [$];
-    logic [32:0] reread_queue [$];
+    logic [ADDRESS_BITS+7:0] seq_queue [$];
+    logic [ADDRESS_BITS+9:0] reread_queue [$];
     logic [1:0]  grant_queue [$];
     bit          seq_busy = 1'b0;
     int          fills = 0;
@@ -645,11 +659,11 @@ module control_tb;
     endtask
 
     // Pages written by programs, for the real decoder
-    int          flash_slot [logic [22:0]];
+    int          flash_slot [logic [ADDRESS_BITS-1:0]];
     logic [31:0] flash_data [64][BUFFER_WORDS];
     int          flash_used = 0;
 
-    function automatic logic [31:0] sensed_word(input logic [22:0] address, input int word);
+    function automatic logic [31:0] sensed_word(input logic [ADDRESS_BITS-1:0] address, input int word);
         if (flash_slot.exists(address)) begin
             return flash_data[flash_slot[address]][word];
         end
@@ -678,13 +692,13 @@ module control_tb;
         end
     endtask
 
-    int last_offset [logic [22:0]];
+    int last_offset [logic [ADDRESS_BITS-1:0]];
 
-    task automatic fill_buffer(input logic [1:0] buffer, input logic [30:0] command);
+    task automatic fill_buffer(input logic [1:0] buffer, input logic [ADDRESS_BITS+7:0] command);
         logic [31:0] head_word;
         int          start_resets;
         start_resets = resets_seen;
-        head_word = stamp(command[24:2], command[30:25]);
+        head_word = stamp(command[ADDRESS_BITS+1:2], command[ADDRESS_BITS+7:ADDRESS_BITS+2]);
         for (int w = 0; w < BUFFER_WORDS; w++) begin
             @(posedge clk);
             if (!nand_link_n) begin
@@ -695,7 +709,7 @@ module control_tb;
                 fail($sformatf("port A writes buffer %0d in state %0d", buffer, u_dec.buffer_state[buffer]));
             end
 `ifdef REAL_UNITS
-            buffer_mem[buffer][w] = sensed_word(command[24:2], w);
+            buffer_mem[buffer][w] = sensed_word(command[ADDRESS_BITS+1:2], w);
 `else
             buffer_mem[buffer][w] = (w == 0) ? head_word : filler(head_word, w);
 `endif
@@ -703,28 +717,28 @@ module control_tb;
 `ifdef REAL_UNITS
         begin
             int distance;
-            distance = $signed(command[30:25]) - best_offset(command[13:3]);
+            distance = $signed(command[ADDRESS_BITS+7:ADDRESS_BITS+2]) - best_offset(command[BLOCK_BITS+2:3]);
             if (distance == 0) begin
-                inject(buffer, 1, 1, 31 * command[24:22]);
+                inject(buffer, 1, 1, 31 * command[ADDRESS_BITS+1:ADDRESS_BITS-1]);
             end else if (distance == 1) begin
-                inject(buffer, 10, 4, 31 * command[24:22]);
+                inject(buffer, 10, 4, 31 * command[ADDRESS_BITS+1:ADDRESS_BITS-1]);
             end else if (distance == -1) begin
-                inject(buffer, 4, 10, 31 * command[24:22]);
+                inject(buffer, 4, 10, 31 * command[ADDRESS_BITS+1:ADDRESS_BITS-1]);
             end else begin
-                inject(buffer, 12, 12, 31 * command[24:22]);
+                inject(buffer, 12, 12, 31 * command[ADDRESS_BITS+1:ADDRESS_BITS-1]);
             end
         end
 `endif
         fills++;
-        last_offset[command[24:2]] = $signed(command[30:25]);
+        last_offset[command[ADDRESS_BITS+1:2]] = $signed(command[ADDRESS_BITS+7:ADDRESS_BITS+2]);
         if (resets_seen == start_resets) begin
             report_done(2'd0, buffer, 1'b0);
         end
     endtask
 
     initial begin
-        logic [30:0] command;
-        logic [32:0] reread;
+        logic [ADDRESS_BITS+7:0] command;
+        logic [ADDRESS_BITS+9:0] reread;
         logic [1:0]  buffer;
         int          core_resets;
         forever begin
@@ -737,7 +751,7 @@ module control_tb;
                 reread = reread_queue.pop_front();
                 seq_busy = 1'b1;
                 repeat (20) @(posedge clk);
-                fill_buffer(reread[32:31], reread[30:0]);
+                fill_buffer(reread[ADDRESS_BITS+9:ADDRESS_BITS+8], reread[ADDRESS_BITS+7:0]);
                 seq_busy = 1'b0;
             end else if (seq_queue.size() != 0) begin
                 command = seq_queue[0];
@@ -766,7 +780,7 @@ module control_tb;
                         if (buffer_mem[buffer][0][15:0] != 16'(sent_sectors * 514)) begin
                             fail("program sector holds other data than the host wrote");
                         end
-                        flash_slot[{3'(s), command[21:2]}] = flash_used;
+                        flash_slot[{3'(s), command[ADDRESS_BITS-2:2]}] = flash_used;
                         for (int w = 0; w < BUFFER_WORDS; w++) begin
                             flash_data[flash_used][w] = buffer_mem[buffer][w];
                         end
@@ -795,7 +809,7 @@ module control_tb;
     typedef struct {
         logic [1:0]  op;
         logic        die;
-        logic [10:0] block;
+        logic [BLOCK_BITS-1:0] block;
         logic [7:0]  page;
         logic [2:0]  sector;
     } command_t;
@@ -807,7 +821,7 @@ module control_tb;
     int          copy_words = 0;
     logic [15:0] copy_data [SECTOR_WORDS];
     logic [15:0] program_data [longint];
-    logic [22:0] program_address [$];
+    logic [ADDRESS_BITS-1:0] program_address [$];
     int          program_word = 0;
     bit          keep_seen = 1'b0;
     int          last_rereads = -1;
@@ -827,7 +841,7 @@ module control_tb;
         if (wr_valid && wr_ready) begin
             program_sent <= program_sent + 1;
             if (program_address.size() != 0) begin
-                program_data[{31'd0, 3'(program_word / SECTOR_WORDS), program_address[0][19:0], 10'(program_word % SECTOR_WORDS)}] = wr_data;
+                program_data[longint'({3'(program_word / SECTOR_WORDS), program_address[0][ADDRESS_BITS-4:0], 10'(program_word % SECTOR_WORDS)})] = wr_data;
                 program_word = program_word + 1;
                 if (program_word == 8 * SECTOR_WORDS) begin
                     program_word = 0;
@@ -841,7 +855,7 @@ module control_tb;
         command_t c;
         c.op     = op;
         c.die    = die;
-        c.block  = 11'(block);
+        c.block  = BLOCK_BITS'(block);
         c.page   = 8'(page);
         c.sector = 3'(sector);
         expected.push_back(c);
@@ -892,15 +906,15 @@ module control_tb;
 `ifdef REAL_UNITS
                         if (kind == 3'd0 || kind == 3'd1) begin
                             for (int k = 0; k < SECTOR_WORDS; k++) begin
-                                if (copy_data[k] != (program_data.exists({31'd0, c.sector, c.page, c.block, c.die, 10'(k)})
-                                                     ? program_data[{31'd0, c.sector, c.page, c.block, c.die, 10'(k)}] : 16'd0)) begin
+                                if (copy_data[k] != (program_data.exists(longint'({c.sector, c.page, c.block, c.die, 10'(k)}))
+                                                     ? program_data[longint'({c.sector, c.page, c.block, c.die, 10'(k)})] : 16'd0)) begin
                                     fail($sformatf("block %0d sector %0d: word %0d corrected wrongly", c.block, c.sector, k));
                                     break;
                                 end
                             end
                         end
 `else
-                        if (kind != 3'd5 && head_word[28:6] != {c.sector, c.page, c.block, c.die}) begin
+                        if (kind != 3'd5 && head_word[ADDRESS_BITS+5:6] != {c.sector, c.page, c.block, c.die}) begin
                             fail($sformatf("block %0d: copy of another sector", c.block));
                         end
 `endif
@@ -1091,24 +1105,24 @@ module control_tb;
         end
 
         $display("test: rereads toward offset +2 and the history record");
-        send(2'd1, 1'b1, 9, 4, 0);
-        send(2'd1, 1'b1, 9, 4, 1);
+        send(2'd1, 1'b1, 9 + BLOCK_MOVE, 4, 0);
+        send(2'd1, 1'b1, 9 + BLOCK_MOVE, 4, 1);
         send(2'd1, 1'b0, 5, 7, 2);
-        send(2'd1, 1'b1, 9, 6, 3);
+        send(2'd1, 1'b1, 9 + BLOCK_MOVE, 6, 3);
         wait_responses(10, 200000);
         expect_result(6, 0, -1);
         expect_result(7, 0, 1);
         expect_result(8, 0, 0);
         expect_result(9, 0, -1);
         if (result_rereads[6] == 0) begin
-            fail("block 9 decoded without a reread");
+            fail($sformatf("block %0d decoded without a reread", 9 + BLOCK_MOVE));
         end
         if (discards == 0) begin
             fail("no reread met a younger sector in the syndrome or BM unit");
         end
 
         $display("test: retry limit");
-        send(2'd1, 1'b0, 13, 2, 0);
+        send(2'd1, 1'b0, 13 + BLOCK_MOVE, 2, 0);
         send(2'd1, 1'b0, 21, 3, 0);
         wait_responses(12, 200000);
         expect_result(10, 3, 4);
@@ -1146,9 +1160,18 @@ module control_tb;
             fail("block 25 decoded without a reread");
         end
 
+`ifdef DOUBLE_DENSITY
+        // Read the block that differs from block 3081 only in bit 11: its record must still be clear
+        $display("test: block 1033 keeps its own record beside block 3081");
+        base = responses;
+        send(2'd1, 1'b1, 1033, 4, 0);
+        wait_responses(base + 1, 100000);
+        expect_result(base, 0, 0);
+`endif
+
         $display("test: core soft reset in mid-traffic");
         for (int i = 0; i < 5; i++) begin
-            send(2'd1, 1'b0, 9, 10 + i, i);
+            send(2'd1, 1'b0, 9 + BLOCK_MOVE, 10 + i, i);
         end
         repeat (700) @(posedge clk);
         @(negedge clk);
@@ -1161,12 +1184,12 @@ module control_tb;
         rst_n = 1'b1;
         base = responses;
         send(2'd1, 1'b0, 5, 20, 0);
-        send(2'd1, 1'b1, 9, 4, 2);
+        send(2'd1, 1'b1, 9 + BLOCK_MOVE, 4, 2);
         wait_responses(base + 2, 200000);
         expect_result(base, 0, 0);
         expect_result(base + 1, 0, -1);
         if (result_rereads[base + 1] == 0) begin
-            fail("seed read before the sweep ended: block 9 decoded at its old offset");
+            fail($sformatf("seed read before the sweep ended: block %0d decoded at its old offset", 9 + BLOCK_MOVE));
         end
 
         $display("test: NAND soft reset in mid-traffic");
@@ -1190,7 +1213,7 @@ module control_tb;
 
         $display("test: NAND soft reset just after a decode that rereads");
         base = responses;
-        send(2'd1, 1'b0, 13, 80, 0);
+        send(2'd1, 1'b0, 13 + BLOCK_MOVE, 80, 0);
         send(2'd1, 1'b0, 5, 81, 1);
         while (!(decide_valid && decide_reread)) begin
             @(posedge clk);
@@ -1268,7 +1291,7 @@ module control_tb;
         if (fault) begin
             $display("test: reread FIFO held full (the path check must fail)");
             block_reread = 1'b1;
-            send(2'd1, 1'b0, 13, 70, 0);
+            send(2'd1, 1'b0, 13 + BLOCK_MOVE, 70, 0);
             repeat (5000) @(posedge clk);
             block_reread = 1'b0;
         end

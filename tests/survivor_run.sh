@@ -25,14 +25,15 @@ names=(
     [4]="bch_chien words_taken"
     [5]="dec_ctrl entry_rereads"
     [6]="bch_read_queue rd_addr"
+    [7]="clk_rst_gen u_mux_ring"
 )
-benches=([1]=datapath [2]=track [3]=phy [4]=datapath [5]=control [6]=datapath)
+benches=([1]=datapath [2]=track [3]=phy [4]=datapath [5]=control [6]=datapath [7]=clocks)
 
 # Make the mutated copies of rtl/
 # Each edit must match its text exactly once, or the run stops.
 rm -rf "$out"
 mkdir -p "$out"
-for n in 1 2 3 4 5 6; do
+for n in 1 2 3 4 5 6 7; do
     mkdir -p "$out/$n"
     cp -r "$source_rtl" "$out/$n/rtl"
 done
@@ -135,6 +136,11 @@ edit(6, "bch_read_queue.sv",
 edit(6, "bch_read_queue.sv",
      "      // move the queue pointers\n",
      "      if (!abort && !start)\n        rd_addr <= next_address;\n\n      // move the queue pointers\n")
+
+# 7: the ring's test clock is tied low (a survivor of release 1.6's draw)
+edit(7, "clk_rst_gen.sv",
+     "clk_test_mux u_mux_ring (.clk_func(clk_ring), .clk_test(clk_core)",
+     "clk_test_mux u_mux_ring (.clk_func(clk_ring), .clk_test(1'b0)")
 EOF
 
 # The control bench is the existing one, which already checks the reread field of ABORTED
@@ -151,6 +157,7 @@ verdict_word() {
         track) echo TRACK ;;
         phy) echo PHY ;;
         control) echo CONTROL ;;
+        clocks) echo CLOCKS ;;
     esac
 }
 
@@ -170,6 +177,9 @@ build() {
                      "$rtl/bch_enc.sv" tests/survivors_datapath_tb.sv)
             ;;
         track)
+            if grep -q RM_IHPSG13_1P_1024x64_c2_bm_bist "$rtl/hist_ram.sv"; then
+                options+=(-DDOUBLE_DENSITY)
+            fi
             sources=(tests/survivors_track_tb.sv "$rtl/thr_track.sv")
             ;;
         phy)
@@ -178,10 +188,22 @@ build() {
                      "$rtl/nand_clk_mux.sv" "$rtl/sync_2ff.sv" "$rtl/clk_gate.sv" "$rtl/clk_test_mux.sv"
                      "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
             ;;
+        clocks)
+            options+=(--timescale 1ns/1ps -Wno-TIMESCALEMOD -Wno-SPECIFYIGN)
+            sources=(tests/survivors_clocks_tb.sv "$rtl/clk_rst_gen.sv" "$rtl/clk_test_mux.sv" "$rtl/reset_sync.sv"
+                     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
+            ;;
         control)
             options+=(-DFUNCTIONAL)
+            local history_macro=RM_IHPSG13_1P_512x64_c2_bm_bist
+
+            # Select the double-density geometry when the wrapper holds its 1,024-word banks
+            if grep -q RM_IHPSG13_1P_1024x64_c2_bm_bist "$rtl/hist_ram.sv"; then
+                history_macro=RM_IHPSG13_1P_1024x64_c2_bm_bist
+                options+=(-DDOUBLE_DENSITY)
+            fi
             sources=(tests/control_tb.sv "$rtl/dec_ctrl.sv" "$rtl/thr_track.sv" "$rtl/sync_2ff.sv"
-                     "$rtl/hist_ram.sv" "$rtl/mbist_collar.sv" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+                     "$rtl/hist_ram.sv" "$rtl/mbist_collar.sv" "$sram/$history_macro.v"
                      "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
             ;;
     esac
@@ -192,8 +214,9 @@ build() {
 }
 
 # Build every bench on the clean RTL and on each mutant, four at a time
-jobs_list=("clean datapath $source_rtl" "clean track $source_rtl" "clean phy $source_rtl" "clean control $source_rtl")
-for n in 1 2 3 4 5 6; do
+jobs_list=("clean datapath $source_rtl" "clean track $source_rtl" "clean phy $source_rtl" "clean control $source_rtl"
+           "clean clocks $source_rtl")
+for n in 1 2 3 4 5 6 7; do
     jobs_list+=("$n ${benches[$n]} $out/$n/rtl")
 done
 echo "survivors: building ${#jobs_list[@]} benches in $out"
@@ -220,7 +243,7 @@ run() {
 }
 
 # Clean RTL: every bench must pass
-for bench in datapath track phy control; do
+for bench in datapath track phy control clocks; do
     verdict=$(run "$out/clean" "$bench")
     if [ "$verdict" = "$(verdict_word "$bench") PASS" ]; then
         echo "clean $source_rtl: $(bench_file "$bench"): PASS"
@@ -231,7 +254,7 @@ for bench in datapath track phy control; do
 done
 
 # Mutants: the bench that targets each one must fail
-for n in 1 2 3 4 5 6; do
+for n in 1 2 3 4 5 6 7; do
     bench=${benches[$n]}
     verdict=$(run "$out/$n" "$bench")
     case $verdict in

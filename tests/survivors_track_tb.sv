@@ -3,6 +3,18 @@
 
 module survivors_track_tb;
 
+    // Record geometry of the part under test
+`ifdef DOUBLE_DENSITY
+    localparam int INDEX_BITS = 13;
+    localparam int WORDS = 1024;
+    localparam int SWEEP_LIMIT = 2100;
+`else
+    localparam int INDEX_BITS = 12;
+    localparam int WORDS = 512;
+    localparam int SWEEP_LIMIT = 1000;
+`endif
+    localparam int ADDR_BITS = $clog2(WORDS);
+
     logic clk = 1'b0;
     logic rst_n = 1'b0;
     int   cycle = 0;
@@ -22,11 +34,11 @@ module survivors_track_tb;
     // Device under test
     logic         seed_valid = 1'b0;
     logic         seed_ready;
-    logic [11:0]  seed_index = '0;
+    logic [INDEX_BITS-1:0] seed_index = '0;
     logic         seed_upper = 1'b0;
     logic         seed_done;
     logic [5:0]   seed_offset;
-    logic [11:0]  tag_index = '0;
+    logic [INDEX_BITS-1:0] tag_index = '0;
     logic [7:0]   tag_page = '0;
     logic [5:0]   tag_current = '0;
     logic         chien_done = 1'b0;
@@ -36,7 +48,7 @@ module survivors_track_tb;
     logic [3:0]   hist_men;
     logic         hist_wen;
     logic         hist_ren;
-    logic [8:0]   hist_addr;
+    logic [ADDR_BITS-1:0] hist_addr;
     logic [63:0]  hist_din;
     logic [63:0]  hist_bm;
     logic [255:0] hist_dout;
@@ -96,10 +108,10 @@ module survivors_track_tb;
     );
 
     // Banks: pin flops, macro, output flops
-    logic [63:0] bank_mem [4][512];
+    logic [63:0] bank_mem [4][WORDS];
     logic [3:0]  pin_men = '0;
     logic        pin_wen = 1'b0;
-    logic [8:0]  pin_addr;
+    logic [ADDR_BITS-1:0] pin_addr;
     logic [63:0] pin_din;
     logic [63:0] pin_bm;
     logic [63:0] macro_out [4];
@@ -156,7 +168,7 @@ module survivors_track_tb;
     endtask
 
     // Ask for the seed of a block and return its offset
-    task automatic seed(input logic [11:0] index, input bit upper, output logic [5:0] offset);
+    task automatic seed(input logic [INDEX_BITS-1:0] index, input bit upper, output logic [5:0] offset);
         int start;
         @(negedge clk);
         while (!seed_ready) begin
@@ -178,7 +190,7 @@ module survivors_track_tb;
     endtask
 
     // Good decode of a sector, which writes the record back
-    task automatic good_decode(input logic [11:0] index, input logic [7:0] page, input logic [5:0] offset);
+    task automatic good_decode(input logic [INDEX_BITS-1:0] index, input logic [7:0] page, input logic [5:0] offset);
         @(negedge clk);
         tag_index   = index;
         tag_page    = page;
@@ -197,7 +209,7 @@ module survivors_track_tb;
 
         // Dirty the banks, which the sweep must clear
         for (int b = 0; b < 4; b++) begin
-            for (int w = 0; w < 512; w++) begin
+            for (int w = 0; w < WORDS; w++) begin
                 bank_mem[b][w] = {$urandom, $urandom};
             end
         end
@@ -206,30 +218,30 @@ module survivors_track_tb;
         rst_n = 1'b1;
 
         $display("test: sweep after reset");
-        wait_idle(1000);
+        wait_idle(SWEEP_LIMIT);
         if (!sweep_done) begin
             fail("idle before the sweep ended");
         end
         $display("sweep: %0d writes, idle at cycle %0d", writes, cycle);
-        if (writes != 512) begin
-            fail($sformatf("%0d sweep writes, expected 512", writes));
+        if (writes != WORDS) begin
+            fail($sformatf("%0d sweep writes, expected %0d", writes, WORDS));
         end
 
         $display("test: seed of a swept record");
-        seed(12'd1234, 1'b1, offset);
+        seed(INDEX_BITS'(1234), 1'b1, offset);
         if (offset != 6'd0) begin
             fail($sformatf("swept record gives offset %0d", $signed(offset)));
         end
         wait_idle(20);
 
         $display("test: write-back of a good decode, then its seed");
-        good_decode(12'd1234, 8'd7, 6'h3d);
+        good_decode(INDEX_BITS'(1234), 8'd7, 6'h3d);
         wait_idle(20);
-        seed(12'd1234, 1'b1, offset);
+        seed(INDEX_BITS'(1234), 1'b1, offset);
         if (offset != 6'h3d) begin
             fail($sformatf("seed after the write-back gives offset %0d, expected -3", $signed(offset)));
         end
-        seed(12'd1234, 1'b0, offset);
+        seed(INDEX_BITS'(1234), 1'b0, offset);
         if (offset != 6'd0) begin
             fail($sformatf("lower page seed gives offset %0d, expected 0", $signed(offset)));
         end
@@ -240,8 +252,8 @@ module survivors_track_tb;
         sweep_request = 1'b1;
         @(negedge clk);
         sweep_request = 1'b0;
-        wait_idle(1000);
-        seed(12'd1234, 1'b1, offset);
+        wait_idle(SWEEP_LIMIT);
+        seed(INDEX_BITS'(1234), 1'b1, offset);
         if (offset != 6'd0) begin
             fail($sformatf("seed after the sweep gives offset %0d", $signed(offset)));
         end
