@@ -54,19 +54,22 @@ $(eval $(call patched_sources,walk,$(WALK_DIR),$(WALK_PATCHES)))
 .PHONY: walk-sources walk-tests
 walk-sources: $(WALK_DIR)/sources.txt
 
-# Release 1.4: the edge rule's sources, two more patches applied after the walk's
+# Release 1.4: the edge rule's sources, two more patches applied after the walk's, and the SDR turn-round
+# of the NAND bus engine
 EDGE_DIR := $(BUILD)/edge
-EDGE_PATCHES := $(WALK_PATCHES) eco/edge_rtl.patch eco/edge_tb.patch
+EDGE_PATCHES := $(WALK_PATCHES) eco/edge_rtl.patch eco/edge_tb.patch eco/sdr_rtl.patch
 EDGE_RTL_FILES := $(patsubst rtl/%,$(EDGE_DIR)/rtl/%,$(RTL_FILES))
 $(eval $(call patched_sources,edge,$(EDGE_DIR),$(EDGE_PATCHES)))
 
 .PHONY: edge-sources edge-tests mask-selftest
 edge-sources: $(EDGE_DIR)/sources.txt
 
-# Directed edge cases on the twice-patched tracker, then its bench's edge, walk and retry runs
+# Directed edge cases on the twice-patched tracker, then its bench's edge, walk and retry runs, and the
+# NAND unit testbench in NV-DDR and SDR, whose SDR run checks the turn-round
 edge-tests: edge-sources
 	WALK_RULE=edge bash tests/walk_run.sh $(EDGE_DIR)/rtl/thr_track.sv
 	bash $(EDGE_DIR)/tb/run.sh walk_edge walk retry
+	bash tests/nand_unit_run.sh $(EDGE_DIR)/rtl
 
 # Release 1.6: the double-density part's sources, a third pair of patches after the edge rule's
 DD_DIR := $(BUILD)/dd
@@ -78,11 +81,19 @@ $(eval $(call patched_sources,dd,$(DD_DIR),$(DD_PATCHES)))
 dd-sources: $(DD_DIR)/sources.txt
 
 # Directed edge cases on the thrice-patched tracker, then the double-density runs, reset_pad and the walk
-# runs of its bench
+# runs of its bench. The NAND unit testbench takes the sequencer's command of the first package, so the
+# SDR turn-round runs on the twice-patched sources, whose bus engine is the same file.
 DD_RUNS := dd_block dd_sweep dd_bist reset_pad
-dd-tests: dd-sources
+dd-tests: dd-sources edge-sources
 	WALK_RULE=edge bash tests/walk_run.sh $(DD_DIR)/rtl/thr_track.sv
 	bash $(DD_DIR)/tb/run.sh $(DD_RUNS) walk_edge walk retry
+	cmp $(EDGE_DIR)/rtl/nand_bus.sv $(DD_DIR)/rtl/nand_bus.sv
+	bash tests/nand_unit_run.sh $(EDGE_DIR)/rtl
+
+# The NAND unit testbench on the sources of 1.1 to 1.3, whose SDR run fails the turn-round (a listed miss)
+.PHONY: nand-unit
+nand-unit:
+	bash tests/nand_unit_run.sh rtl
 
 # Self-test of the mask list on its own small layouts
 mask-selftest:

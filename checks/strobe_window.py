@@ -370,6 +370,12 @@ def read_session(corner, log):
             line = line.strip()
             if line == "strobe taps done":
                 done = True
+            elif line.startswith("sign-off tap "):
+                match = re.match(r"^sign-off tap (\d+)$", line)
+                if not match:
+                    print("%s: unparsed line in %s: %s" % (corner, log, line))
+                    return None
+                taps["signoff"] = int(match.group(1))
             elif line.startswith("tap "):
                 match = TAP_LINE.match(line)
                 if not match:
@@ -380,8 +386,12 @@ def read_session(corner, log):
     if not done:
         print("%s: session log %s ends early (no closing line)" % (corner, log))
         return None
-    if sorted(taps) != list(range(16)):
-        print("%s: session log %s lacks taps %s" % (corner, log, sorted(set(range(16)) - set(taps))))
+    if "signoff" not in taps:
+        print("%s: session log %s names no sign-off tap" % (corner, log))
+        return None
+    tap_numbers = [key for key in taps if key != "signoff"]
+    if sorted(tap_numbers) != list(range(16)):
+        print("%s: session log %s lacks taps %s" % (corner, log, sorted(set(range(16)) - set(tap_numbers))))
         return None
     return taps
 
@@ -436,6 +446,11 @@ def layout_windows(arguments, parameters):
         if gaps:
             print("%s: taps %s inside the window fail" % (corner, ",".join(map(str, gaps))))
             faults.append("%s: the passing taps are not contiguous" % corner)
+        if taps["signoff"] != middle:
+            print("%s: the constraints time tap %d, not the trained tap %d" % (corner, taps["signoff"], middle))
+            faults.append("%s: sign-off times tap %d where training sets tap %d" % (corner, taps["signoff"], middle))
+        else:
+            print("%s: the constraints time the trained tap %d" % (corner, middle))
     return faults
 
 

@@ -12,6 +12,7 @@ read_db $::env(STROBE_DB)
 set ::SIGNOFF_ROLE $corner
 set ::SIGNOFF_MODE func
 source constraints/func.sdc
+puts "sign-off tap $write_tap"
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 

@@ -28,12 +28,19 @@ create_generated_clock -name nand_dqs_wr -source [get_ports clk_nand] -master_cl
 
 # Select the write line's tap of the corner
 # The tap flops follow the ring, and without a tap the timer would mix all sixteen lines. Each corner is
-# timed at the tap that training picks on the routed layout, the middle of its passing taps (taps 1 to 2
-# at the slow corner and 8 to 15 at the fast one in r12), and every other corner at the reset tap 8.
-# Tap 3, the Liberty estimate's middle at the slow corner, left the write hold 0.41 ns short in r05.
+# timed at the tap that training picks on the routed layout, the middle of its passing taps and the higher
+# one of two, and every other corner at the reset tap 8. checks/strobe_window.py finds the passing taps of
+# each layout and fails where training would pick another tap than this one. The fast corner passes at
+# taps 8 to 15 on every released layout and trains to 12. At the slow corner the layouts of 1.1 and 1.2
+# pass at taps 1 and 2 and train to 2, and the layouts from 1.3 on, whose write strobe arrives sooner,
+# pass at taps 2 and 3 or 2 to 4 and train to 3. Only the layouts from 1.3 on carry spare islands, so the
+# spare cells tell them apart.
 set write_tap 8
 if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "slow"} {
     set write_tap 2
+    if {[llength [get_cells -quiet spare_*]]} {
+        set write_tap 3
+    }
 }
 if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "fast"} {
     set write_tap 12

@@ -180,6 +180,10 @@ expect_fail strobe_window "python3 checks/strobe_window.py --session slow=$cases
     'slow: no passing tap' \
     'fast: no session log given'
 
+# Strobe window: a slow-corner session whose constraints time another tap than training sets
+expect_fail strobe_window_tap "python3 checks/strobe_window.py --session slow=$cases/check_strobe_window_tap.log --out $out/strobe_window_tap" \
+    'FAIL slow: sign-off times tap 2 where training sets tap 3'
+
 # Hand-off views: a wrong copy of each view
 views=$out/views_bad
 rm -rf "$views"

@@ -271,6 +271,67 @@ module nand_unit_tb;
         end
     end
 
+    // SDR turn-round
+    // After an SDR data output a die may drive DQ until tRHZ after RE_n rises, or tCHZ after its CE_n rises
+    // if that comes sooner, and WE_n may fall only tRHW after RE_n rises (ONFI, timing mode 0). The times
+    // are taken at the die, on the same die or the other one.
+    localparam real T_RHZ = 200.0;
+    localparam real T_CHZ = 100.0;
+    localparam real T_RHW = 200.0;
+
+    real sdr_re_rise = 0.0;
+    int  sdr_re_die = 0;
+    bit  dq_turn_pending = 1'b0;
+    bit  we_turn_pending = 1'b0;
+    real ce_rise [2] = '{0.0, 0.0};
+    real turn_dq_min = 1.0e9;
+    real turn_we_min = 1.0e9;
+    int  turn_count = 0;
+
+    always @(posedge die_wr_n) begin
+        automatic int d = selected_die();
+        if (d >= 0 && mode_nvddr[d] == 0) begin
+            sdr_re_rise     = $realtime;
+            sdr_re_die      = d;
+            dq_turn_pending = 1'b1;
+            we_turn_pending = 1'b1;
+        end
+    end
+
+    always @(posedge die_ce_n[0]) ce_rise[0] = $realtime;
+    always @(posedge die_ce_n[1]) ce_rise[1] = $realtime;
+
+    always @(posedge chip_dq_oe) begin
+        automatic real release_time = sdr_re_rise + T_RHZ;
+        if (dq_turn_pending) begin
+            if (ce_rise[sdr_re_die] > sdr_re_rise && ce_rise[sdr_re_die] + T_CHZ < release_time) begin
+                release_time = ce_rise[sdr_re_die] + T_CHZ;
+            end
+            if ($realtime < release_time) begin
+                fail($sformatf("DQ driven %0.1f ns after RE_n rose at die %0d, before tRHZ", $realtime - sdr_re_rise,
+                               sdr_re_die));
+            end
+            if ($realtime - sdr_re_rise < turn_dq_min) begin
+                turn_dq_min = $realtime - sdr_re_rise;
+            end
+            turn_count++;
+            dq_turn_pending = 1'b0;
+        end
+    end
+
+    always @(negedge die_clk) begin
+        if (we_turn_pending) begin
+            if ($realtime - sdr_re_rise < T_RHW) begin
+                fail($sformatf("WE_n low %0.1f ns after RE_n rose at die %0d, tRHW is %0.0f ns", $realtime - sdr_re_rise,
+                               sdr_re_die, T_RHW));
+            end
+            if ($realtime - sdr_re_rise < turn_we_min) begin
+                turn_we_min = $realtime - sdr_re_rise;
+            end
+            we_turn_pending = 1'b0;
+        end
+    end
+
     // Page contents seen by the model
     function automatic logic [7:0] pattern(int die, int row, int column);
         return 8'(die * 37 + row * 13 + column * 7 + (column >> 8) * 3 + (row >> 8) * 5);
@@ -932,6 +993,22 @@ module nand_unit_tb;
             fail("die 1 upper offset not set once to +3");
         end
 
+        // Two reads of one die on pages p and p + 1 of one block: the second read's 00h follows the first
+        // read's data output, which is the SDR turn-round; both are queued before the first starts
+        $display("[%0t] step 2b: reads of one die on two pages", $time);
+        push_command(command(1, 1, 14, 6, 2, 0));
+        push_command(command(1, 1, 14, 7, 5, 0));
+        push_grant(0);
+        push_grant(1);
+        for (int i = 0; i < 2; i++) begin
+            wait_done(entry, 200);
+            if (entry.kind != 0 || entry.buffer != i) begin
+                fail($sformatf("step 2b: done kind %0d buffer %0d", entry.kind, entry.buffer));
+            end
+        end
+        check_sector(0, 1, 14, 6, 2, 0, "read die 1 block 14 page 6 sector 2");
+        check_sector(1, 1, 14, 7, 5, 0, "read die 1 block 14 page 7 sector 5");
+
         // Reread one sector at another offset into its own buffer
         $display("[%0t] step 3: reread", $time);
         push_reread(command(1, 0, 10, 4, 1, -2), 1);
@@ -1136,6 +1213,14 @@ module nand_unit_tb;
         end
         a_hold = 1'b0;
 
+        if (!nvddr_enable) begin
+            if (turn_count == 0 || turn_we_min > 1.0e8) begin
+                fail("no SDR turn-round was seen");
+            end else begin
+                $display("[%0t] SDR turn-round: %0d seen, least RE_n high to DQ driven %0.1f ns, to WE_n low %0.1f ns",
+                         $time, turn_count, turn_dq_min, turn_we_min);
+            end
+        end
         $display("[%0t] array reads %0d/%0d, column changes %0d/%0d, feature writes %0d/%0d", $time,
                  array_reads[0], array_reads[1], column_changes[0], column_changes[1], feature_writes[0], feature_writes[1]);
         if (errors != 0) begin
