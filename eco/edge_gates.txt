@@ -1,4 +1,5 @@
-# Netlist change of release 1.4 on release 1.3's layout, in spare cells only
+# Netlist change of release 1.4.1 on release 1.3's layout, in spare cells only: the walk at the saturation
+# edges, then the SDR turn-round of the NAND bus engine
 # gate NAME CELL PIN=NET ...: a spare of that cell, bound by the ECO stage, with its pins joined to the nets
 # move INSTANCE PIN NET: a pin of the start netlist moved to another net
 # Start nets: _02686_ !under_limit, _08877_ !step_down, _08887_ heavy, _08917_ walk entry above +31,
@@ -52,3 +53,24 @@ move _44325_ A2 eco_edge_step_away
 move _44296_ A eco_edge_step_away
 gate walk_next    sg13g2_nor2_1   A=_08887_ B=eco_edge_skip_n Y=eco_edge_walk_next
 move _46551_ A2 eco_edge_walk_next
+
+# SDR turn-round: at the end of an SDR data output the bus engine goes to its wait state with the count at 7
+# instead of going idle. The end is state E_SDR_READ (6), sub 5 to 7 and count 0; the start netlist goes to
+# E_IDLE (0) and keeps the count (0) there, so each of state[2:0] and count[2:0] takes its old next value
+# or 1, and count[9:3] keep theirs. Start nets: _02810_ state is E_SDR_READ, _12810_ !(sub is 5 to 7),
+# _03149_ count is 0; _13246_, _13252_ and _13255_ the next state[0], [1] and [2]; _34669_, _34677_ and
+# _34682_ the next count[0], [1] and [2]. The mux takes the end signal on its select and its 1 input.
+gate sdr_read_end_n sg13g2_nand2_1  A=_02810_ B=_03149_ Y=eco_edge_sdr_read_end_n
+gate sdr_read_end   sg13g2_nor2_1   A=eco_edge_sdr_read_end_n B=_12810_ Y=eco_edge_sdr_read_end
+gate sdr_state0     sg13g2_mux2_1   A0=_13246_ A1=eco_edge_sdr_read_end S=eco_edge_sdr_read_end X=eco_edge_sdr_state0
+gate sdr_state1     sg13g2_mux2_1   A0=_13252_ A1=eco_edge_sdr_read_end S=eco_edge_sdr_read_end X=eco_edge_sdr_state1
+gate sdr_state2     sg13g2_mux2_1   A0=_13255_ A1=eco_edge_sdr_read_end S=eco_edge_sdr_read_end X=eco_edge_sdr_state2
+gate sdr_count0     sg13g2_mux2_1   A0=_34669_ A1=eco_edge_sdr_read_end S=eco_edge_sdr_read_end X=eco_edge_sdr_count0
+gate sdr_count1     sg13g2_mux2_1   A0=_34677_ A1=eco_edge_sdr_read_end S=eco_edge_sdr_read_end X=eco_edge_sdr_count1
+gate sdr_count2     sg13g2_mux2_1   A0=_34682_ A1=eco_edge_sdr_read_end S=eco_edge_sdr_read_end X=eco_edge_sdr_count2
+move u_core.u_seq.u_bus.state[0]$_DFFE_PN0P_ D eco_edge_sdr_state0
+move u_core.u_seq.u_bus.state[1]$_DFFE_PN0P_ D eco_edge_sdr_state1
+move u_core.u_seq.u_bus.state[2]$_DFFE_PN0P_ D eco_edge_sdr_state2
+move u_core.u_seq.u_bus.count[0]$_DFFE_PN0P_ D eco_edge_sdr_count0
+move u_core.u_seq.u_bus.count[1]$_DFFE_PN0P_ D eco_edge_sdr_count1
+move u_core.u_seq.u_bus.count[2]$_DFFE_PN0P_ D eco_edge_sdr_count2

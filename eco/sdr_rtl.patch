@@ -6,9 +6,9 @@
      parameter int RELEASE_CYCLES = 2,
 -    parameter int POST_CYCLES    = 3
 +    parameter int POST_CYCLES    = 3,
-+    // Cycles that the next operation waits after an SDR data output: RE_n's last rise comes
-+    // SDR_TURN_CYCLES + 4 cycles before the chip drives DQ and + 7 before WE_n falls, 220 and 280 ns
-+    // at 7, against ONFI's tRHZ (at most 200 ns) and tRHW (at least 200 ns)
++    // Cycles that the engine waits after an SDR data output before it takes the next operation: RE_n's
++    // last rise comes SDR_TURN_CYCLES + 4 cycles before the chip drives DQ and + 7 before WE_n falls,
++    // 220 and 280 ns at 7, against ONFI's tRHZ (at most 200 ns) and tRHW (at least 200 ns)
 +    parameter int SDR_TURN_CYCLES = 7
  ) (
      input  logic        clk,
@@ -19,8 +19,8 @@
                                  if (count == 10'd0) begin
 -                                    state <= E_IDLE;
 +                                    // Keep the next operation off the bus until the die has let DQ go
-+                                    wait_count <= 8'(SDR_TURN_CYCLES);
-+                                    state      <= E_IDLE;
++                                    count <= 10'(SDR_TURN_CYCLES);
++                                    state <= E_WAIT;
                                  end else begin
                                      bus_re_n <= 1'b0;
                                      sub      <= 3'd0;

@@ -247,6 +247,26 @@ def leaf_values(vectors):
     return fields
 
 
+# Values of the NAND bus engine's registers, biased toward the end of an SDR data output
+def bus_fields(seed):
+    """Return {register bit: signature} for state, sub and count of the bus engine."""
+    generator = random.Random(seed)
+    values = {"state": [], "sub": [], "count": []}
+    for _ in range(VECTORS):
+        values["state"].append(6 if generator.random() < 0.5 else generator.randint(0, 7))
+        values["sub"].append(generator.randint(5, 7) if generator.random() < 0.5 else generator.randint(0, 7))
+        values["count"].append(generator.choice([0, 0, 1, generator.randint(0, 1023)]))
+    fields = {}
+    for name, width in (("state", 3), ("sub", 3), ("count", 10)):
+        for bit in range(width):
+            value = 0
+            for index, x in enumerate(values[name]):
+                if (x >> bit) & 1:
+                    value |= 1 << index
+            fields[f"u_core.u_seq.u_bus.{name}[{bit}]"] = value
+    return fields
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -262,6 +282,7 @@ def main():
     lef = read_lef_pins(args.lef)
     vectors = tracker_vectors(args.seed)
     fields = leaf_values(vectors)
+    fields.update(bus_fields(args.seed + 2))
     others = random.Random(args.seed + 1)
     extra = {}
 
