@@ -112,6 +112,7 @@ include tools/spare.mk
 include tools/edge.mk
 include tools/square.mk
 include tools/dd.mk
+include tools/sdr.mk
 include .ci/ci.mk
 
 # Frozen exceptions of the walk ECO, rewritten from its change list

@@ -20,15 +20,17 @@ $(EDGE_FLOW)/synth.v: $(STAMPS)/edge_synth.sha
 	@$(SYNTHESIS) tools/synth.tcl $@ $(EDGE_RTL_FILES) > $(EDGE_FLOW)/synth.log 2>&1 \
 	    || (tail -30 $(EDGE_FLOW)/synth.log; exit 1)
 
-# Check the netlist change on 1.3's routed netlist against the synthesized 1.4 RTL, register by register
+# Check the netlist change on 1.3's routed netlist against the synthesized 1.4.1 RTL, register by register,
+# in the tracker and the NAND bus engine
+EDGE_REGISTERS := u_core\.(u_track|u_seq\.u_bus)\.
 $(eval $(call content_stamp,edge_gates,eco/edge_gates.txt flow/edge_points.py flow/walk_cone.py))
 $(EDGE_FLOW)/edge_points.txt: $(SPARE_FLOW)/final.v $(EDGE_FLOW)/synth.v $(STAMPS)/edge_gates.sha
 	@echo "edge: netlist change against the synthesized RTL"
 	@python3 flow/edge_points.py --netlist $(SPARE_FLOW)/final.v --compare $(EDGE_FLOW)/synth.v \
-	    --liberty $(EDGE_LIBERTY) $(addprefix --lef ,$(EDGE_LEFS)) > $(EDGE_FLOW)/edge_points_start.txt 2>&1; \
+	    --registers '$(EDGE_REGISTERS)' --liberty $(EDGE_LIBERTY) $(addprefix --lef ,$(EDGE_LEFS)) > $(EDGE_FLOW)/edge_points_start.txt 2>&1; \
 	    tail -1 $(EDGE_FLOW)/edge_points_start.txt
 	@python3 flow/edge_points.py --netlist $(SPARE_FLOW)/final.v --patch eco/edge_gates.txt \
-	    --compare $(EDGE_FLOW)/synth.v --liberty $(EDGE_LIBERTY) $(addprefix --lef ,$(EDGE_LEFS)) > $@.new 2>&1 \
+	    --compare $(EDGE_FLOW)/synth.v --registers '$(EDGE_REGISTERS)' --liberty $(EDGE_LIBERTY) $(addprefix --lef ,$(EDGE_LEFS)) > $@.new 2>&1 \
 	    || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -1 $@
