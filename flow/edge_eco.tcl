@@ -114,7 +114,28 @@ time_corners edge_before
 report_edge_timing "before the ECO"
 step "timed the start"
 
-# Record every cell's place and the nets without wires
+# Record every cell's place, the nets without wires and every wire as the router stored it
+# The router may move wires of nets next to the touched ones, so the changed region and the change list
+# are taken from every wire that differs after the change, not from the touched nets alone.
+proc wire_print {wire} {
+    set data {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        lappend data [$wire getOpcode $i] [$wire getData $i]
+    }
+    return $data
+}
+proc wire_box {wire} {
+    set box [$wire getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set start_wires [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        dict set start_wires [$net getName] [list [wire_print $wire] [wire_box $wire]]
+    }
+}
 set places [dict create]
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -257,6 +278,34 @@ while {[gets $in line] >= 0} {
 close $in
 step "$markers router markers, [check_wiring] wiring faults"
 
+# Find every net whose wire the change made, moved or removed
+set changed_boxes {}
+set neighbours {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    set wire [$net getWire]
+    set now {}
+    if {$wire ne "NULL"} {
+        set now [list [wire_print $wire] [wire_box $wire]]
+    }
+    set before {}
+    if {[dict exists $start_wires $name]} {
+        set before [dict get $start_wires $name]
+    }
+    if {$now eq $before} {
+        continue
+    }
+    foreach record [list $before $now] {
+        if {[llength $record]} {
+            lappend changed_boxes [lindex $record 1]
+        }
+    }
+    if {![dict exists $touched $name]} {
+        lappend neighbours $name
+    }
+}
+step "[llength $neighbours] nets beside the touched ones rerouted"
+
 # Time the change
 time_corners edge_routed
 report_edge_timing "after the ECO"
@@ -267,6 +316,7 @@ set out [open $build/edge_changes.txt w]
 puts $out "gates bound [dict size $gates]"
 puts $out "pins moved [llength $moves]"
 puts $out "nets rerouted [dict size $touched]"
+puts $out "nets beside them rerouted [llength $neighbours]"
 puts $out "antenna violations $antennas"
 puts $out "router markers $markers"
 foreach gate [lsort [dict keys $gates]] {
@@ -281,6 +331,9 @@ foreach move $moves {
 foreach name [lsort [dict keys $touched]] {
     puts $out "rerouted $name"
 }
+foreach name [lsort $neighbours] {
+    puts $out "beside $name"
+}
 close $out
 proc microns {box} {
     global dbu
@@ -291,11 +344,8 @@ set out [open $build/edge_region.txt w]
 foreach gate [dict keys $gates] {
     puts $out [microns [[$block findInst [dict get $binding $gate]] getBBox]]
 }
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        puts $out [microns [[$net getWire] getBBox]]
-    }
+foreach box $changed_boxes {
+    puts $out [join [lmap value $box {format %.2f [expr {$value / double($dbu)}]}]]
 }
 close $out
 step "wrote $build/edge_changes.txt and $build/edge_region.txt"
