@@ -315,17 +315,19 @@ plan and the stage were brought to the fixes below.
        cells only; no start cell is resized.
      - slack of the release 1.2 run against r16's, by mode and corner
    * - W5
-     - ``d`` is shared by every sector of a page type, so another sector's
-       decode can reverse it between two failed decodes, and the text's claim
-       that only a copy sensed off the walk can equal the next entry was
-       false. Skips can then follow walk rereads, and the walk position can
-       wrap within retry limit 15.
+     - The text's claim that only a copy sensed off the walk can equal the
+       next entry was false: a heavy step after a walk reread can land on the
+       next entry too, so skips can follow walk rereads, and the walk position
+       can wrap within retry limit 15.
      - medium
      - The text now says that the skip is decided with the ``d`` of the moment,
        that at most one entry is skipped for each failed decode, and that the
        position wraps to ``+d``. The reference tracker counts the position
-       modulo 16. ``d`` is not latched for each sector, which would change more
-       than the rule.
+       modulo 16. ``d`` is shared by every sector of a page type but cannot
+       change between two copies of one sector: the copies arrive back to back,
+       the decoder starts the next Chien search only after the decision on the
+       copy before (``dec_ctrl.sv``), and ``d`` changes only when a decode that
+       did not fail ends.
      - ``tests/walk_tb.sv`` (wrap case), ``tests/test_model.py``
    * - W6
      - At a saturation edge every other reread repeats the edge offset: from
@@ -515,12 +517,14 @@ the rule. The text and the plan carry the fixes below.
        mask list compares with the rebuilt GDS.
      - the release run's checksums and ``edge_points.txt``
    * - E3
-     - A ``d`` reversed by another sector can make the walk step away from
-       an edge that it never sensed (first sensing at 30, ``d = -1`` then
-       +1: 30, 29, 28, ...).
+     - Where the history record replaced the entry that lands on an edge, the
+       walk can skip the edge without having sensed it. The finding also held
+       that a ``d`` reversed by another sector's decode between two failed
+       decodes of one sector does the same; that case cannot arise, because
+       no other decode ends between two copies of one sector (W5).
      - medium
-     - Listed in the interface with its example. Not measured with
-       interleaved traffic.
+     - The history record case is listed in the README's weaknesses. The
+       reversed-``d`` example is no longer in the interface.
      - ``tests/test_model.py``
    * - E4
      - The step away must not act on a heavy decode, and the ``d`` that it

@@ -59,8 +59,11 @@ so the first edge with ``host_rready`` high never moves a word.
 
 ``host_rvalid`` is driven at all times. When it rises the host must stop
 offering write words and raise ``host_rready`` within 32 ``clk_host`` cycles, so
-that a stalled write never blocks a read. After the host lowers ``host_rready``
-it may drive ``host_data`` from the second rising edge on.
+that a stalled write never blocks a read. The host may lower ``host_rready``
+while ``host_rvalid`` is high, to pause or to write, and must raise it again
+within 32 cycles. With no command outstanding, and outside a reset or a BIST
+run, ``host_wready`` is high. After the host lowers ``host_rready`` it may
+drive ``host_data`` from the second rising edge on.
 
 Commands
 ^^^^^^^^
@@ -111,6 +114,9 @@ bits     field
 4:0      corrections in this copy (0 to 16, and 0 for a failed decode), or the NAND fail flag
          in bit 0 for program and erase
 =======  ==================================================================
+
+Bits 12:0 of ``REJECTED`` and 12:1 of ``DONE`` are 0. In ``ABORTED`` bits 8:0
+are 0 and bits 12:9 are free.
 
 =====  =============  ==============================================================
 kind   name           meaning for the data before it
@@ -182,10 +188,7 @@ position and the page type's ``d`` at that moment. Two successive entries
 with the same ``d`` always differ, even when saturated, so in release 1.2 at
 most one entry is skipped for each failed decode. A walk entry mostly equals the offset just
 sensed after a heavy step, at a first sensing on a saturation edge, and after
-a first reread taken from the history record. Because ``d`` is shared by every
-sector of the page type, a decode of another sector can also reverse ``d``
-between two failed decodes of one sector, and the next entry can then equal
-the offset just sensed. Examples with ``d = -1``:
+a first reread taken from the history record. Examples with ``d = -1``:
 
 * a heavy decode at 0 steps to -1, and the copy at -1 fails: the first entry
   (-1) is skipped and the walk senses +1, then -2, +2, ... (release 1.1
@@ -292,14 +295,6 @@ decode at 30 that steps down and another failure give +31, 30, 29, 29
 (release 1.2 sensed +31, 30, 29, +31). The repeat is not at an edge, and
 release 1.4 has no more sensings than release 1.2 for the same decodes.
 
-Because ``d`` is shared by the page type, a decode of another sector can
-reverse it between two failed decodes of this one, and the walk can then step
-away from an edge that it never sensed. With a first sensing at 30 and
-``d = -1`` the sector senses 29; if ``d`` then turns to +1, the next entry
-(29) equals the offset just sensed and the one after (+32) lies beyond the
-edge, so the sector steps to 28, and so on, while release 1.2 would have
-sensed +31.
-
 The rules know only the tag and ``d``, not every offset that the sector has
 sensed. An edge offset that a heavy step reached is sensed again by the walk
 entry that lands on it: first sensing at 28, ``d = +1``, retry limit 8, three
@@ -362,7 +357,9 @@ In NV-DDR the chip forwards CLK on ``nand_we_n`` and W/R_n on ``nand_re_n``.
 Commands and addresses are launched so that CLE, ALE and DQ are valid 2.0 ns
 either side of CLK's rising edge. Write data are launched on both edges of DQS,
 valid 2.0 ns either side of each DQS edge. Read data from the die are edge
-aligned to DQS within 1.0 ns and are captured on a delayed DQS.
+aligned to DQS within 1.0 ns and are captured on a delayed DQS. The die may
+drive DQS and DQ up to 18 ns after W/R_n falls (tDQSD), and its read DQS may
+follow each CLK edge by 0 to 25 ns (tDQSCK).
 
 The bus timing figures that a die must accept (tADL, tWHR, tCCS, tWB and the
 NV-DDR preambles) are in :doc:`nand`.
@@ -384,9 +381,11 @@ The ring is a 64-bit shift register on ``clk_ring``. At each rising edge with
 leaves on ``ring_sdo``, which is registered. At a rising edge with ``ring_upd``
 high it does not shift: the writable fields are loaded from the chain, and the
 whole chain is loaded with the current values (writable fields read back) for
-the next shift. Bit 0 of the loaded chain appears on ``ring_sdo`` after the
-update edge, so a master shifts 64 bits in, pulses ``ring_upd`` for one cycle,
-and reads the result of that update while shifting the next 64 bits.
+the next shift. ``ring_sdo`` takes bit 0 at each shift edge, so a master that
+samples at rising edges reads bits 0 to 63 of the loaded chain at the 2nd to
+65th rising edge after the update edge, the last at the next update edge. A
+master therefore shifts 64 bits in, pulses ``ring_upd`` for one cycle, and
+reads the result of that update while shifting the next 64 bits.
 
 =======  ===================  ======  =======  ==================================================
 bits     field                access  reset    meaning
@@ -489,18 +488,19 @@ core              Every sector in flight ends with an ``ABORTED`` response. Afte
                   by ``ABORTED``. A program's remaining write words are taken and dropped. The NAND side
                   finishes its current NAND operation, drops its queues and leaves
                   port A idle; buffers are free again only after that. The history
-                  records are swept again.
+                  records are swept again. A BIST run is abandoned: ``bist_busy``
+                  falls, and ``bist_done`` and ``bist_fail`` keep their values.
 NAND              The sequencer stops at once, with the dies' CE_n high and ``nand_wp_n``
                   low, and starts again from RESET of both dies when released. Reads
                   whose data are already in a buffer complete normally; the others end
                   as 514 zero words and ``ABORTED``, and the rest of an aborted program's
-                  write words are taken and dropped.
+                  write words are taken and dropped. A BIST run continues to its end.
 host              The host bus logic and the host ends of its FIFOs reset; the chip
                   drives nothing, ``host_wready`` and ``host_rvalid`` are low. The core
                   ends every outstanding command ``ABORTED`` and drops the responses;
                   the host sees no response to a command made before the reset. A
                   program already handed to the NAND side is finished with zero words
-                  in place of the missing host words.
+                  in place of the missing host words. A BIST run continues to its end.
 ================  ===================================================================
 
 While a domain is in reset its ports accept nothing: ``host_wready`` and
@@ -517,7 +517,8 @@ when it reaches the core, within four ``clk_ring`` cycles of the update. It is
 accepted only when no command is outstanding and the sequencer is idle at that
 moment; otherwise ``bist_refused`` is set and nothing else changes. A command
 that the host sends between the update and that moment therefore makes the
-start refused. While it runs (``bist_busy``), the host interface
+start refused. A request while ``bist_busy`` is 1 is ignored and clears
+``bist_refused``. While it runs (``bist_busy``), the host interface
 holds ``host_wready`` low. A run tests all eight macros in parallel with March
 C-: each buffer on port A and then port B, each history bank on its one port,
 all at the core clock. It ends with the history sweep, sets ``bist_done`` and

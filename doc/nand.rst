@@ -144,13 +144,22 @@ data input                         1 pair a DQS cycle             WE_n low 60 ns
 tADL, address to data              200 ns                         200 ns
 tWHR, ``70h`` to status            at least 120 ns                at least 120 ns
 tCCS, ``E0h`` to data output       at least 240 ns                at least 300 ns
-tWB, before R/B is trusted         480 ns after the last cycle    480 ns after the last cycle
+tWB, before R/B is trusted         440 ns after the last cycle    440 ns after the last cycle
 tITC, after the timing mode        1 us with both CE_n high       none
 W/R_n low to the first data cycle  4 cycles                       none
-last data cycle to W/R_n high      at least 5 cycles              none
+last data cycle to W/R_n high      at least 3 cycles              none
 W/R_n high to DQ driven            3 cycles                       none
+RE_n's last rise to DQ driven      none                           at least 220 ns (tRHZ), on either die
+RE_n's last rise to WE_n low       none                           at least 280 ns (tRHW), on either die
 DQS write preamble, postamble      at least 1.5 and 3 cycles      none
 =================================  =============================  =======================================
+
+The two SDR turn-round rows hold for releases 1.4.1, 1.5.1 and 1.6.1: after
+an SDR data output, a data output of ``70h`` status included, the engine waits
+in ``E_WAIT`` for seven cycles before it takes the next operation, on the same
+die or the other. In releases 1.1 to 1.6 a command queued behind an SDR data
+output drives DQ 80 ns and lowers WE_n 140 ns after RE_n's last rise, inside
+ONFI's tRHZ (up to 200 ns) and tRHW (at least 200 ns).
 
 A die may pause a data output or input when ALE and CLE fall and resume it
 when they rise again, keeping its column. A RESET ``FFh`` is always issued in
@@ -556,9 +565,10 @@ Unit testbench
 ``tests/nand_unit_tb.sv`` runs ``nand_seq`` and ``nand_phy`` against a
 behavioural two-die NV-DDR model with 4 ns of board delay out and 1 ns in,
 and a port A model with the wrapper's three-cycle read. It checks test-mode
-pins, initialization, reads of two pages on both dies with a new offset, a
+pins, initialization, reads of two pages on both dies with a new offset, two
+queued reads of one die on pages p and p + 1 of one block, a
 reread at another offset into its own buffer, a program read back, programs
-at the slow and fast sign-off taps (3 and 14) read back, an erase read back,
+at taps 3 and 14 read back, an erase read back,
 a failed program, the 64-sector stream and its rate, a NAND reset and a core
 reset in mid-transfer followed by a normal read, a core reset in a program's
 data input, and the port A hold. After the cut-off program it checks that the
@@ -568,7 +578,10 @@ right again (the model clears the offsets on ``FCh``).
 
 The model checks that write DQ is stable for 1 ns around each DQS edge, that
 tCCS is kept, that no command reaches a busy die and that ``FCh`` comes only in
-NV-DDR. It also records how long after the last DQ change each write DQS edge
+NV-DDR. After each SDR data output it checks, on either die, that the chip
+drives DQ only after tRHZ (200 ns) from RE_n's rise, or tCHZ (100 ns) from the
+outputting die's CE_n rise if that comes first, and lowers WE_n only after
+tRHW (200 ns); the SDR run prints the least of each time it saw. It also records how long after the last DQ change each write DQS edge
 comes, and after every program the testbench compares the shortest of these
 with the line's simulation delay at the current tap. The run prints each step
 and ends with ``PASS nand_unit_tb``, or stops with a failure and a nonzero
@@ -585,8 +598,16 @@ option                      effect
 ``+offsetfault``            keep the offsets known after ``FCh``, which the read-back must report
 ==========================  ==================================================================
 
-You build and run it with Verilator, which needs the kit's cell models for the
-delay cells, gates and muxes::
+``tests/nand_unit_run.sh [RTL_DIR]`` builds it and runs it in NV-DDR and with
+``+sdr``; ``make edge-tests`` and ``make dd-tests`` run it on the patched
+sources of 1.4.1 and later, where both runs pass (the SDR run sees 220.0 ns to
+DQ driven and 280.0 ns to WE_n low), and ``make nand-unit`` runs it on
+``rtl/``, where the SDR run fails at 80.0 and 140.0 ns (the miss of 1.1 to
+1.6). The NAND unit testbench takes the sequencer's command format of the
+first package, so it does not build on the double-density sources; their bus
+engine is the same file as 1.4.1's, which ``make dd-tests`` compares. You
+build and run it by hand with Verilator, which needs the kit's cell models for
+the delay cells, gates and muxes::
 
     verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style \
         -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-ZERODLY \
