@@ -103,8 +103,9 @@ dd-ci: dd-sources
 	    --skip-scan --limits signoff/oatmeal_dd.limits.toml --write-group $(DD_WRITE_GROUP)
 	$(DD_SETTINGS) python3 checks/bonding_order.py --part dd --def $(DD_FLOW)/3_1_spare.def
 
-# Release 1.6 from a clean checkout: the double-density part's layout beside 1.4's and 1.5's, whose final
-# DEFs must keep r20's and r21's checksums, then this part's views, sign-off and own checks
+# The double-density part from a clean checkout: its layout beside the first part's ECO and the square
+# part, whose final DEFs' checksums are printed, then this part's views, sign-off and own checks (release
+# 1.6 at 027834a, 1.6.1 from the SDR turn-round on)
 dd-signoff:
 	+$(MAKE) walk-sources edge-sources dd-sources
 	+$(MAKE) -j 3 edge-rebuild square-layout-only dd-layout-only

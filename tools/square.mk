@@ -95,8 +95,9 @@ square-ci: edge-sources
 	    --write-group flow/write_group.tsv --write-group-only
 	python3 checks/bonding_order.py --part square --def $(SQUARE_FLOW)/3_1_spare.def
 
-# Release 1.5 from a clean checkout: the square part's layout beside 1.4's, whose final DEF must keep
-# r20's checksum, then the square part's views, sign-off and own checks
+# The square part from a clean checkout: its layout beside the first part's ECO, whose final DEF's checksum
+# is printed, then the square part's views, sign-off and own checks (release 1.5 at c798044, 1.5.1 from
+# the SDR turn-round on)
 square-signoff:
 	+$(MAKE) walk-sources edge-sources
 	+$(MAKE) -j 2 edge-rebuild square-layout-only
