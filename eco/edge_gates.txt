@@ -59,15 +59,19 @@ move _46551_ A2 eco_edge_walk_next
 # E_IDLE (0) and keeps the count (0) there, so each of state[2:0] and count[2:0] takes its old next value
 # or 1, and count[9:3] keep theirs. Start nets: _02810_ state is E_SDR_READ, _12810_ !(sub is 5 to 7),
 # _03149_ count is 0; _13246_, _13252_ and _13255_ the next state[0], [1] and [2]; _34669_, _34677_ and
-# _34682_ the next count[0], [1] and [2]. The mux takes the end signal on its select and its 1 input.
+# _34682_ the next count[0], [1] and [2]. Each mux takes the end signal on its select and its 1 input,
+# which two 4x buffers drive, six pins each, so that no net has more than 8 loads and the end signal
+# reaches the six muxes in their islands with sharp edges.
 gate sdr_read_end_n sg13g2_nand2_1  A=_02810_ B=_03149_ Y=eco_edge_sdr_read_end_n
 gate sdr_read_end   sg13g2_nor2_1   A=eco_edge_sdr_read_end_n B=_12810_ Y=eco_edge_sdr_read_end
-gate sdr_state0     sg13g2_mux2_1   A0=_13246_ A1=eco_edge_sdr_read_end S=eco_edge_sdr_read_end X=eco_edge_sdr_state0
-gate sdr_state1     sg13g2_mux2_1   A0=_13252_ A1=eco_edge_sdr_read_end S=eco_edge_sdr_read_end X=eco_edge_sdr_state1
-gate sdr_state2     sg13g2_mux2_1   A0=_13255_ A1=eco_edge_sdr_read_end S=eco_edge_sdr_read_end X=eco_edge_sdr_state2
-gate sdr_count0     sg13g2_mux2_1   A0=_34669_ A1=eco_edge_sdr_read_end S=eco_edge_sdr_read_end X=eco_edge_sdr_count0
-gate sdr_count1     sg13g2_mux2_1   A0=_34677_ A1=eco_edge_sdr_read_end S=eco_edge_sdr_read_end X=eco_edge_sdr_count1
-gate sdr_count2     sg13g2_mux2_1   A0=_34682_ A1=eco_edge_sdr_read_end S=eco_edge_sdr_read_end X=eco_edge_sdr_count2
+gate sdr_select     sg13g2_buf_4    A=eco_edge_sdr_read_end X=eco_edge_sdr_select
+gate sdr_one        sg13g2_buf_4    A=eco_edge_sdr_read_end X=eco_edge_sdr_one
+gate sdr_state0     sg13g2_mux2_1   A0=_13246_ A1=eco_edge_sdr_one S=eco_edge_sdr_select X=eco_edge_sdr_state0
+gate sdr_state1     sg13g2_mux2_1   A0=_13252_ A1=eco_edge_sdr_one S=eco_edge_sdr_select X=eco_edge_sdr_state1
+gate sdr_state2     sg13g2_mux2_1   A0=_13255_ A1=eco_edge_sdr_one S=eco_edge_sdr_select X=eco_edge_sdr_state2
+gate sdr_count0     sg13g2_mux2_1   A0=_34669_ A1=eco_edge_sdr_one S=eco_edge_sdr_select X=eco_edge_sdr_count0
+gate sdr_count1     sg13g2_mux2_1   A0=_34677_ A1=eco_edge_sdr_one S=eco_edge_sdr_select X=eco_edge_sdr_count1
+gate sdr_count2     sg13g2_mux2_1   A0=_34682_ A1=eco_edge_sdr_one S=eco_edge_sdr_select X=eco_edge_sdr_count2
 move u_core.u_seq.u_bus.state[0]$_DFFE_PN0P_ D eco_edge_sdr_state0
 move u_core.u_seq.u_bus.state[1]$_DFFE_PN0P_ D eco_edge_sdr_state1
 move u_core.u_seq.u_bus.state[2]$_DFFE_PN0P_ D eco_edge_sdr_state2
