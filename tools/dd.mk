@@ -84,6 +84,15 @@ dd-checks: dd-views
 	+$(MAKE) --no-print-directory dd-tests
 	$(DD_SETTINGS) XPROP_RTL=$(DD_DIR)/rtl python3 checks/xprop.py --out $(DD_CHECKS)/xprop/sim.log
 
+# The extracted parasitics of the final database, each loaded net whole, in the layout tool's own session
+.PHONY: dd-parasitics
+dd-parasitics: dd-layout
+	@mkdir -p $(DD_CHECKS)/parasitics
+	$(DD_SETTINGS) PARASITIC_DB=$(DD_FLOW)/final.odb PARASITIC_OUT=$(DD_CHECKS)/parasitics FLOW_DIR=$(DD_FLOW) \
+	    $(LAYOUT) -exit checks/parasitic_annotation.tcl > $(DD_CHECKS)/parasitics/session.log 2>&1 \
+	    || { tail -5 $(DD_CHECKS)/parasitics/session.log; exit 1; }
+	@grep "^parasitics:" $(DD_CHECKS)/parasitics/session.log
+
 # The double-density runs on the synthesized and routed netlists, and reset_pad's test-mode exit on the
 # routed netlist with eight seeds
 DD_NETLIST_RUNS := dd_block dd_sweep dd_bist
