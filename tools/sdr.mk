@@ -18,7 +18,8 @@ spare-strobe: spare-views
 
 # Releases 1.4.1, 1.5.1 and 1.6.1 from a clean checkout: 1.3's layout and the ECO of 1.4.1 on it beside the
 # layouts of 1.5.1 and 1.6.1, their views, one whole sign-off after another with the power and IR runs
-# beside them, 1.3's timing and strobe windows, and the own checks of the three parts
+# beside them, 1.3's timing and strobe windows, and the own checks of the three parts one after another,
+# since the first part's and the square part's checks write some reports to the same folders
 sdr-signoff:
 	+$(MAKE) walk-sources edge-sources dd-sources
 	+$(MAKE) -j 3 edge-rebuild square-layout-only dd-layout-only
@@ -31,6 +32,6 @@ sdr-signoff:
 	$(MAKE) -j 2 dd-signoff-run dd-ir || status=1; \
 	$(MAKE) spare-timing || status=1; \
 	$(MAKE) spare-strobe || status=1; \
-	$(MAKE) -k -j 3 edge-checks square-checks dd-checks || status=1; \
+	$(MAKE) -k edge-checks square-checks dd-checks || status=1; \
 	$(MAKE) dd-gatesim || status=1; \
 	exit $$status
