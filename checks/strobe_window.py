@@ -526,11 +526,11 @@ def main():
     print()
     print(rst_table(["corner", "clock line (ns)", "read line (ns)"], fixed))
 
-    # Sign-off taps and every check at them
+    # The estimate's best taps and every check at them; sign-off times the taps of the routed layout
     signoff = {"slow": centres["slow"][0], "fast": centres["fast"][0]}
     results = {name: evaluate(corners[name], parameters, signoff[name]) for name in signoff}
     print()
-    print("sign-off taps: slow %d, fast %d; typical centre %d; passing taps: slow %s, typical %s, fast %s" % (
+    print("best taps of the estimate: slow %d, fast %d; typical centre %d; passing taps: slow %s, typical %s, fast %s" % (
         signoff["slow"], signoff["fast"], centres["typical"][0],
         ",".join(map(str, centres["slow"][2])), ",".join(map(str, centres["typical"][2])), ",".join(map(str, centres["fast"][2]))))
     checks = [k for k in results["slow"] if k != "write line"]

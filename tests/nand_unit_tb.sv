@@ -1027,7 +1027,7 @@ module nand_unit_tb;
         check_strobe("program die 1 page 6");
         read_sector(2, 1, 5, 6, 3, 0, "read back die 1 page 6 sector 3");
 
-        // Program at the sign-off taps of the slow and fast corners
+        // Program at the estimate's best taps of the slow and fast corners
         $display("[%0t] step 4b: write strobe taps", $time);
         for (int i = 0; i < 2; i++) begin
             automatic logic [3:0] next_tap = i == 0 ? 4'd3 : 4'd14;
