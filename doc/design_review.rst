@@ -827,3 +827,78 @@ carry the fixes below, and the release run the tests.
      - The release target runs power and IR at the slow and fast corners
        beside sign-off.
      - the release run's IR runs
+
+Releases 1.4.1 to 1.6.1 SDR turn-round and trained taps
+-------------------------------------------------------
+
+Releases 1.4.1, 1.5.1 and 1.6.1 mend the SDR turn-round in the NAND bus
+engine (``eco/sdr_rtl.patch``) and are signed off at the write taps that
+training picks on each layout. The rows below were found by the change's
+own checks and runs and by reasoning about the change; no separate reading
+was made. The release run r23 holds the measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - finding
+     - severity
+     - response
+     - evidence
+   * - T1
+     - The first form of the mend loaded the engine's wait counter, which on
+       1.3's netlist needs an OR into three bits and a gate into five more,
+       about seventeen spares.
+     - low
+     - The mend sends the engine to its wait state with the count at 7. It
+       has the same bus timing, and on 1.3's netlist it is an OR into three
+       state and three count bits, eight spares.
+     - SDR run of the NAND unit testbench (220 and 280 ns);
+       ``edge_points.txt``
+   * - T2
+     - The router moved the wires of 49 nets beside the touched ones in the
+       NAND PHY's rows, and the ECO stage's changed region held only the
+       touched nets, so the fill of the changed region refused the layout.
+     - medium
+     - The ECO stage takes the old and new outline of every wire that
+       differs into the region and lists those nets.
+     - fill and mask list of r23
+   * - T3
+     - The patch moves synthesis's cell choices at the pads, and the write
+       group stage refused the square and double-density tables.
+     - low
+     - Both tables were written again by their generator. They stay tied to
+       synthesis's names and masters (README, weaknesses).
+     - write group stage of r23
+   * - T4
+     - The constraints tell the layouts trained to slow tap 3 from those
+       trained to tap 2 by their spare cells. A later layout with spares
+       whose slow window trains elsewhere would still be timed at tap 3.
+     - medium
+     - ``checks/strobe_window.py`` fails where the constraints time another
+       tap than training picks, shown on a bad session log.
+     - strobe windows of 1.3, 1.4.1, 1.5.1 and 1.6.1 in r23; self-test
+   * - T5
+     - A NAND-domain reset during an SDR data output clears the wait, so the
+       RESET after it follows RE_n's rise by the reset's length and the
+       engine's start, not by 220 ns.
+     - low
+     - Listed in the README's weaknesses; not simulated.
+     - none
+   * - T6
+     - The wait follows every SDR data output, so a data output that follows
+       another on the same die starts 140 ns later, and ``idle`` stays low for
+       seven more cycles, which delays a port A hold or a BIST start by as
+       much.
+     - low
+     - NV-DDR is unchanged and carries the workload figure; SDR has no rate
+       target.
+     - NV-DDR stream of the NAND unit testbench (1,260 core cycles)
+   * - T7
+     - The NAND unit testbench takes the first package's command format and
+       does not build on the double-density sources.
+     - low
+     - ``make dd-tests`` compares the double-density bus engine with 1.4.1's
+       byte for byte and runs the testbench on the twice-patched sources.
+     - ``make dd-tests``

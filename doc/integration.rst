@@ -7,10 +7,13 @@ It sits in the package beside two MLC NAND dies, which it reaches through the
 NAND group of the bottom pad row, and the host reaches it through the host
 group beside them. Release 1.5 lays the same function out in a square die
 for a second package; its ring and results are under "Square part
-(release 1.5)" near the end. Release 1.6 makes a double-density part for the
-first package's next version; its results are under "Double-density part
-(release 1.6)" at the end. What the chip does at its pads is specified in
-:doc:`interface`.
+(releases 1.5 and 1.5.1)" near the end. Release 1.6 makes a double-density
+part for the first package's next version; its results are under
+"Double-density part (releases 1.6 and 1.6.1)". Releases 1.4.1, 1.5.1 and
+1.6.1 revise the three parts with the SDR turn-round and are signed off at
+the trained write taps; they are the parts to build (see "SDR turn-round
+parts" at the end). What the chip
+does at its pads is specified in :doc:`interface`.
 
 Hand-off views
 --------------
@@ -31,7 +34,19 @@ release  command                views                   final database
                                                         the square die of the second package
 1.6      ``make dd-views``      ``build/dd/views``      ``build/dd/flow``, 1.4's function for
                                                         double-density dies, in the first package
+1.4.1    ``make edge-views``    ``build/edge/views``    ``build/edge/flow``, 1.4's ECO with the SDR
+                                                        turn-round on 1.3's layout, metal and vias
+                                                        only
+1.5.1    ``make square-views``  ``build/square/views``  ``build/square/flow``, 1.4.1's function in
+                                                        the square die, laid out anew
+1.6.1    ``make dd-views``      ``build/dd/views``      ``build/dd/flow``, 1.6's function with the
+                                                        SDR turn-round, laid out anew
 =======  =====================  ======================  ==========================================
+
+A command builds the release of the commit it runs at: ``make edge-views``,
+``square-views`` and ``dd-views`` give 1.4, 1.5 and 1.6 at their release
+commits (14dee13, c798044 and 027834a), and 1.4.1, 1.5.1 and 1.6.1 from commit
+c74594e on.
 
 Release 1.2 changes only the next-state logic of ten tracker registers and
 the wires near it, so its views have the same pads, pins, outline, clock
@@ -71,6 +86,25 @@ Metal5     64 / 1,194                  1,139.5 / 3,056.6
 
 Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2, every layer below Metal1
 (contacts included) and the seal ring are 1.3's.
+
+Release 1.4.1 joins ten more spare gates of 1.3 to the NAND bus engine, so
+it too is a metal and via change of 1.3, with 1.3's cells, pins, outline and
+clock tree. Its mask list against 1.3 in the release run r24:
+
+=========  ==========================  ================================
+mask       changed shapes, drawn/fill  changed area, drawn/fill, um2
+=========  ==========================  ================================
+Metal2     311 / 98                    221.0 / 231.3
+Via1       92                          2.6
+Via2       318                         11.3
+Metal3     288 / 287                   660.9 / 734.7
+Via3       261                         9.4
+Metal4     253 / 1,267                 1,410.0 / 3,243.5
+Via4       255                         9.2
+Metal5     124 / 1,276                 1,582.4 / 3,266.6
+=========  ==========================  ================================
+
+The same layers as 1.4's are 1.3's.
 
 =================================  ===============================================================
 file                               contents
@@ -114,8 +148,11 @@ file states its corner in a comment after the first line of its header.
 The mode constraints read the clock and pad constraints into one file, so you
 can read each without the project's folders. The write strobe's delay tap is
 chosen in them by case analysis from the Tcl variable ``::SIGNOFF_ROLE``: set
-it to ``slow`` (tap 2) or ``fast`` (tap 12) before you read a file at that
-corner. Without it the reset tap 8 is timed.
+it to ``slow`` or ``fast`` before you read a file at that corner, and the file
+times the tap that training picks there: tap 12 at the fast corner, and at the
+slow corner tap 3 on the parts from 1.3 on, whose netlists carry the spare
+cells that the file looks for, and tap 2 on 1.1 and 1.2. Without it the reset
+tap 8 is timed.
 
 ``checks/views_check.py`` holds the views to the final layout: the LEF and
 GDS outlines equal the die of the final DEF, every LEF pin shape lies on a bond
@@ -258,10 +295,11 @@ The write DQS passes a delay line whose tap is ``wr_dly_tap`` (ring bits
 tap 8 fails write hold on a slow part, so you must train the tap after every
 ``rst_n`` and before the first program. The procedure is given under "Write tap
 training" in :doc:`interface`, and the taps that pass at each corner on the
-routed layout are in :doc:`nand`. On release 1.3's layout the write strobe
-reaches the DQS pad about 0.2 ns sooner, so the slow corner passes at taps 2
-and 3 where 1.1 and 1.2 pass at taps 1 and 2 (r19); the fast corner passes at
-taps 8 to 15 on all three. Tap 2 passes at the slow corner on every release.
+routed layout are in :doc:`nand`. On the layouts from release 1.3 on the write
+strobe reaches the DQS pad sooner, so the slow corner passes at taps 2 and 3
+(1.3 and 1.4.1) or 2 to 4 (1.5.1 and 1.6.1) and training picks tap 3, where
+1.1 and 1.2 pass at taps 1 and 2 and training picks tap 2; the fast corner
+passes at taps 8 to 15 on every layout and training picks tap 12.
 
 Timing results
 --------------
@@ -286,9 +324,9 @@ to refresh them.
 Three results of r16 concern you at the pads:
 
 * The write data on ``nand_io`` meets its window at both corners only at the
-  trained tap: the slow corner is timed at tap 2 and the fast one at tap 12,
-  the taps that training picks on this layout (see "Write tap training" in
-  :doc:`interface`). At the reset tap 8 the slow corner misses write hold.
+  trained tap: on r16's layout the slow corner is timed at tap 2 and the fast
+  one at tap 12, the taps that training picks there (see "Write tap training"
+  in :doc:`interface`). At the reset tap 8 the slow corner misses write hold.
 * The NAND PHY's falling-edge registers sit about 1.1 ns (slow) and 0.9 ns
   (fast) behind its rising-edge ones, because the pad input cells pass a
   falling clock edge later than a rising one. The strobe edges that these
@@ -412,8 +450,8 @@ reopening in r16, against the limit of 20,000, and the BIST run passed on the
 routed netlist. A run clears every history record, so the next reads of each
 block start from offset 0.
 
-Square part (release 1.5)
--------------------------
+Square part (releases 1.5 and 1.5.1)
+------------------------------------
 
 Release 1.5 is release 1.4's function in a die of 2,767 x 2,765 um for a
 second package, whose substrate reaches all four edges. The pad cells, bond
@@ -426,8 +464,10 @@ ring and results.
    :width: 100%
    :alt: final layout of the square part, history banks along the top, buffers in two rows above the NAND pads
 
-The final layout of the release run r21 (commit c798044), drawn by
-``flow/picture.tcl`` and reduced to 64 colours for the repository. The four
+The final layout of 1.5.1 in the release run r23 (commit 56de900), drawn by
+``flow/picture.tcl`` and reduced to 64 colours for the repository, which
+has 1.5's floorplan and ring. The tables of this section are that layout's.
+The four
 history banks stand in two rows against the top edge, the four buffers in
 two rows above the NAND pads with their pins facing one channel, and the
 logic band between them.
@@ -477,7 +517,7 @@ Timing and static IR drop
 
 Every mode is timed on the square part's extracted layout at the slow and
 fast corners, as for the first part. The tables come from the sign-off run
-of r21, and the drop at the slow and fast corners from runs of the power and
+of r23 (1.5.1), and the drop at the slow and fast corners from runs of the power and
 IR items on the same layout with ``signoff/oatmeal_square_ir_slow.toml`` and
 ``signoff/oatmeal_square_ir_fast.toml``.
 
@@ -485,8 +525,8 @@ IR items on the same layout with ``signoff/oatmeal_square_ir_slow.toml`` and
 
 .. include:: square_signoff_ir.inc
 
-Double-density part (release 1.6)
----------------------------------
+Double-density part (releases 1.6 and 1.6.1)
+--------------------------------------------
 
 Release 1.6 is release 1.4's function for the first package's next version,
 which carries two double-density MLC dies of 4,096 blocks each. The host's
@@ -502,8 +542,9 @@ first part's, as given above.
    :width: 100%
    :alt: final layout of the double-density part, the four history banks along the top, the buffers above the NAND pads
 
-The final layout of the release run r22 (commit 027834a), drawn by
-``flow/picture.tcl`` and reduced to 64 colours for the repository.
+The final layout of 1.6.1 in the release run r23 (commit 56de900), drawn by
+``flow/picture.tcl`` and reduced to 64 colours for the repository, which
+has 1.6's floorplan and ring. The tables of this section are that layout's.
 
 Hand-off views
 ^^^^^^^^^^^^^^
@@ -546,18 +587,45 @@ You run BIST from the ring as in the first part, and ``bist_fail`` has the
 same bits. The banks march their 1,024 words while each buffer runs port A
 and then port B over its 512 words, and the history sweep clears all 1,024
 words of each bank after the run. The chip testbench measured 11,386 core
-cycles from the ring update to the host port reopening in r22, against the
-limit of 20,000, and the BIST run passed on the routed netlist.
+cycles from the ring update to the host port reopening in r22 and again in
+r23 on 1.6.1's sources, against the limit of 20,000, and the BIST run passed
+on the routed netlist.
 
 Timing and static IR drop
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Every mode is timed on the double-density part's extracted layout at the
 slow and fast corners, as for the first part. The tables come from the
-sign-off run of r22, and the drop at the slow and fast corners from runs
-of the power and IR items on the same layout with
+sign-off run r25 of 1.6.1's layout, and the drop at the slow and fast corners
+from r23's runs of the power and IR items on the same layout with
 ``signoff/oatmeal_dd_ir_slow.toml`` and ``signoff/oatmeal_dd_ir_fast.toml``.
 
 .. include:: dd_signoff_timing.inc
 
 .. include:: dd_signoff_ir.inc
+
+SDR turn-round parts (releases 1.4.1, 1.5.1 and 1.6.1)
+------------------------------------------------------
+
+Releases 1.4.1, 1.5.1 and 1.6.1 are 1.4, 1.5 and 1.6 with the SDR
+turn-round of the NAND bus engine: after a data output in SDR timing mode 0
+the chip drives DQ no sooner than 220 ns and lowers WE_n no sooner than
+280 ns after RE_n's last rise, on either die (:doc:`nand`, "Bus timing").
+Releases up to 1.6 drive DQ 80 ns and lower WE_n 140 ns after it when a
+command is queued, so run them in NV-DDR or give the dies a tRHZ of at most
+80 ns. In NV-DDR the three parts behave as their predecessors, and their
+pads, pin shapes, pin order, outlines, bonding orders and test pins are
+those of 1.4, 1.5 and 1.6.
+
+1.4.1 has 1.3's cells, placement and clock tree; its views differ from 1.4's
+in the metal and via layers of the change and in the timing models and
+parasitics near it. 1.5.1 and 1.6.1 are new layouts of the same floorplans,
+so every view of theirs is new; the square and double-density sections
+above give their tables. All three are signed off at the write taps that
+training picks on them, slow tap 3 and fast tap 12. 1.4.1's timing comes
+from the sign-off run r24:
+
+.. include:: edge_signoff_timing.inc
+
+.. include:: edge_signoff_ir.inc
+

@@ -422,10 +422,12 @@ Write tap training
 
 The write line is more than twice as slow at the slow corner as at the fast
 one, so no single tap puts DQS inside the write data window at every corner. On
-the routed layouts of runs r05 and r12 the write setup and hold pass only at taps 1 and 2
-at the slow corner (1.08 V, 125 C) and only at taps 8 to 15 at the fast corner
-(1.32 V, -40 C), and the reset tap 8 misses write hold at the slow corner by
-3.4 to 3.6 ns. Sign-off times each corner at a tap inside its own window, so the chip
+the routed layouts the write setup and hold pass only at two or three taps at
+the slow corner (1.08 V, 125 C): taps 1 and 2 on the layouts of 1.1 and 1.2,
+taps 2 and 3 on those of 1.3 and 1.4.1, and taps 2 to 4 on those of 1.5.1 and
+1.6.1 (run r23). At the fast corner (1.32 V, -40 C) they pass at taps 8 to 15
+on every layout, and the reset tap 8 misses write hold at the slow corner by
+2.2 to 3.0 ns on the layouts of r23. Sign-off times each corner at the tap that training picks, so the chip
 meets its write timing only after the tap has been trained on the part where it
 runs. You must train it after every ``rst_n`` and before the first program, and
 again when the die temperature or the core supply has moved far since the last
@@ -464,9 +466,9 @@ returns exactly the words that were written. With ``retry_limit`` 0 no sector is
 reread, so a marginal tap shows as corrections or as ``UNCORR`` at once. A tap
 passes training when it passes on both dies. The passing taps must be
 contiguous. The chosen tap is the middle one, and the higher of the two
-middle taps when their number is even: on r12's layout that is tap 2 at the
-slow corner and tap 12 at the fast corner, the taps at which sign-off times
-them. If no tap passes, or the passing
+middle taps when their number is even: tap 3 at the slow corner on the layouts
+from 1.3 on (tap 2 on those of 1.1 and 1.2) and tap 12 at the fast corner, the
+taps at which sign-off times them. If no tap passes, or the passing
 taps have a gap, training has failed: leave ``wr_dly_tap`` as it is and do not
 program.
 

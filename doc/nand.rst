@@ -364,14 +364,14 @@ The constraints need these clocks and checks:
   before), see `Write line taps`_.
 * write line tap: case analysis on the S pins of
   ``u_phy/u_write_line/u_select0`` to ``u_select3`` (bit 0 to 3), set to the
-  tap that training picks at the corner on the routed layout: tap 2
-  (``0010``) at the slow corner, tap 12 (``1100``) at the fast corner and the
-  reset tap 8 otherwise. ``checks/strobe_window.py`` times every tap of the
-  routed layout of run r12: taps 1 and 2 pass at the slow corner (a window of
-  1.12 ns for DQS) and taps 8 to 15 at the fast corner (3.10 ns). The Liberty
-  estimate below centres the slow window at tap 3, which the routed layout
-  misses by 0.28 ns of hold. Without a tap the timer would mix the paths of
-  all sixteen.
+  tap that training picks at the corner on the routed layout, the middle
+  passing tap and the higher one of two: at the slow corner tap 3 (``0011``)
+  on the layouts from 1.3 on, which carry spare islands, and tap 2 (``0010``)
+  on those of 1.1 and 1.2; tap 12 (``1100``) at the fast corner; the reset tap
+  8 otherwise. ``checks/strobe_window.py`` times every tap of a routed layout
+  and fails where the constraints time another tap than training picks; the
+  passing taps of each release are under `Write line taps`_. Without a tap the
+  timer would mix the paths of all sixteen.
 * tDQSS: every write DQS edge at ``nand_dqs`` lies within 5.0 ns of the
   matching rising edge of ``nand_ck`` at ``nand_we_n``, both ways, at both
   corners. The timer does not compare two clocks at their pins, so
@@ -471,20 +471,22 @@ the training procedure of the interface chapter can find the middle of
 them. The reset tap fails write hold at the slow corner, so a slow part
 needs training before its first program.
 
-=========  ===============  ========  ==================
-corner     sign-off tap     select    cells in the line
-=========  ===============  ========  ==================
-slow       2                ``0010``  7
-typical    8 (reset value)  ``1000``  13
-fast       12               ``1100``  17
-=========  ===============  ========  ==================
+===========================  ==================  ==================  ==================
+corner                       sign-off tap        select              cells in the line
+===========================  ==================  ==================  ==================
+slow, layouts from 1.3 on    3                   ``0011``            8
+slow, layouts of 1.1, 1.2    2                   ``0010``            7
+typical                      8 (reset value)     ``1000``            13
+fast                         12                  ``1100``            17
+===========================  ==================  ==================  ==================
 
-At the estimate's best taps every check keeps well over 0.1 ns (estimates
-from Liberty). On the routed layout the slow window is narrower, and the
-sign-off taps of the table above follow the routed layout:
+The estimate's best taps are 3 at the slow corner and 14 at the fast one, and
+at them every check keeps well over 0.1 ns (estimates from Liberty, below).
+The windows of the routed layouts are narrower, so the sign-off taps of the
+table above follow the routed layouts instead (extracted margins below):
 
 =======================================  ===================  ===================
-check (slack)                            slow, tap 3 (ns)     fast, tap 14 (ns)
+check (slack), estimate                  slow, tap 3 (ns)     fast, tap 14 (ns)
 =======================================  ===================  ===================
 write DQ setup to DQS                    1.99                 2.06
 write DQ hold after DQS                  1.80                 2.26
@@ -513,23 +515,28 @@ enable's setup to that edge at tap 0 and its hold after the edge before at
 tap 15, and the testbench's program and taps runs fail on a strobe that starts
 a cycle late, because the die model then takes the wrong bytes.
 
-Extracted timing of the routed layout, one corner at a time, gives these
-write margins (setup / hold, ns) and narrows the slow window that the Liberty
-estimate predicts. The clock pad's falling edge arrives about 1.2 ns after its
-rising edge at the slow corner (with the 1 ns board edge), and the DQS pad's
-test-mode gate adds 0.7 ns that the estimate leaves out.
+Extracted timing of the routed layouts, one corner at a time, narrows the slow
+window that the Liberty estimate predicts. The clock pad's falling edge
+arrives about 1.2 ns after its rising edge at the slow corner (with the 1 ns
+board edge), and the DQS pad's test-mode gate adds 0.7 ns that the estimate
+leaves out. ``checks/strobe_window.py`` gives these passing taps and write
+margins (setup / hold at the sign-off tap, ns) on the final layouts; the
+fast corner passes at taps 8 to 15 on every one of them.
 
-=========  ===========================  ===========  ===============  ===============
-corner     passing taps                 sign-off     write margins    enable setup,
-                                        tap          at that tap      tap 0
-=========  ===========================  ===========  ===============  ===============
-slow       2, 3                         3            0.97 / 0.36      2.40
-typical    4 to 10                      8            1.44 / 1.04      1.44
-fast       8 to 15                      14           1.58 / 1.56      0.91
-=========  ===========================  ===========  ===============  ===============
+======================  ===========  ==========  ===========  ==========  ==========  ===========
+layout (run)            slow taps    slow tap    slow         fast taps   fast tap    fast
+                                     signed      margins                  signed      margins
+======================  ===========  ==========  ===========  ==========  ==========  ===========
+1.1 and 1.2 (r16, r18)  1, 2         2           n/a          8 to 15     12          n/a
+1.3, 1.4.1 (r23)        2, 3         3           0.93 / 0.19  8 to 15     12          1.10 / 2.01
+1.5.1 (r23)             2 to 4       3           0.82 / 0.75  8 to 15     12          1.04 / 2.20
+1.6.1 (r23)             2 to 4       3           0.57 / 0.90  8 to 15     12          0.96 / 2.26
+======================  ===========  ==========  ===========  ==========  ==========  ===========
 
-The slow corner leaves only two passing taps on this layout, against the six
-of the estimate, so training there has little room.
+The margins of 1.1 and 1.2 were not kept with their runs. The slow corner
+leaves two or three passing taps, against the six of the estimate, so
+training there has little room; 1.4.1 has 1.3's write line and pads, and
+its margins are 1.3's.
 
 Per-codeword budget
 -------------------

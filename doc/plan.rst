@@ -1104,8 +1104,11 @@ targets (1.2 ns slow and 0.6 ns fast ahead of the pin flops, "SRAM clock
 offset"), and the macro clock stage hangs each port again on the new tree.
 The release run writes the offset table by port, mode and corner and the
 hold census, against a census target of at most 128 hold cells. In r21 the
-clock pins arrive 1.46 to 1.86 ns ahead of their pin flops at the slow corner
-and 0.57 to 0.72 ns at the fast corner, and the census counts 110 hold cells:
+clock pins arrived 1.46 to 1.86 ns ahead of their pin flops at the slow corner
+and 0.57 to 0.72 ns at the fast corner, and the census counted 110 hold cells.
+On the layout of 1.5.1 (r23) they arrive 1.50 to 2.29 ns ahead at the slow
+corner and 0.58 to 0.90 ns at the fast corner, the census counts 56, and the
+table is that layout's:
 
 .. include:: square_sram_clock_offsets.inc
 
@@ -1378,11 +1381,14 @@ allows up to 2.71 ns (2.39 ns for the 512x64):
 
 .. include:: dd_sram_offset.inc
 
-In the release run r22 the clock pins arrive 1.38 to 1.77 ns ahead of their
-pin flops at the slow corner and 0.54 to 0.68 ns at the fast corner. The
-fast corner's least offset, at buffer 2's port B, is under the aim of 0.6 ns
-and above the floor of 0.52 ns with the flow's margin, and every SRAM hold
-check passes. The census counts 23 hold cells:
+In the release run r22 the clock pins arrived 1.38 to 1.77 ns ahead of their
+pin flops at the slow corner and 0.54 to 0.68 ns at the fast corner, and the
+census counted 23 hold cells. On the layout of 1.6.1 (r23) they arrive 1.40
+to 2.08 ns ahead at the slow corner and 0.56 to 0.80 ns at the fast corner.
+The fast corner's least offset, at buffer 3's port B, is under the aim of
+0.6 ns and above the floor of 0.52 ns with the flow's margin, every SRAM hold
+check passes, the census counts 58 hold cells, and the table is that
+layout's:
 
 .. include:: dd_sram_clock_offsets.inc
 

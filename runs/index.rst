@@ -32,4 +32,7 @@ run                               commit      stage reached     WNS     TNS    h
 :doc:`r20_release`                14dee13     sign-off (ECO)    +0.37   0      +0.09   n/a       0     SIGNOFF OPEN, 21 spares used
 :doc:`r21_release`                c798044     sign-off          +0.30   0      +0.07   n/a       0     SIGNOFF OPEN, square die
 :doc:`r22_release`                027834a     sign-off          +0.23   0      +0.10   n/a       0     SIGNOFF OPEN, double density
+:doc:`r23_release`                56de900     sign-off          +0.22   0      +0.10   n/a       0     1.5.1 OPEN, 1.6.1 FAIL
+:doc:`r24_release`                c74594e     sign-off (ECO)    +0.37   0      +0.09   n/a       0     SIGNOFF OPEN, 1.4.1
+:doc:`r25_signoff`                9f5fb85     sign-off          +0.22   0      +0.10   n/a       0     SIGNOFF OPEN, 1.6.1
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================
