@@ -523,15 +523,15 @@ leaves out. ``checks/strobe_window.py`` gives these passing taps and write
 margins (setup / hold at the sign-off tap, ns) on the final layouts; the
 fast corner passes at taps 8 to 15 on every one of them.
 
-======================  ===========  ==========  ===========  ==========  ==========  ===========
-layout (run)            slow taps    slow tap    slow         fast taps   fast tap    fast
-                                     signed      margins                  signed      margins
-======================  ===========  ==========  ===========  ==========  ==========  ===========
-1.1 and 1.2 (r16, r18)  1, 2         2           n/a          8 to 15     12          n/a
-1.3, 1.4.1 (r23)        2, 3         3           0.93 / 0.19  8 to 15     12          1.10 / 2.01
-1.5.1 (r23)             2 to 4       3           0.82 / 0.75  8 to 15     12          1.04 / 2.20
-1.6.1 (r23)             2 to 4       3           0.57 / 0.90  8 to 15     12          0.96 / 2.26
-======================  ===========  ==========  ===========  ==========  ==========  ===========
+=======================  ===========  ==========  ===========  ==========  ==========  ===========
+layout (run)             slow taps    slow tap    slow         fast taps   fast tap    fast
+                                      signed      margins                  signed      margins
+=======================  ===========  ==========  ===========  ==========  ==========  ===========
+1.1 and 1.2 (r16, r18)   1, 2         2           n/a          8 to 15     12          n/a
+1.3 (r23), 1.4.1 (r24)   2, 3         3           0.93 / 0.19  8 to 15     12          1.10 / 2.01
+1.5.1 (r23)              2 to 4       3           0.82 / 0.75  8 to 15     12          1.04 / 2.20
+1.6.1 (r23)              2 to 4       3           0.57 / 0.90  8 to 15     12          0.96 / 2.26
+=======================  ===========  ==========  ===========  ==========  ==========  ===========
 
 The margins of 1.1 and 1.2 were not kept with their runs. The slow corner
 leaves two or three passing taps, against the six of the estimate, so
