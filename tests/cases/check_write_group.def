@@ -4,20 +4,20 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN oatmeal_chip ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 2766720 2764080 ) ;
+DIEAREA ( 0 0 ) ( 2767000 2765000 ) ;
 ROW ROW_0 CoreSite 360000 362880 N DO 4264 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 360000 366660 FS DO 4264 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 360000 370440 N DO 4264 BY 1 STEP 480 0 ;
 COMPONENTS 48 ;
-    - _36351_ sg13g2_nor2_2 + FIXED ( 366720 362880 ) N ;
-    - _36354_ sg13g2_nor2_2 + FIXED ( 463680 362880 ) N ;
-    - _36356_ sg13g2_nor2_2 + FIXED ( 560640 362880 ) N ;
-    - _36358_ sg13g2_nor2_2 + FIXED ( 656640 362880 ) N ;
-    - _36360_ sg13g2_nor2_2 + FIXED ( 753600 362880 ) N ;
-    - _36362_ sg13g2_nor2_2 + FIXED ( 850560 362880 ) N ;
-    - _36364_ sg13g2_nor2_2 + FIXED ( 946560 362880 ) N ;
-    - _36366_ sg13g2_nor2_2 + FIXED ( 1043520 362880 ) N ;
-    - _36367_ sg13g2_and2_1 + FIXED ( 1119360 362880 ) N ;
+    - _36187_ sg13g2_nor2_2 + FIXED ( 366720 362880 ) N ;
+    - _36190_ sg13g2_nor2_2 + FIXED ( 463680 362880 ) N ;
+    - _36192_ sg13g2_nor2_2 + FIXED ( 560640 362880 ) N ;
+    - _36194_ sg13g2_nor2_2 + FIXED ( 656640 362880 ) N ;
+    - _36196_ sg13g2_nor2_2 + FIXED ( 753600 362880 ) N ;
+    - _36198_ sg13g2_nor2_2 + FIXED ( 850560 362880 ) N ;
+    - _36200_ sg13g2_nor2_2 + FIXED ( 946560 362880 ) N ;
+    - _36202_ sg13g2_nor2_2 + FIXED ( 1043520 362880 ) N ;
+    - _36204_ sg13g2_and2_1 + FIXED ( 1119360 362880 ) N ;
     - g_nand_io\[0\].u_pad.u_cell sg13g2_IOPadInOut16mA + FIXED ( 328000 140000 ) N ;
     - g_nand_io\[1\].u_pad.u_cell sg13g2_IOPadInOut16mA + FIXED ( 425000 140000 ) N ;
     - g_nand_io\[2\].u_pad.u_cell sg13g2_IOPadInOut16mA + FIXED ( 522000 140000 ) N ;
@@ -26,7 +26,7 @@ COMPONENTS 48 ;
     - g_nand_io\[5\].u_pad.u_cell sg13g2_IOPadInOut16mA + FIXED ( 812000 140000 ) N ;
     - g_nand_io\[6\].u_pad.u_cell sg13g2_IOPadInOut16mA + FIXED ( 908000 140000 ) N ;
     - g_nand_io\[7\].u_pad.u_cell sg13g2_IOPadInOut16mA + FIXED ( 1005000 140000 ) N ;
-    - u_core.u_phy.dqs_en_q$_DFF_PN0_ sg13g2_sdfrbpq_2 + FIXED ( 1122720 362880 ) N ;
+    - u_core.u_phy.dqs_en_q$_DFF_PN0_ sg13g2_sdfrbpq_1 + FIXED ( 1122720 362880 ) N ;
     - u_core.u_phy.u_dqs_gate.u_icg sg13g2_slgcp_1 + FIXED ( 1110240 362880 ) N ;
     - u_core.u_phy.u_write_line.u_base.g_cell\[0\].g_long.u_cell sg13g2_dlygate4sd3_1 + FIXED ( 1132320 370440 ) N ;
     - u_core.u_phy.u_write_line.u_base.g_cell\[1\].g_long.u_cell sg13g2_dlygate4sd3_1 + FIXED ( 1137600 370440 ) N ;
@@ -55,7 +55,7 @@ COMPONENTS 48 ;
     - u_core.u_phy.write_tap\[0\]$_DFFE_PN0P_ sg13g2_sdfrbpq_1 + FIXED ( 1079040 370440 ) N ;
     - u_core.u_phy.write_tap\[1\]$_DFFE_PN0P_ sg13g2_sdfrbpq_1 + FIXED ( 1096800 370440 ) N ;
     - u_core.u_phy.write_tap\[2\]$_DFFE_PN0P_ sg13g2_sdfrbpq_1 + FIXED ( 1114560 370440 ) N ;
-    - u_core.u_phy.write_tap\[3\]$_DFFE_PN1P_ sg13g2_sdfrbpq_1 + FIXED ( 1140960 362880 ) N ;
+    - u_core.u_phy.write_tap\[3\]$_DFFE_PN1P_ sg13g2_sdfrbpq_1 + FIXED ( 1140480 362880 ) N ;
     - u_pad_nand_dqs.u_cell sg13g2_IOPadInOut16mA + FIXED ( 1102000 140000 ) N ;
 END COMPONENTS
 PINS 9 ;
@@ -106,14 +106,14 @@ NETS 18 ;
     - nand_io[5] ( PIN nand_io[5] ) ( g_nand_io\[5\].u_pad.u_cell pad ) + USE SIGNAL ;
     - nand_io[6] ( PIN nand_io[6] ) ( g_nand_io\[6\].u_pad.u_cell pad ) + USE SIGNAL ;
     - nand_io[7] ( PIN nand_io[7] ) ( g_nand_io\[7\].u_pad.u_cell pad ) + USE SIGNAL ;
-    - _00704_ ( g_nand_io\[0\].u_pad.u_cell c2p ) ( _36351_ Y ) + USE SIGNAL ;
-    - _00707_ ( g_nand_io\[1\].u_pad.u_cell c2p ) ( _36354_ Y ) + USE SIGNAL ;
-    - _00709_ ( g_nand_io\[2\].u_pad.u_cell c2p ) ( _36356_ Y ) + USE SIGNAL ;
-    - _00711_ ( g_nand_io\[3\].u_pad.u_cell c2p ) ( _36358_ Y ) + USE SIGNAL ;
-    - _00713_ ( g_nand_io\[4\].u_pad.u_cell c2p ) ( _36360_ Y ) + USE SIGNAL ;
-    - _00715_ ( g_nand_io\[5\].u_pad.u_cell c2p ) ( _36362_ Y ) + USE SIGNAL ;
-    - _00717_ ( g_nand_io\[6\].u_pad.u_cell c2p ) ( _36364_ Y ) + USE SIGNAL ;
-    - _00719_ ( g_nand_io\[7\].u_pad.u_cell c2p ) ( _36366_ Y ) + USE SIGNAL ;
-    - _00720_ ( u_pad_nand_dqs.u_cell c2p ) ( _36367_ X ) + USE SIGNAL ;
+    - _00705_ ( g_nand_io\[0\].u_pad.u_cell c2p ) ( _36187_ Y ) + USE SIGNAL ;
+    - _00708_ ( g_nand_io\[1\].u_pad.u_cell c2p ) ( _36190_ Y ) + USE SIGNAL ;
+    - _00710_ ( g_nand_io\[2\].u_pad.u_cell c2p ) ( _36192_ Y ) + USE SIGNAL ;
+    - _00712_ ( g_nand_io\[3\].u_pad.u_cell c2p ) ( _36194_ Y ) + USE SIGNAL ;
+    - _00714_ ( g_nand_io\[4\].u_pad.u_cell c2p ) ( _36196_ Y ) + USE SIGNAL ;
+    - _00716_ ( g_nand_io\[5\].u_pad.u_cell c2p ) ( _36198_ Y ) + USE SIGNAL ;
+    - _00718_ ( g_nand_io\[6\].u_pad.u_cell c2p ) ( _36200_ Y ) + USE SIGNAL ;
+    - _00720_ ( g_nand_io\[7\].u_pad.u_cell c2p ) ( _36202_ Y ) + USE SIGNAL ;
+    - _00722_ ( u_pad_nand_dqs.u_cell c2p ) ( _36204_ X ) + USE SIGNAL ;
 END NETS
 END DESIGN
