@@ -95,6 +95,19 @@ dd-tests: dd-sources edge-sources
 nand-unit:
 	bash tests/nand_unit_run.sh rtl
 
+# SDR turn-round figures of nand "Bus timing" moved to the pads of 1.4.1, 1.5.1 and 1.6.1 at the slow and
+# fast corners (a report: it fails only where a delay can't be found)
+.PHONY: pad-turnround
+pad-turnround: edge-views square-views dd-views
+	python3 checks/pad_turnround.py --def $(EDGE_FLOW)/final.def --spef slow=$(EDGE_VIEWS)/oatmeal_chip_slow.spef \
+	    --spef fast=$(EDGE_VIEWS)/oatmeal_chip_fast.spef --out $(EDGE_CHECKS)/pad_turnround
+	$(SQUARE_SETTINGS) python3 checks/pad_turnround.py --def $(SQUARE_FLOW)/final.def \
+	    --spef slow=$(SQUARE_VIEWS)/oatmeal_chip_slow.spef --spef fast=$(SQUARE_VIEWS)/oatmeal_chip_fast.spef \
+	    --out $(SQUARE_CHECKS)/pad_turnround
+	$(DD_SETTINGS) python3 checks/pad_turnround.py --def $(DD_FLOW)/final.def \
+	    --spef slow=$(DD_VIEWS)/oatmeal_chip_slow.spef --spef fast=$(DD_VIEWS)/oatmeal_chip_fast.spef \
+	    --out $(DD_CHECKS)/pad_turnround
+
 # Self-test of the mask list on its own small layouts
 mask-selftest:
 	bash tests/mask_list_selftest.sh
