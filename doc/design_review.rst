@@ -880,12 +880,16 @@ was made. The release run r23 holds the measurements.
        tap than training picks, shown on a bad session log.
      - strobe windows of 1.3, 1.4.1, 1.5.1 and 1.6.1 in r23; self-test
    * - T5
-     - A NAND-domain reset during an SDR data output clears the wait, so the
-       RESET after it follows RE_n's rise by the reset's length and the
-       engine's start, not by 220 ns.
+     - A ``rst_n`` during an SDR data output raises CE_n and RE_n at once and
+       resets the engine with its wait, so the RESET that follows drives DQ
+       no sooner than 150 ns and lowers WE_n no sooner than 210 ns after
+       them, whatever the length of the pulse, not 220 and 280 ns.
      - low
-     - Listed in the README's weaknesses; not simulated.
-     - none
+     - None in the design: ONFI's tCHZ (100 ns) and tRHW (200 ns) hold.
+       nand "Bus timing" gives the figures; listed in the README's
+       weaknesses; not simulated.
+     - cycle count of the reset synchronizer and the first RESET; pad delays
+       of r27
    * - T6
      - The wait follows every SDR data output, so a data output that follows
        another on the same die starts 140 ns later, and ``idle`` stays low for

@@ -610,7 +610,8 @@ SDR turn-round parts (releases 1.4.1, 1.5.1 and 1.6.1)
 Releases 1.4.1, 1.5.1 and 1.6.1 are 1.4, 1.5 and 1.6 with the SDR
 turn-round of the NAND bus engine: after a data output in SDR timing mode 0
 the chip drives DQ no sooner than 220 ns and lowers WE_n no sooner than
-280 ns after RE_n's last rise, on either die (:doc:`nand`, "Bus timing").
+280 ns after RE_n's last rise, on either die outside a ``rst_n``
+(:doc:`nand`, "Bus timing").
 Releases up to 1.6 drive DQ 80 ns and lower WE_n 140 ns after it when a
 command is queued, so run them in NV-DDR or give the dies a tRHZ of at most
 80 ns. In NV-DDR the three parts behave as their predecessors, and their

@@ -159,7 +159,17 @@ an SDR data output, a data output of ``70h`` status included, the engine waits
 in ``E_WAIT`` for seven cycles before it takes the next operation, on the same
 die or the other. In releases 1.1 to 1.6 a command queued behind an SDR data
 output drives DQ 80 ns and lowers WE_n 140 ns after RE_n's last rise, inside
-ONFI's tRHZ (up to 200 ns) and tRHW (at least 200 ns).
+ONFI's tRHZ (up to 200 ns) and tRHW (at least 200 ns). A ``rst_n`` during an
+SDR data output raises CE_n and RE_n at once, and the RESET that follows
+drives DQ no sooner than 150 ns and lowers WE_n no sooner than 210 ns after
+them, whatever the length of the pulse (ONFI tCHZ 100 ns, tRHW 200 ns).
+
+The table and this paragraph count ``clk_nand`` cycles at the PHY's output
+flops. At the pads, the output and reset paths of the routed layouts take up
+to 5.3 ns off the two SDR turn-round rows and up to 8.8 ns off the two reset
+figures, which stay inside the ONFI limits: at the slow corner, 214.7, 277.9,
+141.2 and 204.4 ns on 1.5.1, the least of the three parts (run r27,
+``make pad-turnround``).
 
 A die may pause a data output or input when ALE and CLE fall and resume it
 when they rise again, keeping its column. A RESET ``FFh`` is always issued in
