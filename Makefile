@@ -82,13 +82,15 @@ dd-sources: $(DD_DIR)/sources.txt
 
 # Directed edge cases on the thrice-patched tracker, then the double-density runs, reset_pad and the walk
 # runs of its bench. The NAND unit testbench takes the sequencer's command of the first package, so the
-# SDR turn-round runs on the twice-patched sources, whose bus engine is the same file.
+# SDR turn-round runs on the twice-patched sources, whose bus engine is the same file. Last, the directed
+# tests of the mutant survivors on the thrice-patched sources, which hold the twice-patched ones' changes.
 DD_RUNS := dd_block dd_sweep dd_bist reset_pad
 dd-tests: dd-sources edge-sources
 	WALK_RULE=edge bash tests/walk_run.sh $(DD_DIR)/rtl/thr_track.sv
 	bash $(DD_DIR)/tb/run.sh $(DD_RUNS) walk_edge walk retry
 	cmp $(EDGE_DIR)/rtl/nand_bus.sv $(DD_DIR)/rtl/nand_bus.sv
 	bash tests/nand_unit_run.sh $(EDGE_DIR)/rtl
+	SURVIVOR_RTL=$(DD_DIR)/rtl BUILD=$(DD_DIR) bash tests/survivor_run.sh
 
 # The NAND unit testbench on the sources of 1.1 to 1.3, whose SDR run fails the turn-round (a listed miss)
 .PHONY: nand-unit
