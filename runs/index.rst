@@ -37,4 +37,5 @@ run                               commit      stage reached     WNS     TNS    h
 :doc:`r25_signoff`                9f5fb85     sign-off          +0.22   0      +0.10   n/a       0     SIGNOFF OPEN, 1.6.1
 :doc:`r26_retime`                 0565e20     timing group      +0.30   0      +0.09   n/a       n/a   1.4 to 1.6 at tap 3
 :doc:`r27_pads`                   a0952c4     STA session       n/a     n/a    n/a     n/a       n/a   SDR turn-round at the pads
+:doc:`r28_tool_rows`              a0952c4     sign-off (part)   n/a     n/a    n/a     n/a       n/a   1.6.1's tool: rows, as r23
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================
