@@ -38,4 +38,5 @@ run                               commit      stage reached     WNS     TNS    h
 :doc:`r26_retime`                 0565e20     timing group      +0.30   0      +0.09   n/a       n/a   1.4 to 1.6 at tap 3
 :doc:`r27_pads`                   a0952c4     STA session       n/a     n/a    n/a     n/a       n/a   SDR turn-round at the pads
 :doc:`r28_tool_rows`              a0952c4     sign-off (part)   n/a     n/a    n/a     n/a       n/a   1.6.1's tool: rows, as r23
+:doc:`r29_square_tree`            de32116     clock tree        n/a     n/a    n/a     n/a       n/a   1.5.1's tree, 1,804 nets
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================
