@@ -221,6 +221,24 @@ expect_fail views "python3 checks/views_check.py --views $views --def $cases/che
 expect_fail views_missing "python3 checks/views_check.py --views $out/no_such_views --def $cases/check_floorplan_bad.def" \
     'is missing'
 
+# Wide TopMetal2 space: three pairs of lines and one slotted line closer than 5 um over more than 50 um
+python3 $cases/wide_space_case.py --kind bad --out "$out/wide_space_bad.gds" > /dev/null
+expect_fail wide_space "python3 checks/wide_space.py --gds $out/wide_space_bad.gds" \
+    'TM2.bR at \(11.50, 50.00\) um: space 3.00 um over about 100.0 um.*FAULT' \
+    'TM2.bR at \(212.45, 30.00\) um: space 4.90 um over about 60.0 um.*FAULT' \
+    'TM2.bR at \(408.00, 25.50\) um: space 4.00 um over about 51.0 um.*FAULT' \
+    'TM2.bR at \(611.50, 150.00\) um: space 3.00 um over about 100.0 um.*FAULT' \
+    ' 4 markers of space'
+
+# Wide TopMetal2 space: the same kinds of lines 5 um apart, over 50 um or less, or no wider than 5 um
+python3 $cases/wide_space_case.py --kind good --out "$out/wide_space_good.gds" > /dev/null
+expect_pass wide_space_good "python3 checks/wide_space.py --gds $out/wide_space_good.gds" \
+    ' 0 markers of space'
+
+# Wide TopMetal2 space: no layout at all
+expect_fail wide_space_missing "python3 checks/wide_space.py --gds $out/no_such.gds" \
+    'FAULT: .*no_such.gds is missing'
+
 echo "selftest: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
