@@ -167,6 +167,7 @@ signoff-checks: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/oatmeal_chip_slow.spef
 	python3 checks/xprop.py
 	python3 checks/sram_slack.py --def $(FLOW_DIR)/final.def --spef $(VIEWS_DIR)/oatmeal_chip_slow.spef
 	python3 checks/bonding_order.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds
+	python3 checks/wide_space.py --gds $(FLOW_DIR)/final.gds --out $(BUILD)/checks/wide_space.txt
 	LAYOUT=$(LAYOUT) python3 checks/strobe_window.py --layout $(FLOW_DIR)/final.odb \
 	    --spef slow=$(VIEWS_DIR)/oatmeal_chip_slow.spef --spef fast=$(VIEWS_DIR)/oatmeal_chip_fast.spef \
 	    --out $(BUILD)/checks/strobe_window

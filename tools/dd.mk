@@ -67,6 +67,7 @@ dd-checks: dd-views
 	$(DD_SETTINGS) python3 checks/floorplan_check.py --def $(DD_FLOW)/final.def \
 	    --limits signoff/oatmeal_dd.limits.toml --write-group $(DD_WRITE_GROUP)
 	$(DD_SETTINGS) python3 checks/bonding_order.py --part dd --def $(DD_FLOW)/final.def --gds $(DD_FLOW)/final.gds
+	python3 checks/wide_space.py --gds $(DD_FLOW)/final.gds --out $(DD_CHECKS)/wide_space.txt
 	$(DD_SETTINGS) python3 checks/scan_shift.py --def $(DD_FLOW)/final.def --netlist $(DD_FLOW)/final.v \
 	    --out $(DD_CHECKS)/scan_shift_final
 	$(DD_SETTINGS) python3 checks/sram_slack.py --def $(DD_FLOW)/final.def --spef $(DD_VIEWS)/oatmeal_chip_slow.spef \

@@ -120,6 +120,7 @@ edge-checks: edge-gds edge-views
 	XPROP_RTL=$(EDGE_DIR)/rtl python3 checks/xprop.py --out $(EDGE_CHECKS)/xprop/sim.log
 	python3 checks/sram_slack.py --def $(EDGE_FLOW)/final.def --spef $(EDGE_VIEWS)/oatmeal_chip_slow.spef
 	python3 checks/bonding_order.py --def $(EDGE_FLOW)/final.def --gds $(EDGE_FLOW)/final.gds
+	python3 checks/wide_space.py --gds $(EDGE_FLOW)/final.gds --out $(EDGE_CHECKS)/wide_space.txt
 	LAYOUT=$(LAYOUT) python3 checks/strobe_window.py --layout $(EDGE_FLOW)/final.odb \
 	    --spef slow=$(EDGE_VIEWS)/oatmeal_chip_slow.spef --spef fast=$(EDGE_VIEWS)/oatmeal_chip_fast.spef \
 	    --out $(EDGE_CHECKS)/strobe_window

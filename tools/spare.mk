@@ -80,6 +80,7 @@ spare-checks: spare-views
 	XPROP_RTL=$(WALK_DIR)/rtl python3 checks/xprop.py --out $(SPARE_CHECKS)/xprop/sim.log
 	python3 checks/sram_slack.py --def $(SPARE_FLOW)/final.def --spef $(SPARE_VIEWS)/oatmeal_chip_slow.spef
 	python3 checks/bonding_order.py --def $(SPARE_FLOW)/final.def --gds $(SPARE_FLOW)/final.gds
+	python3 checks/wide_space.py --gds $(SPARE_FLOW)/final.gds --out $(SPARE_CHECKS)/wide_space.txt
 	LAYOUT=$(LAYOUT) python3 checks/strobe_window.py --layout $(SPARE_FLOW)/final.odb \
 	    --spef slow=$(SPARE_VIEWS)/oatmeal_chip_slow.spef --spef fast=$(SPARE_VIEWS)/oatmeal_chip_fast.spef \
 	    --out $(SPARE_CHECKS)/strobe_window

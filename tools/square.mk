@@ -71,6 +71,7 @@ square-checks: square-views
 	$(SQUARE_SETTINGS) python3 checks/floorplan_check.py --def $(SQUARE_FLOW)/final.def \
 	    --limits signoff/oatmeal_square.limits.toml --write-group flow/write_group.tsv
 	python3 checks/bonding_order.py --part square --def $(SQUARE_FLOW)/final.def --gds $(SQUARE_FLOW)/final.gds
+	python3 checks/wide_space.py --gds $(SQUARE_FLOW)/final.gds --out $(SQUARE_CHECKS)/wide_space.txt
 	python3 checks/scan_shift.py --def $(SQUARE_FLOW)/final.def --netlist $(SQUARE_FLOW)/final.v \
 	    --out $(SQUARE_CHECKS)/scan_shift_final
 	python3 checks/sram_slack.py --def $(SQUARE_FLOW)/final.def --spef $(SQUARE_VIEWS)/oatmeal_chip_slow.spef

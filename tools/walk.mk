@@ -111,6 +111,7 @@ walk-checks: $(WALK_FLOW)/final.gds $(WALK_DIR)/views_check.txt
 	XPROP_RTL=$(WALK_DIR)/rtl python3 checks/xprop.py --out $(WALK_CHECKS)/xprop/sim.log
 	python3 checks/sram_slack.py --def $(WALK_FLOW)/final.def --spef $(WALK_VIEWS)/oatmeal_chip_slow.spef
 	python3 checks/bonding_order.py --def $(WALK_FLOW)/final.def --gds $(WALK_FLOW)/final.gds
+	python3 checks/wide_space.py --gds $(WALK_FLOW)/final.gds --out $(WALK_CHECKS)/wide_space.txt
 	LAYOUT=$(LAYOUT) python3 checks/strobe_window.py --layout $(WALK_FLOW)/final.odb \
 	    --spef slow=$(WALK_VIEWS)/oatmeal_chip_slow.spef --spef fast=$(WALK_VIEWS)/oatmeal_chip_fast.spef \
 	    --out $(WALK_CHECKS)/strobe_window
