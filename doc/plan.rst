@@ -207,6 +207,18 @@ Power grid
 ----------
 
 A core ring on TopMetal1 and TopMetal2 is fed from the eight core supply pads.
+Its two wires are 10 um wide and 3 um apart, but for the outer wire's
+TopMetal2 sides (north and south), which the final stage narrows to 8 um on
+their inner side, so that the TopMetal2 pair stands 5 um apart: beside a
+TopMetal2 line wider than 5 um the kit's layout rules ask for 5 um of space
+over a run of more than 50 um (section 5.25 TopMetal2, rule TM2.bR), and
+TopMetal1 has no such rule. The vias on that wire keep their 10 um TopMetal2
+pads, which stand 2 um into the gap over 6 or 10 um, and so do the pad stubs
+that end on it. The wire is narrowed after routing because the layout tool's
+repair steps move cells with the supply rails' sag in view, and a wider gap
+drawn by the grid stage would have moved the vias that the density fill
+keeps clear of; so only the TopMetal2 mask differs from a 10 um wire's
+layout. ``checks/wide_space.py`` measures the rule on each final GDS.
 TopMetal1 straps run vertically and TopMetal2 straps horizontally over the core
 and the macros. Metal5 straps cross each macro's Metal4 supply pins in a macro
 grid and leave Metal5 tracks free between them. Standard-cell rails are on

@@ -98,13 +98,13 @@ set track_y 0.42
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # Power grid
-# The core ring's two wires stand 3 um apart on TopMetal1 and 5 um apart on TopMetal2: a TopMetal2 line
-# wider than 5 um needs 5 um of space beside it over a run of more than 50 um (the kit's layout rules,
-# section 5.25 TopMetal2, rule TM2.bR), and the ring's north and south sides are 10 um TopMetal2 lines
-# the core's width long. TopMetal1 has no such rule. Only TopMetal shapes move with the TopMetal2 gap:
-# the placement and the routes below TopMetal1 are those of a 3 um gap on both layers.
+# The core ring's two wires are 10 um wide and 3 um apart, and the final stage narrows the outer wire's
+# TopMetal2 sides (north and south) to 8 um on their inner side, so that the TopMetal2 pair stands 5 um
+# apart: a TopMetal2 line wider than 5 um needs 5 um of space beside it over a run of more than 50 um
+# (the kit's layout rules, section 5.25 TopMetal2, rule TM2.bR). TopMetal1 has no such rule.
 set ring_width 10.0
-set ring_spacing {3.0 5.0}
+set ring_spacing 3.0
+set ring_top2_space 5.0
 set ring_offset 6.0
 set rail_width 0.44
 set top_strap_width 6.0

@@ -8,7 +8,7 @@
 #         a 10 um line and a 2 um line 4.9 um apart over 60 um
 #         two 6 um lines 4.0 um apart over 51 um
 #         one 30 um line with a slot 3 um wide and 100 um long in it (two wide fingers)
-#   good: two 10 um lines 5.0 um apart over 1,000 um (the ring's gap now)
+#   good: two 10 um lines 5.0 um apart over 1,000 um (the TopMetal2 gap that rule asks for)
 #         two 10 um lines 3.0 um apart over 50 um (the run is not longer than 50 um)
 #         two 5 um lines 3.0 um apart over 100 um (neither is wider than 5 um)
 #         one 30 um line with a slot 3 um wide and 40 um long in it
