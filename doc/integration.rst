@@ -106,6 +106,37 @@ Metal5     124 / 1,276                 1,582.4 / 3,266.6
 
 The same layers as 1.4's are 1.3's.
 
+Release 1.3 as r19 built it has the core ring's two TopMetal2 wires 3 um
+apart along the north and south sides, where the kit's rule TM2.bR asks for
+5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um.
+From commit 9fde03e the final stage narrows the outer wire's TopMetal2 sides
+to 8 um on their inner side, in 1.3's layout and so in 1.4.1's, and nothing
+else changes: the release run r30 rebuilt both, and their final DEFs differ
+from r19's and r24's in those two ring boxes alone. Against 1.3 as r19 built
+it, 1.4.1 as r30 built it therefore changes one mask more, and a mask shop
+that holds 1.3's masks makes TopMetal2 as well (``checks/mask_list.py`` in
+r30, against 1.3 rebuilt from commit 2749f49 with r19's final DEF
+checksum):
+
+=========  ==========================  ================================
+mask       changed shapes, drawn/fill  changed area, drawn/fill, um2
+=========  ==========================  ================================
+Metal2     311 / 98                    221.0 / 231.3
+Via1       92                          2.6
+Via2       318                         11.3
+Metal3     288 / 287                   660.9 / 734.7
+Via3       261                         9.4
+Metal4     253 / 1,267                 1,410.0 / 3,243.5
+Via4       255                         9.2
+Metal5     124 / 1,276                 1,582.4 / 3,266.6
+TopMetal2  96 / 0                      12,552.8 / 0
+=========  ==========================  ================================
+
+Metal1, TopVia1, TopMetal1, TopVia2, the TopMetal2 fill, every layer below
+Metal1 (contacts and the Activ and GatPoly fill included) and the seal ring
+are those of 1.3 as r19 built it. The vias and pad stubs on the narrowed
+wire keep their 10 um TopMetal2 pads, which stand 2 um into the gap.
+
 =================================  ===============================================================
 file                               contents
 =================================  ===============================================================

@@ -39,4 +39,5 @@ run                               commit      stage reached     WNS     TNS    h
 :doc:`r27_pads`                   a0952c4     STA session       n/a     n/a    n/a     n/a       n/a   SDR turn-round at the pads
 :doc:`r28_tool_rows`              a0952c4     sign-off (part)   n/a     n/a    n/a     n/a       n/a   1.6.1's tool: rows, as r23
 :doc:`r29_square_tree`            de32116     clock tree        n/a     n/a    n/a     n/a       n/a   1.5.1's tree, 1,804 nets
+:doc:`r30_release`                9fde03e     sign-off          +0.22   0      +0.10   n/a       0     TM2.bR: ring wire narrowed
 ================================  ==========  ================  ======  =====  ======  ========  ====  ==========================
